@@ -1,0 +1,37 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_128x64.sv : two-port 128x64 register file model
+// ----------------------------------------------------------------------------
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  // bitwise write under mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A word read while it is written returns its inverse, so that a design
+  // that uses such data shows the fault in two-state simulation.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= ~mem[raddr_in];
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+endmodule
