@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# rop_slice.toml : sign-off configuration of the hardened slice
+# ----------------------------------------------------------------------------
+include = "signoff/rop_slice.limits.toml"
+design  = "designs/rop_slice.json"
+
+[files]
+synth = "build/rop_slice/synth/rop_slice.v"
+def   = "build/rop_slice/final/rop_slice.def"
+gds   = "build/rop_slice/final/rop_slice.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rop_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rop_slice_shift.sdc"]
+
+# memories
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
