@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# flow.mk : slice flow rules, gatesyn, laypnr and eqcheck
+# ----------------------------------------------------------------------------
+# Each stage runs again only when the content of its inputs changes. The
+# checkout is laid anew with new dates while build/ stays, so every stage
+# depends on a file of input hashes that is rewritten only when a hash moves.
+
+SLICE          ?= rop_slice
+SLICE_BUILD    ?= $(BUILD)/$(SLICE)
+SLICE_FLOW     := flow/slice
+SLICE_SDC      := constraints/$(SLICE)_func.sdc
+SLICE_DESIGN   := designs/$(SLICE).json
+SLICE_PYTHON   ?= python3
+SLICE_RTL      ?= $(shell $(SLICE_PYTHON) -c 'import json, sys; \
+                    print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+SLICE_THREADS  ?= $(or $(THREADS),4)
+
+export FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_LIBERTY  := $(addprefix $(ASAP7_LIBS)/, \
+                    asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                    asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                    asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                    asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                    asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                    fakeregfile_64x64.lib fakeregfile_128x64.lib)
+
+slice_empty    :=
+slice_space    := $(slice_empty) $(slice_empty)
+slice_comma    := ,
+
+GATESYN_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYPNR_VERSION  := $(shell laypnr --version 2>/dev/null)
+EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+.PHONY: slice-synth slice-floorplan slice-taps slice-grid slice-pins slice-scan slice-place \
+        slice-eqcheck slice-check slice-early ci-slice slice-stamps-force
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# $(call content_stamp,files,words): the hash list of the files and the words
+# replaces the stamp only if it differs, so the stamp keeps its old date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+slice-stamps-force:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SLICE_NETLIST := $(SLICE_BUILD)/synth/$(SLICE).v
+
+$(SLICE_BUILD)/synth/inputs.sha256: slice-stamps-force
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(GATESYN_VERSION))
+
+$(SLICE_NETLIST): $(SLICE_BUILD)/synth/inputs.sha256
+	@rm -f $@
+	@start=$$(date +%s); \
+	gatesyn tools/synth.tcl top=$(SLICE) out=$(@D) sdc=$(SLICE_SDC) \
+	  rtl="$(SLICE_RTL)" threads=$(SLICE_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+	@if grep "SDC-002" $(@D)/synth.log; then rm -f $@; exit 1; fi
+
+slice-synth: $(SLICE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# $(call layout_stage,stage,script,input database or netlist,further inputs)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl $(SLICE_SDC)
+
+define layout_stage
+$(SLICE_BUILD)/$(1)/inputs.sha256: slice-stamps-force $(3)
+	$$(call content_stamp,$(SLICE_COMMON) $(SLICE_FLOW)/$(2).tcl $(3) $(4),$(LAYPNR_VERSION))
+
+$(SLICE_BUILD)/$(1)/$(SLICE).odb: $(SLICE_BUILD)/$(1)/inputs.sha256
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	STAGE_OUT=$$(@D) STAGE_SDC=$(SLICE_SDC) \
+	  $(if $(filter %.v,$(3)),STAGE_NETLIST=$(3),STAGE_IN=$(3)) \
+	  laypnr -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/$(2).tcl > $$(@D)/$(1).log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $$(@D)/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime.txt
+
+slice-$(1): $(SLICE_BUILD)/$(1)/$(SLICE).odb
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SLICE_NETLIST),$(SLICE_FLOW)/hold_room.tcl))
+$(eval $(call layout_stage,taps,taps,$(SLICE_BUILD)/floorplan/$(SLICE).odb))
+$(eval $(call layout_stage,grid,grid,$(SLICE_BUILD)/taps/$(SLICE).odb))
+$(eval $(call layout_stage,pins,pins,$(SLICE_BUILD)/grid/$(SLICE).odb))
+$(eval $(call layout_stage,scan,scan,$(SLICE_BUILD)/pins/$(SLICE).odb))
+$(eval $(call layout_stage,place,place,$(SLICE_BUILD)/scan/$(SLICE).odb))
+
+SLICE_PLACED_DEF := $(SLICE_BUILD)/place/$(SLICE).def
+SLICE_PLACED_V   := $(SLICE_BUILD)/place/$(SLICE).v
+
+$(SLICE_PLACED_DEF) $(SLICE_PLACED_V): $(SLICE_BUILD)/place/$(SLICE).odb ;
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+# eqcheck refuses paths through links, and build/ is one, so the job runs in
+# the resolved folder with its inputs one folder below. Scan outputs leave
+# both sides, since the chains are stitched after synthesis.
+SLICE_EQ := $(SLICE_BUILD)/eqcheck
+
+$(SLICE_EQ)/inputs.sha256: slice-stamps-force $(SLICE_PLACED_V) $(SLICE_NETLIST)
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_PLACED_V) $(SLICE_NETLIST) \
+	  tools/eqcheck/$(SLICE).yaml tools/eqcheck/strip_ports.py,$(GATESYN_VERSION) $(EQCHECK_VERSION))
+
+$(SLICE_EQ)/passed: $(SLICE_EQ)/inputs.sha256
+	@rm -rf $@ $(@D)/in && mkdir -p $(@D)/in
+	@gatesyn ref --top $(SLICE) $(addprefix --lib ,$(SLICE_LIBERTY)) --remove-port scan_out \
+	  --findings $(@D)/in/findings.txt -o $(@D)/in/reference.v $(SLICE_RTL) > $(@D)/reference.log 2>&1 \
+	  || { tail -n 20 $(@D)/reference.log; exit 1; }
+	@$(SLICE_PYTHON) tools/eqcheck/strip_ports.py $(SLICE_PLACED_V) $(SLICE) scan_out > $(@D)/in/$(SLICE).v
+	@cp -r $(SLICE_BUILD)/synth/stages $(@D)/in/stages
+	@sed "s|@LIBERTY@|$(subst $(slice_space),$(slice_comma)$(slice_space),$(patsubst %,'%',$(SLICE_LIBERTY)))|" \
+	  tools/eqcheck/$(SLICE).yaml > $(@D)/job.yaml
+	@start=$$(date +%s); \
+	cd "$$(readlink -f $(@D))"; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	echo "eqcheck: exit $$status, $$(( $$(date +%s) - start )) s" | tee runtime.txt; \
+	grep -h "Verdict" run.log || tail -n 20 run.log; \
+	if [ $$status -ne 0 ]; then exit 1; fi; touch passed
+
+slice-eqcheck: $(SLICE_EQ)/passed
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+# The check runs on the placed DEF, then once on a DEF with planted faults,
+# where it must fail and name each of them.
+SLICE_CHECK := $(SLICE_BUILD)/check
+
+slice-check: $(SLICE_PLACED_DEF)
+	@mkdir -p $(SLICE_CHECK)
+	@status=0; CHECK_DEF=$(SLICE_PLACED_DEF) CHECK_NETLIST=$(SLICE_NETLIST) \
+	  laypnr -threads $(SLICE_THREADS) -exit scripts/check_floorplan.tcl > $(SLICE_CHECK)/placed.log 2>&1 \
+	  || status=$$?; grep -h "^PASS\|^FAIL\|^check_floorplan" $(SLICE_CHECK)/placed.log; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(SLICE_CHECK)/placed.log; exit 1; }
+	@faults=$$($(SLICE_PYTHON) tests/cases/make_bad_slice_def.py $(SLICE_PLACED_DEF) $(SLICE_CHECK)/bad.def) || exit 1; \
+	status=0; CHECK_DEF=$(SLICE_CHECK)/bad.def CHECK_NETLIST=$(SLICE_NETLIST) \
+	  laypnr -threads $(SLICE_THREADS) -exit scripts/check_floorplan.tcl > $(SLICE_CHECK)/bad.log 2>&1 \
+	  || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check on the faulty DEF: exit $$status, expected 1"; exit 1; fi; \
+	  for fault in $$faults; do \
+	    grep -q "^FAIL  $$fault " $(SLICE_CHECK)/bad.log || { echo "check missed $$fault"; exit 1; }; \
+	  done; \
+	  echo "check on the faulty DEF failed as planted: $$faults"
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed DEF
+# ----------------------------------------------------------------------------
+slice-early: $(SLICE_PLACED_DEF)
+	signoff run signoff/$(SLICE).toml --early $(SLICE_PLACED_DEF) -j $(SLICE_THREADS) \
+	  --out $(SLICE_BUILD)/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-slice:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory slice-place && \
+	$(MAKE) --no-print-directory slice-check && \
+	$(MAKE) --no-print-directory slice-eqcheck && \
+	$(MAKE) --no-print-directory slice-early || status=$$?; \
+	echo "ci-slice: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
