@@ -18,6 +18,36 @@ sdc  = ["constraints/rop_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rop_slice_shift.sdc"]
 
+# port budgets, derived from the top in the slice budget notes
+[[timing.port]]
+name      = ["sh_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["rst_n", "disp_*", "flush_*", "done_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name       = ["ring_*", "scan_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 4.0
+
 # memories
 [[macro]]
 name  = "fakeregfile_64x64"
