@@ -266,16 +266,22 @@ that leaves its ingress FIFO, so the FIFO never overflows.
 
 The slice allocates the 128 entries of its reorder queue in order. A quad
 record is written into u_dispatch_ram at its entry and requested from the
-core on sh_req_* with that entry as sh_req_index. Markers take an entry that
-is ready at allocation and are never sent to the core. The core answers each
+core on sh_req_* with that entry as sh_req_index. Markers take no reorder
+entry. They wait in an 8-entry marker FIFO, each tagged with the entry of the
+next quad, and are never sent to the core. The core answers each
 request once, in any order, with the same index on sh_rsp_index. sh_rsp_ready
 is high whenever clk is out of reset. The response is written into
 u_shaded_ram_0 (pixels 0 and 1) and u_shaded_ram_1 (pixels 2 and 3) and makes
 the entry ready.
 
 Entries retire in order. A quad retires into the blend pipeline in a blend
-slot of the tile-buffer read port. A marker retires in any cycle in which no
-quad retires, and takes no blend slot. Two dispatch records share each word of
+slot of the tile-buffer read port. A marker retires once every older quad has
+retired, one marker a cycle, and takes no blend slot. It acts at the end of
+its cycle, so a quad that retires behind it in the same cycle already sees
+its effect. Two markers fit between two quads at full rate, so only a tile
+boundary that carries a copy marker as well costs one blend slot. A core must
+not answer, after a reset of clk, a request made before it. Two dispatch
+records share each word of
 u_dispatch_ram. An allocation whose word is read by retire in the same cycle
 waits one cycle, because the macro gives no defined data for a word that is
 read while it is written.
