@@ -12,7 +12,7 @@ foreach word $argv {
 foreach key {top out sdc rtl} {
   if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {boxes "" box_libs "" threads 4} {
+foreach {key default} {boxes "" box_libs "" threads 4 unit_names 0} {
   if {![info exists option($key)]} { set option($key) $default }
 }
 
@@ -61,6 +61,17 @@ foreach box $option(boxes) {
 }
 read_rtl {*}$rtl_options {*}$option(rtl)
 
+# ----------------------------------------------------------------------------
+# Unit names, for placement by region (rop_top)
+# ----------------------------------------------------------------------------
+# With unit_names=1 every module stays a group while logic is still optimised
+# across its borders, and the flat netlist names each made-up cell under the
+# path of its unit (u_gather._123_), so that the floorplan finds all of a
+# unit's cells by name.
+if {$option(unit_names)} {
+  set_keep_hierarchy -all -across
+}
+
 set free_scan_en 1
 read_sdc -read_dir /opt/signoff $option(sdc)
 
@@ -73,7 +84,11 @@ synthesize -effort medium -stages $out/stages
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-write_netlist $out/$top.v
+if {$option(unit_names)} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}
 write_register_record $out/$top.registers.tsv
 report_results             > $out/results.rpt
 report_cell_usage -flat    > $out/cells.rpt
