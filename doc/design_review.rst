@@ -1,0 +1,224 @@
+..  ---------------------------------------------------------------------------
+..  design_review.rst : review findings, fixes and covers
+..  ---------------------------------------------------------------------------
+
+==========================
+Damghan ROP design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding below comes with the case that
+fails. Findings D1 to D10 come from that review, R1 to R5 from the review of
+the interface specification against the plan, and M1 and M2 from the
+protocol models (specification, section 6). A cover marked run has been seen
+to pass, and one marked planned has not run yet. The testbench runs are those
+of the Damghan ROP verification document, section 4, and a model cover names its
+run in model/run.sh and the property that it checks.
+
+The findings are listed below.
+
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| Id  | Failing case                    | Severity | Fix, or reason for none          | Cover                            |
++=====+=================================+==========+==================================+==================================+
+| D1  | Line A waits with l2_valid      | serious  | l2_ready and sh_req_ready drive  | +test=ready_drops and            |
+|     | high. l2_ready is low at one    |          | the load enable of the           | +test=random (run); STA of       |
+|     | edge and high at the next, so a |          | registered output beat and the   | l2_ready at SS, 376 ps           |
+|     | flop holding ready acts one     |          | pop behind it directly.          | (planned)                        |
+|     | edge late, sends A twice and    |          |                                  |                                  |
+|     | drops a later line. On          |          |                                  |                                  |
+|     | sh_req_ready it loses a         |          |                                  |                                  |
+|     | request, and retire stops.      |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D2  | A shadow write one ring cycle   | serious  | One commit register, crossing    | messages_traffic and             |
+|     | after a commit is copied at a   |          | into clk by a four-phase         | messages_resets, one             |
+|     | tile boundary much later, or    |          | handshake; a copy marker in      | configuration a tile (run);      |
+|     | sampled while it switches, so   |          | every slice's stream at the next | bug_copy_in_tile and             |
+|     | slices copy at different times  |          | tile boundary; shadow writes     | bug_write_pending fail (run);    |
+|     | and one tile is blended with    |          | refused while pending.           | +test=commit, reset_clk,         |
+|     | two configurations.             |          |                                  | reset_ring, ring_reset_commit    |
+|     |                                 |          |                                  | (run)                            |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D3  | A commit between a tile's blend | serious  | A begin marker latches the clear | messages_traffic, clear value    |
+|     | and its flush gives the tile two|          | value of its slot at retire, and | (run); bug_clear_at_flush fails  |
+|     | clear colors: blended pixels    |          | that value serves blend reads    | (run); +test=clear_change (run)  |
+|     | over red, unwritten neighbours  |          | and the flush.                   |                                  |
+|     | flushed blue.                   |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D4  | End markers took blend slots:   | serious  | Markers are kept in flops and    | +test=workload reads             |
+|     | 64 quads and a marker in 130    |          | retire in cycles that no quad    | pixels_per_cycle 16.000 (run)    |
+|     | cycles give 15.75 pixels a      |          | needs, with no record read and   |                                  |
+|     | cycle.                          |          | no blend slot.                   |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D5  | After slot reuse a quad with    | serious  | Where the written bit seen after | pipeline_2, data (run);          |
+|     | write mask RGB over a cleared   |          | forwarding is clear, every       | bug_masked_first fails (run);    |
+|     | pixel keeps the old tile's      |          | channel of a covered pixel is    | +test=random_masks (run);        |
+|     | alpha, which the written bit    |          | written, masked channels with    | four-state simulation of l2_data |
+|     | then exposes at flush.          |          | the clear color.                 | after reset (planned)            |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D6  | Two 128x64 macros and the 64x64 | serious  | Three macro columns, the         | slice floorplan script, CI       |
+|     | macro stack to 95.2 um, more    |          | dispatch macro in its own column | placement check, signoff run     |
+|     | than a 78 um slice.             |          | beside the shaded pair.          | --early on rop_slice (planned)   |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D7  | A one-cycle reset pulse lets a  | moderate | Each synchronized reset is held  | +test=reset_pulse (run);         |
+|     | credit leave a stage in its     |          | for at least 8 cycles.           | bug_extra_credit fails on        |
+|     | only reset cycle, and the steer |          |                                  | ingress overflow (run)           |
+|     | counts 17 credits for 16        |          |                                  |                                  |
+|     | entries.                        |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D8  | With scan_en held at 1 in the   | moderate | The flow's repair constraints    | sign-off hold in mode shift at   |
+|     | flow, clock gates pass no edge  |          | leave scan_en free, and only the | FF at both levels and flat; scan |
+|     | and shift paths get no hold     |          | sign-off modes hold it.          | shift simulation through every   |
+|     | repair.                         |          |                                  | chain (planned)                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D9  | A 40 um spine cannot take 540   | moderate | North and south strips across    | pin placement of rop_top and the |
+|     | L2 pins and the 8-line FIFO     |          | the full width, L2 pins on M5    | global-route congestion of the   |
+|     | (about 1,600 um2).              |          | and M7.                          | south end (planned)              |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| D10 | Top-level shader ports have no  | moderate | A strip of cell rows about 3 um  | signoff run --only timing on     |
+|     | room for port buffers, because  |          | wide with its own taps at each   | rop_top, CI floorplan check      |
+|     | the slice's outer edge is the   |          | side edge; 30 ps more in the     | (planned)                        |
+|     | die edge.                       |          | slice's shader budgets.          |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| R1  | A COMMIT write is taken while a | serious  | Pending is set at once, and the  | messages_traffic, one            |
+|     | shadow write to slice 7 is      |          | request is raised into clk only  | configuration a tile (run);      |
+|     | still on the ring. The request  |          | 24 ring cycles later, after any  | bug_commit_early fails with a    |
+|     | crosses first, and slice 7      |          | earlier word has passed the last | delay of 0 (run); +test=commit,  |
+|     | copies its old shadow.          |          | node.                            | write one ring cycle ahead of a  |
+|     |                                 |          |                                  | commit (run)                     |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| R2  | The dispatch port did not say   | moderate | A beat is an edge with           | messages_traffic, deadlock       |
+|     | how a tile without quads ends.  |          | rast_ready and any rast_valid    | (run); bug_last_only deadlocks   |
+|     | A beat with rast_last alone,    |          | bit or rast_last. A beat with    | (run); +test=empty_tiles (run)   |
+|     | if ignored, leaves the          |          | rast_last alone opens a slot if  |                                  |
+|     | scheduler waiting for a tile    |          | needed and ends the tile.        |                                  |
+|     | that never comes.               |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| R3  | A ring reset while a commit is  | serious  | The shadows and the request are  | messages_resets, one             |
+|     | pending resets the shadows      |          | held until the clk side          | configuration a tile (run);      |
+|     | after slice 0 has copied and    |          | acknowledges or is in reset.     | bug_ring_reset fails (run);      |
+|     | before slice 1 has, so one tile |          |                                  | +test=ring_reset_commit (run)    |
+|     | mixes configurations.           |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| R4  | Retire and allocation can       | serious  | The allocation waits one cycle;  | wrapper assertion in             |
+|     | access one u_dispatch_ram word  |          | rop_sram_2p_64x64 asserts that   | rop_sram_2p_64x64 during every   |
+|     | in one cycle, and the macro     |          | no word is read and written in   | testbench run (run)              |
+|     | gives undefined data.           |          | one cycle.                       |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| R5  | The active configuration after  | moderate | A reset of clk returns it to its | messages_resets (run);           |
+|     | a reset of clk alone was        |          | reset values, and a new commit   | bug_active_undef fails on an     |
+|     | undefined.                      |          | is needed.                       | undefined configuration (run);   |
+|     |                                 |          |                                  | +test=reset_clk (run)            |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| M1  | At BLEND_PIXELS = 1 two quads   | moderate | Quads retire only on a grid of   | pipeline_1_free fails and        |
+|     | to one word retire 6 cycles     |          | four cycles from reset, so two   | pipeline_1_grid passes (run);    |
+|     | apart (trace in section 2).     |          | reads of one word are 4 or at    | +test=hazard built at            |
+|     | The younger reads pixels 2 and  |          | least 8 cycles apart. Open: the  | BLEND_PIXELS = 1 with a 6-cycle  |
+|     | 3 before the older writes them, |          | slice RTL still allows 6.        | retire distance (planned)        |
+|     | and no forwarding rule applies. |          | BLEND_PIXELS = 2 is not affected.|                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| M2  | A ring reset in the return      | moderate | The root raises a request only   | messages_resets, commit copied   |
+|     | phase of a commit (request low, |          | while it sees the acknowledge    | (run); bug_request_on_ack fails  |
+|     | acknowledge still high),        |          | low.                             | (run); +test=ring_reset_commit   |
+|     | followed by a new commit, lets  |          |                                  | with a ring reset in the return  |
+|     | the old acknowledge complete    |          |                                  | phase (planned)                  |
+|     | the new commit with no copy.    |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+
+2 Counterexample M1
+===================
+
+The trace below is the pipeline model's counterexample at BLEND_PIXELS = 1,
+with quads A and B to one tile-buffer word and R the cycle in which A
+retires. Both retire in phase 0. The stage table is that of the slice
+microarchitecture, section 3.1.
+
++---------+-----------------------------------------------------------------+
+| Cycle   | Event                                                           |
++=========+=================================================================+
+| R       | A retires.                                                      |
++---------+-----------------------------------------------------------------+
+| R + 2   | A reads the word.                                               |
++---------+-----------------------------------------------------------------+
+| R + 6   | B retires, one blend slot after the one that the retire gap     |
+|         | skips.                                                          |
++---------+-----------------------------------------------------------------+
+| R + 8   | B reads the word. A writes pixel 2 into u_tile_ram_1 at the     |
+|         | same word, so that macro's read_enable is dropped, and the      |
+|         | written bits that B registers miss pixels 2 and 3 of A.         |
++---------+-----------------------------------------------------------------+
+| R + 9   | A writes pixel 3.                                               |
++---------+-----------------------------------------------------------------+
+| R + 11  | B's pixel 2 is in D. The previous-write register holds the beat |
+|         | written in R + 10, and no beat of A is in W, so neither         |
+|         | forwarding rule applies. B takes the clear color in place of    |
+|         | A's result.                                                     |
++---------+-----------------------------------------------------------------+
+| R + 12  | B's pixel 3 is in D, with the same outcome.                     |
++---------+-----------------------------------------------------------------+
+
+A's result for pixels 2 and 3 is lost. The same happens with A's written
+bits set from an earlier quad, and then B uses the undefined read data. The
+retire gap of the slice lets a quad take any phase 0 cycle at least four
+cycles after the last, so distances of 4, 6 and more occur. Distance 4 is
+covered by the previous-write register, and 8 or more by the macro.
+
+3 Model counterexamples as testbench cases
+==========================================
+
+Every fault switch of the models gives a short failing trace, and each trace
+is a testbench case. The cases and the runs that carry them are listed
+below.
+
++----------------------+-----------------------------------------------+--------------------------------+
+| Model run            | Case                                          | Testbench run                  |
++======================+===============================================+================================+
+| bug_commit_early     | shadow write to the last slice one ring cycle | +test=commit                   |
+|                      | ahead of COMMIT                               |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_write_pending    | shadow write right behind COMMIT              | +test=commit                   |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_copy_in_tile     | commit request while a tile is open in one    | +test=clear_change             |
+|                      | slice's stream                                |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_clear_at_flush   | new clear color committed while a tile waits  | +test=clear_change             |
+|                      | for its barrier                               |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_done_early       | end marker right behind a quad whose write is | +test=hazard                   |
+|                      | in flight, flush at once                      |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_free_at_issue    | slot reused while the last flush read is      | +test=random_masks             |
+|                      | still on its way to row 3                     |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_extra_credit     | ingress FIFO full with one more record sent   | +test=reset_pulse              |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_last_only        | empty tile ended by a beat with rast_last     | +test=empty_tiles              |
+|                      | alone                                         |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_ring_reset       | ring reset after one slice copied             | +test=ring_reset_commit        |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_active_undef     | reset of clk alone, then a tile               | +test=reset_clk                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_request_on_ack   | ring reset in the return phase of a commit,   | new case in                    |
+|                      | then a new commit at once                     | +test=ring_reset_commit        |
++----------------------+-----------------------------------------------+--------------------------------+
+| pipeline_1_free      | two quads to one word 6 cycles apart at       | +test=hazard at                |
+|                      | BLEND_PIXELS = 1                              | BLEND_PIXELS = 1 (new)         |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_no_bypass,       | quads to one word at 2 and 4 cycles, partial  | +test=hazard                   |
+| bug_no_previous,     | coverage                                      |                                |
+| bug_oldest_first     |                                               |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_read_while_write | quads to one word 4 cycles apart              | +test=hazard, wrapper          |
+|                      |                                               | assertion                      |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_masked_first     | masked first write after slot reuse           | +test=random_masks             |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_state_at_retire  | copy marker in the cycle of the quad behind   | +test=commit                   |
+|                      | it                                            |                                |
++----------------------+-----------------------------------------------+--------------------------------+
+| bug_done_delay       | flush right after a done report that came 4   | none: the spine's path adds    |
+|                      | cycles after the end marker                   | more cycles than the margin    |
++----------------------+-----------------------------------------------+--------------------------------+

@@ -1,0 +1,516 @@
+..  ---------------------------------------------------------------------------
+..  spec.rst : Damghan ROP specification and plan
+..  ---------------------------------------------------------------------------
+
+=============================
+Damghan ROP specification
+=============================
+
+1 Design
+========
+
+The Damghan ROP is the pixel back end of an eight-core tile-based mobile GPU,
+built in ASAP7 for 850 MHz (clk period 1.176 ns). The eight shader cores own
+the quads of a tile in a fixed checkerboard, and each core has its own slice
+of the ROP. A slice keeps the core's quads in a 128-entry reorder queue,
+retires them in order into a blend unit of two pixels a cycle, and holds the
+blended pixels of four tile slots in a tile buffer. The spine in the middle
+of the block steers rasterizer quads to their slices under credits, runs the
+tile-slot scheduler and its flush barrier, and gathers the flushed 4 x 4 pixel
+lines onto the 512-bit L2 write link.
+
+The data flow of one quad is as follows.
+
+1. The rasterizer hands the spine up to four quad records a cycle, each with
+   its tile position, coverage and blend state index.
+2. The spine sends the record to the slice that owns the quad, as one of a
+   stream of records that also carries begin, end and configuration copy
+   markers. It sends only while it holds a credit for the slice's ingress
+   FIFO.
+3. The slice stores the record in its reorder queue and requests the shaded
+   quad from its core. The core answers in any order.
+4. Quads retire in order. The blend pipeline reads the destination quad from
+   the tile buffer, blends it with the shaded quad and writes it back, with
+   forwarding for a quad that hits a word still in flight.
+5. When every slice has reported the tile's slot done, the scheduler reads
+   the slot line by line. The four slices that own a line return their quads,
+   and the spine merges them into the line that leaves on the L2 port.
+
+The block has two levels. The slice is hardened once and placed eight times.
+
++-----------+-----------+-------------------------------------------+---------------+
+| Level     | Module    | Contents                                  | Planned cells |
++===========+===========+===========================================+===============+
+| rop_top   | rop_top   | spine, u_slice_0 to u_slice_7             | 16,000 own    |
++-----------+-----------+-------------------------------------------+---------------+
+| rop_slice | rop_slice | one slice with five two-port macros       | 23,000        |
++-----------+-----------+-------------------------------------------+---------------+
+
+The detail lives in four companion documents, which this one does not
+repeat. The Damghan ROP interface specification gives the ports, records,
+registers, reset behaviour and ordering rules, and it is binding for
+verification. The Damghan ROP slice microarchitecture and the Damghan ROP
+spine microarchitecture give the units, pipelines and sizes of each level.
+The Damghan ROP integration notes give the floorplan, pins, supply grid,
+scan chains and slice port budgets as built.
+
+2 Main quantities
+=================
+
+2.1 Tile, ownership and rates
+-----------------------------
+
+The tile and rate figures below follow from the requirements of 16 blended
+pixels a cycle over eight slices and one L2 line every two cycles.
+
++------------------------+----------------------------+--------------------------------------+
+| Quantity               | Value                      | Derivation                           |
++========================+============================+======================================+
+| Tile                   | 32 x 32 pixels,            | 8 slices x 32 quads x 4 pixels       |
+|                        | 16 x 16 quads              |                                      |
++------------------------+----------------------------+--------------------------------------+
+| Quad owner             | slice {qy[0], qx[1], qx[0]}| checkerboard of 4 x 2 quads, so      |
+|                        |                            | every core gets 32 quads a tile      |
++------------------------+----------------------------+--------------------------------------+
+| Local quad index       | {qy[3:1], qx[3:2]}, 5 bits | 32 quads a slice a tile              |
++------------------------+----------------------------+--------------------------------------+
+| Tile-buffer word       | {slot, index}, 128 bits    | 4 slots x 32 quads = 128 words       |
++------------------------+----------------------------+--------------------------------------+
+| Line                   | 4 x 4 pixels, 512 bits     | 2 x 2 quads, 64 lines a tile         |
++------------------------+----------------------------+--------------------------------------+
+| Line owners            | slices {b, lx[0], a},      | quad (2 lx + a, 2 ly + b), so one    |
+|                        | a, b in {0, 1}             | slice in each row, all on side lx[0] |
++------------------------+----------------------------+--------------------------------------+
+| Blend rate             | 2 pixels a cycle a slice   | 16 pixels / 8 slices                 |
+|                        | (BLEND_PIXELS = 2)         |                                      |
++------------------------+----------------------------+--------------------------------------+
+| Quad rate              | 0.5 a cycle a slice,       | 4 pixels a quad                      |
+|                        | 4 a cycle in all           |                                      |
++------------------------+----------------------------+--------------------------------------+
+| Flush rate             | one line every 2 cycles,   | 64 lines a tile                      |
+|                        | 128 cycles a tile          |                                      |
++------------------------+----------------------------+--------------------------------------+
+| Flush read rate        | one quad every 4 cycles a  | 4 quads a line shared by 8 slices    |
+|                        | slice                      |                                      |
++------------------------+----------------------------+--------------------------------------+
+
+One layer of quads over a tile blends in 64 cycles and the tile flushes in
+128, so the flush keeps up only when tiles average two or more quads a
+location. The sustained workload is defined with that depth. At
+BLEND_PIXELS = 1 the blend rate halves and so does the pixel rate.
+
+2.2 Credits
+-----------
+
+Every slice has a 16-entry ingress FIFO, and the spine holds 16 credits for
+it. A record and its credit cross one register in each row that they pass,
+so the slices of row 3 have the longest loop: about 12 cycles from a send to
+the return of its credit. 16 credits cover that loop at one record a cycle,
+so credits never limit the dispatch rate. The stage count of each message is
+given in the spine microarchitecture, section 2.
+
+2.3 Output FIFO
+---------------
+
+The output FIFO before the L2 port holds 8 lines, and the scheduler issues a
+line only with a FIFO entry reserved for it. The reservation is held for the
+9 cycles of flight and about 4 cycles of credit return, 13 cycles or 6.5
+lines at one line every two cycles. The spine counts 15 cycles for the
+loop as built (spine microarchitecture, section 6), which 8 entries still
+cover, so the flush keeps its rate while l2_ready is high.
+
+2.4 Flush latency
+-----------------
+
+The flush path runs from the scheduler's read register at the north end to
+the L2 output register at the south end. Requests and data both travel south,
+so the path has the same number of stages for every row r. The edges are
+listed below.
+
++-------------+------------------------------------------------+
+| Edge        | Stage                                          |
++=============+================================================+
+| 0           | scheduler read register, north end             |
++-------------+------------------------------------------------+
+| 1 + r       | u_row_r request register                       |
++-------------+------------------------------------------------+
+| 2 + r       | slice input register                           |
++-------------+------------------------------------------------+
+| 3 + r       | tile-buffer read                               |
++-------------+------------------------------------------------+
+| 4 + r       | slice output register, clear color applied     |
++-------------+------------------------------------------------+
+| 5 + r to 8  | one merge register a row, south to row 3       |
++-------------+------------------------------------------------+
+| 9           | L2 output register, at the pins                |
++-------------+------------------------------------------------+
+
+The latency is 9 cycles for every slice with the FIFO empty and l2_ready
+high, against the specification's limit of 10.
+
+2.5 L2 port timing
+------------------
+
+The L2 port has 765 ps of input and output delay. l2_ready drives the load
+enable of the L2 output registers and the FIFO pop directly, because a valid
+and ready handshake needs the ready of the same edge (design review D1). That
+path has 1,176 - 765 - 35 = 376 ps inside the block, with 35 ps of setup
+uncertainty.
+
+2.6 Slice outline
+-----------------
+
+The slice outline is sized from its cells and macros at the specification's
+53% utilization. The quantities are listed below.
+
++------------------------+-----------------+-----------------------------------------------+
+| Quantity               | Value           | Derivation                                    |
++========================+=================+===============================================+
+| Macro area             | 1,358 um2       | 4 x 8.36 x 33.6 um (128x64) plus              |
+|                        |                 | 8.36 x 28.0 um (64x64)                        |
++------------------------+-----------------+-----------------------------------------------+
+| Cells                  | 23,000 planned, | estimate, plus hold buffers at the macro      |
+|                        | 3,600 for hold  | inputs (50 ps of hold, derated 10%)           |
++------------------------+-----------------+-----------------------------------------------+
+| Starting outline       | about 115 x 78  | 23,000 cells of 0.148 um2 on average and the  |
+|                        | um (1.47:1)     | macros, over 0.53                             |
++------------------------+-----------------+-----------------------------------------------+
+| Height grid            | 8.64 um         | least common multiple of the 0.27 um row and  |
+|                        |                 | the 0.048 um (M4) and 0.064 um (M6) pitches   |
++------------------------+-----------------+-----------------------------------------------+
+| Macro columns          | 3               | two 128x64 macros and the 64x64 stack to      |
+|                        |                 | 95.2 um, more than a 78 um slice              |
++------------------------+-----------------+-----------------------------------------------+
+
+The floorplan script measures the synthesized netlist instead of the
+estimate. It counts every flop at the size of its scan twin and keeps room
+for five hold buffers at each macro input pin, divides by 0.53, and rounds
+the height to the 8.64 um grid with an aspect between 1:1 and 1.5:1. The
+outline that results is recorded in the integration notes, section 2.1, and
+is fixed at RTL freeze.
+
+2.7 Static IR drop
+------------------
+
+Static IR drop is limited to 3% per rail, with 1.0 mW for each SRAM macro at
+full access. The drops of the two levels add along the path from a bump to a
+slice cell, so the limit is shared as 0.5% inside the slice and 2.5% in the
+top. A block's own grid drops about 0.2%, and a top mesh fed at bump
+positions carries the current of all eight slices and dominates.
+
+3 Floorplan
+===========
+
+Slice s sits in row r = {s[2], s[0]}, counted from the north, on side s[1]
+(0 west, 1 east). Each row therefore holds one quad position of every line,
+and the flush bus grows by one quad a row toward the south port. The rows
+are listed below.
+
++-----+-------------+-------------+---------------------------+
+| Row | West (R0)   | East (MY)   | Quad of a line, {b, a}    |
++=====+=============+=============+===========================+
+| 0   | u_slice_0   | u_slice_2   | 0                         |
++-----+-------------+-------------+---------------------------+
+| 1   | u_slice_1   | u_slice_3   | 1                         |
++-----+-------------+-------------+---------------------------+
+| 2   | u_slice_4   | u_slice_6   | 2                         |
++-----+-------------+-------------+---------------------------+
+| 3   | u_slice_5   | u_slice_7   | 3                         |
++-----+-------------+-------------+---------------------------+
+
+The slice master is drawn as a west slice, with the shader link on its west
+(outer) edge and every other port on its east (spine) edge. East instances
+are mirrored about the y axis, which keeps every pin's y, so the spine-edge
+pins on M4 and M6 meet the same horizontal tracks from either side as long
+as slice origins sit on the 8.64 um grid.
+
+rop_top stacks the four rows north to south, with plain channels of at most
+10 um between them and a spine of about 40 um between the two columns. Each
+spine row stage is placed by region beside its slice row. A north strip
+across the full width holds the steer, the scheduler and the ring root, and a
+south strip holds the gather unit, whose 8-line FIFO alone is about 4,300
+flops. A strip of cell rows about 3 um wide runs between each side edge and
+its slice column and takes the port buffers of the shader links.
+
+The pins are placed by edge as below.
+
++------------+------------------------------------------------------------+
+| Edge       | Pins                                                       |
++============+============================================================+
+| north      | rasterizer dispatch, tile list, ring, clocks, resets,      |
+|            | test and scan                                              |
++------------+------------------------------------------------------------+
+| south      | L2 write port, 540 pins spread on M5 and M7                |
++------------+------------------------------------------------------------+
+| west, east | shader links of the slices on that side, at the y of each  |
+|            | slice's outer pins                                         |
++------------+------------------------------------------------------------+
+
+Inside the slice the macros stand in three columns. The two shaded-quad
+macros stand near the outer edge behind a strip of logic for the shader link,
+the dispatch macro stands in its own column beside them, and the two
+tile-buffer macros stand near the spine edge with their pins facing the blend
+logic, so the read-modify-write loop closes across that pin edge. Macro pins
+are on M4 on one edge only.
+
+The slice routes on M1 to M6 and the top on M1 to M7, with M8 and M9 for the
+supply mesh. Outline, instance origins, regions, pin positions and the supply
+grid are given in the integration notes, sections 2 to 4.
+
+4 Clocking and reset
+====================
+
+4.1 Clocks and modes
+--------------------
+
+The block has three clocks, asynchronous to each other. The SDC clock names
+equal the names below.
+
++----------+---------------------------+---------+-------------------+------+
+| Clock    | Port                      | Period  | Uncertainty       | Mode |
+|          |                           |         | setup / hold      |      |
++==========+===========================+=========+===================+======+
+| clk      | clk                       | 1.176 ns| 35 ps / 10 ps     | func |
++----------+---------------------------+---------+-------------------+------+
+| ring_clk | ring_clk                  | 10 ns   | 35 ps / 10 ps     | func |
++----------+---------------------------+---------+-------------------+------+
+| scan_clk | scan_clk (top), clk and   | 10 ns   | 35 ps / 10 ps     | shift|
+|          | ring_clk ports (slice)    |         |                   |      |
++----------+---------------------------+---------+-------------------+------+
+
+The two modes are set by test_mode and scan_en as below.
+
++-------+-----------+---------+------------------------------------------------+
+| Mode  | test_mode | scan_en | Clocking                                       |
++=======+===========+=========+================================================+
+| func  | 0         | 0       | clk and ring_clk on their trees                |
++-------+-----------+---------+------------------------------------------------+
+| shift | 1         | 1       | a clock mux at the root of each functional tree|
+|       |           |         | of rop_top selects scan_clk                    |
++-------+-----------+---------+------------------------------------------------+
+
+The slice has no test_mode port. Its clk and ring_clk ports carry scan_clk in
+mode shift, and every clock gate takes scan_en as its test enable. Clock
+muxes, clock gates and synchronizers stand behind the wrappers
+rop_clock_mux, rop_clock_gate, rop_sync and rop_reset_sync.
+
+The main crossings between the domains are these. The commit request and
+its acknowledge cross by a four-phase handshake, each through a two-register
+synchronizer.
+The latency figures are copied into ring_clk by a second four-phase
+handshake. The shadow registers are read in clk without a synchronizer,
+because the ring refuses shadow writes while a commit is pending, so they
+are stable whenever a copy marker reads them.
+
+4.2 Resets
+----------
+
+rst_n and ring_rst_n are asynchronous active-low inputs of rop_top. Each is
+synchronized in its own domain by two registers and held for 8 more cycles,
+then passed through the spine's row stages as a synchronous reset, so it
+reaches row r after the same r + 1 stages as the dispatch records and flush
+requests. The stretch keeps every stage in reset together, so no credit or
+done report crosses from a stage that is in reset into one that is not
+(design review D7). The RTL uses synchronous resets only, because no ASAP7
+scan flop has an asynchronous reset.
+
+A reset of clk alone clears the traffic and returns the active configuration
+to its reset values. A reset of ring_clk alone returns the shadow registers
+to their reset values and leaves the active copies alone, but it is held off
+while a commit request is high and not yet acknowledged. No port accepts a
+transfer while the logic behind it is in reset. The exact effects are in the
+interface specification, section 2, and the reset distribution in the spine
+microarchitecture, section 9.
+
+5 Test modes
+============
+
+The block is full scan. Chains 4s to 4s + 3 of rop_top pass through slice s,
+and chains 32 to 39 are the spine's. The ring_clk flops of the spine form
+chain 39 alone, so that no chain crosses between the clock trees. In mode
+shift every port is timed at 50% of scan_clk. The flow's repair constraints
+leave scan_en free, so that shift paths get hold repair, and only the
+sign-off modes hold it by case analysis (design review D8). Chain order and
+lengths are given in the integration notes, section 5.
+
+6 Protocol models
+=================
+
+Two Murphi models, checked with rumur, cover the protocols of the block: one
+of the messages between spine, slices, cores and ring, and one of the
+slice's blend read-modify-write pipeline, cycle by cycle. They are in model/
+and run with make model, outside CI. Each model has switches that put back
+one fault at a time, and make model passes only when every such run fails on
+its expected property.
+
+6.1 Message model
+-----------------
+
+The message model (model/rop_messages.m) holds 2 slices, 2 slots, 2 credits,
+a 3-entry reorder queue, a blend pipeline of 2 writes, an output FIFO of 2
+lines and 2 words a slice in each slot, so a tile has 2 lines. It has every message of
+dispatch, shader responses in any order, begin, end and copy markers, slot
+done, the flush barrier, flush reads and slot reuse, and the ring with shadow
+writes, COMMIT, refusal while pending, the four-phase commit handshake and a
+reset of each domain alone at any point. The rasterizer script is three
+tiles: two quads on one word, an empty tile ended by a beat with rast_last
+alone, and one quad in the slot of the first tile. The ring host writes every
+shadow, commits, and writes once more right behind the commit.
+
+The properties are listed below. A message that its receiver's state does
+not expect fails an assertion.
+
++------------------------+---------------------------------------------------+
+| Property               | Check                                             |
++========================+===================================================+
+| Ownership              | a begin finds its slot free at the slice with no  |
+|                        | written bit left; a quad and a blend write find   |
+|                        | their slot open; no write lands in a slot that is |
+|                        | flushed; a slot holds one tile                    |
++------------------------+---------------------------------------------------+
+| Credits                | the ingress FIFO never overflows, and credits     |
+|                        | never exceed its free entries                     |
++------------------------+---------------------------------------------------+
+| Data                   | each flushed quad is its tile's clear value with  |
+|                        | the tile's quads of that word applied in order    |
++------------------------+---------------------------------------------------+
+| Order                  | lines reach L2 in tile order, and in line order   |
+|                        | within a tile                                     |
++------------------------+---------------------------------------------------+
+| One configuration      | every begin and quad of a tile sees the same      |
+| (D2)                   | active configuration in every slice, and all      |
+|                        | slices copy the same shadows in one commit        |
++------------------------+---------------------------------------------------+
+| Clear value (D3)       | unwritten pixels flush as the clear value that    |
+|                        | the tile's begin marker latched                   |
++------------------------+---------------------------------------------------+
+| Commit                 | a commit that the ring side completes was copied  |
+|                        | by every slice, unless clk was reset meanwhile    |
++------------------------+---------------------------------------------------+
+| Deadlock               | every state that has no move has all tiles at L2  |
+|                        | and the ring host finished (rumur stuck detection)|
++------------------------+---------------------------------------------------+
+
+The full script with both resets ran past five minutes, so the model runs in
+two configurations. The traffic run has the full script and no reset. The
+reset run allows one reset of each domain alone, at any point, with a script
+of two tiles (two quads on one word, then one quad in the other slice), which
+leaves out the empty tile and slot reuse under reset. Both leave out more
+than one commit in flight at once, more than two slices, and the exact
+latencies of the links, which the model treats as arbitrary delays. The
+model keeps markers in the reorder queue, in stream order, where the slice
+keeps them in a marker FIFO with their queue positions, which acts in the
+same order.
+
+6.2 Pipeline model
+------------------
+
+The pipeline model (model/rop_blend_pipeline.m) follows the stage table and
+the forwarding rules of the slice microarchitecture, section 3, one rule
+firing for each clock cycle. It holds the retire, record, hold, destination,
+product, write-back and previous-write registers, both tile-buffer macros
+with their written-bit map, the slot clear value, the slot phase, the flush
+read in its slot and the done delay line. A macro read at a word that is
+written in the same cycle gives undefined data, and any use of it fails.
+Each cycle the environment may retire a begin, end or copy marker and then a
+quad, and may drive flush_valid for a slot that has reported done.
+
+Two slots have one word each. Slot 0 goes through begin, blends, end, done,
+flush and reuse with its data tracked. Slot 1 stays open and carries blends
+to a second word whose data is not tracked, so a forwarding match against
+the wrong word shows as wrong data in slot 0. A pixel value counts the blends
+into it, so a result depends on its destination, and a second channel group,
+which the copy marker can mask, tells earlier data, the clear color and a
+blend apart. The model does not cover reset, the shaded and dispatch macros,
+or the datapath arithmetic.
+
+The properties are listed below.
+
++------------------------+---------------------------------------------------+
+| Property               | Check                                             |
++========================+===================================================+
+| Data                   | every beat in D sees the newest value of its word |
+|                        | and its written bit, or the slot's clear color    |
++------------------------+---------------------------------------------------+
+| Macro access           | no macro is read and written at one word in one   |
+|                        | cycle, and undefined read data is never used      |
++------------------------+---------------------------------------------------+
+| Read port              | blend reads only in phase 0, flush reads only in  |
+|                        | phase 1                                           |
++------------------------+---------------------------------------------------+
+| Flush                  | a flush read sees every write of the slot and its |
+|                        | written bits                                      |
++------------------------+---------------------------------------------------+
+| Blend state            | a quad blends with the state active at its retire |
++------------------------+---------------------------------------------------+
+| Deadlock               | no state without a move; the pipeline has no      |
+|                        | stall, so this only shows that no cycle blocks    |
++------------------------+---------------------------------------------------+
+
+The model runs at BLEND_PIXELS = 2, as specified, and at BLEND_PIXELS = 1,
+where a quad has four beats of one pixel and retires at least four cycles
+after the last.
+
+6.3 Results
+-----------
+
+The runs below were made with rumur 2025.02.02 at 4 threads, the verifier
+compiled with cc -O2 -mcx16.
+
++-------------------+-------------------------------------+--------------+---------+--------+
+| Run               | Configuration                       | States       | Time    | Result |
++===================+=====================================+==============+=========+========+
+| messages_traffic  | full script, no reset               | 7,699,913    | 62 s    | pass   |
++-------------------+-------------------------------------+--------------+---------+--------+
+| messages_resets   | two tiles, one reset of each domain | 15,835,383   | 138 s   | pass   |
++-------------------+-------------------------------------+--------------+---------+--------+
+| pipeline_2        | BLEND_PIXELS = 2, as specified      | 3,412,332    | 40 s    | pass   |
++-------------------+-------------------------------------+--------------+---------+--------+
+| pipeline_1_free   | BLEND_PIXELS = 1, as specified      | 574, stopped | 0 s     | fails  |
+|                   |                                     |              |         | (M1)   |
++-------------------+-------------------------------------+--------------+---------+--------+
+| pipeline_1_grid   | BLEND_PIXELS = 1, retire grid of 4  | 650,932      | 4 s     | pass   |
++-------------------+-------------------------------------+--------------+---------+--------+
+
+model/run.sh, which make model calls, builds the 23 runs four at a time and
+checks them one at a time. It took about 14 minutes, most of it in the C
+compiler.
+
+Every fault switch failed on its expected property. The faults are the
+design review's D2, D3, D5 and D7, R1 to R3 and R5, a done report before the
+slot's writes have landed, a slot freed before its last flush read, a
+commit request raised while the acknowledge of the previous one is high,
+each forwarding rule left out or reversed, a macro read not dropped on a
+write to its word, a blend state read at retire, and a done delay of 4
+cycles.
+
+6.4 Findings and decisions
+--------------------------
+
+The models forced the decisions below. Each has a line in the design review.
+
+* The commit request crosses into clk only after every shadow write taken
+  before the COMMIT write has reached its node. The model shows that the
+  delay must cover the nodes that such a word still has to pass, and fails
+  at a delay of 0. The spine waits 24 ring cycles, more than the 16 that the
+  eight slice nodes take (R1).
+* The ring side raises a new commit request only while it sees the
+  acknowledge low. Otherwise a ring reset in the return phase of one commit,
+  followed by a new commit, lets the old acknowledge complete the new commit
+  without a copy (M2).
+* A ring reset while the request is high keeps the request and the shadows
+  until the clk side acknowledges or is in reset (R3). When clk is in reset,
+  both sides end at reset values and the commit is cancelled, which the
+  model accepts.
+* After a reset of clk alone the active configuration has its reset values,
+  and a pending commit is carried out again (R5).
+* A beat with rast_last and no valid lane begins and ends an empty tile when
+  no tile is open. If it were ignored, the scheduler would wait for that
+  tile's lines forever (R2).
+* The done report of an end marker leaves only after every earlier write of
+  its slot is in the tile buffer. The slice's delay line of 7 cycles has 2
+  cycles of margin at BLEND_PIXELS = 2 (the model passes at 5 and fails at
+  4).
+* At BLEND_PIXELS = 1 the stage table admits a hazard that no forwarding
+  rule covers (M1). Quads must retire on a fixed grid of four cycles from
+  reset, so that two reads of one word are 4 or at least 8 cycles apart.
