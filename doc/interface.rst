@@ -473,7 +473,10 @@ into the active copies in clk by a commit.
 8.3 Commit
 ----------
 
-A write to COMMIT sets the pending bit at once, if it is clear. While pending
+A write to COMMIT sets the pending bit at once, if it is clear. The root
+raises a new request only while it sees the acknowledge of the last one low,
+so a ring reset during the return phase of a handshake cannot complete the
+next commit without a copy. While pending
 is set, the root refuses every write to a slice: the word leaves the root with
 write cleared and hop 15, so it returns unchanged with write 0 and hop 7, and
 no register changes. The commit request crosses into clk 24 ring cycles after

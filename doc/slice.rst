@@ -137,8 +137,11 @@ At BLEND_PIXELS = 1 the same stages hold one pixel each. Beat b is in D at
 T + 1 + b, in M at T + 2 + b and in W at T + 3 + b, and it is written at
 T + 4 + b, so pixels 0 and 1 are written into u_tile_ram_0 at T + 4 and T + 5
 and pixels 2 and 3 into u_tile_ram_1 at T + 6 and T + 7. u_shaded_ram_1 is
-read at T + 2, and the hold register serves beats 1 to 3. Quads retire at most
-once every four cycles, in phase 0.
+read at T + 2, and the hold register serves beats 1 to 3. Quads retire only on
+a fixed four-cycle grid counted from reset, in phase 0, so two reads of one
+word are 4 or at least 8 cycles apart. A free gap of 6 cycles would let the
+younger read miss the older quad's beats 2 and 3, which are then in neither
+the macro nor a forwarding register.
 
 Each beat is written back as a view of its pixels. A covered pixel carries the
 blended value in the channels set in the state's channel mask and its
@@ -187,7 +190,7 @@ The rules behind the table follow.
   The stale macro data is never used, because rule 2 applies.
 * The writes of a quad read at T - 6 or earlier have reached the macros and
   the written-bit map by the end of cycle T - 1.
-* At BLEND_PIXELS = 1 quads are at least 4 cycles apart, so rule 1 never
+* At BLEND_PIXELS = 1 quads retire on the four-cycle grid, so rule 1 never
   applies, and rule 2 covers every write that is still in flight at T.
 * No case stalls. The loop from the destination register through M, W and the
   bypass back into the destination register is two cycles long, which equals
