@@ -67,10 +67,14 @@ The table below gives what a reset of one domain alone does.
 +--------------------+-------------------------------------------------------+
 | ring_rst_n alone   | Drops ring words and returns the root and the shadow  |
 |                    | registers to their reset values. If a commit request  |
-|                    | is high, the request and every shadow register keep   |
-|                    | their values until the clk side has acknowledged the  |
-|                    | commit or is itself in reset, and only then take      |
-|                    | their reset values. The active copies are unchanged.  |
+|                    | has crossed into clk and is not yet acknowledged, the |
+|                    | ring stays in reset after ring_rst_n rises, dropping  |
+|                    | every word, and the request and every shadow register |
+|                    | keep their values until the clk side has acknowledged |
+|                    | the commit or is itself in reset. Only then do they   |
+|                    | take their reset values and the reset ends. A commit  |
+|                    | still in its 24-cycle wait is dropped. The active     |
+|                    | copies are unchanged.                                 |
 +--------------------+-------------------------------------------------------+
 
 While a domain is in reset, every port behind it refuses transfers: rast_ready,
@@ -79,7 +83,8 @@ done report is sent, and ring words are dropped. A reset of clk assumes that
 the rasterizer, the tile list, the shader cores and the L2 port are reset with
 it, so no response is expected for a request made before it. The first cycle
 after a reset ends is an ordinary cycle: a port that shows ready in it
-accepts the beat.
+accepts the beat. Software learns that a ring reset has ended when a word
+that it sends is answered.
 
 3 rop_top ports
 ===============
