@@ -15,6 +15,7 @@ all: bench
 # ----------------------------------------------------------------------------
 -include tools/flow.mk
 -include tools/top.mk
+-include tools/checks.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
