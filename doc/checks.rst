@@ -1,0 +1,289 @@
+..  ---------------------------------------------------------------------------
+..  checks.rst : the project's own checks, limits and results
+..  ---------------------------------------------------------------------------
+
+=================================
+Damghan ROP own checks
+=================================
+
+1 Checks
+========
+
+The sign-off command judges function, timing, layout and power at each level.
+A few targets of the specification lie outside what it measures, and the
+project checks them with short scripts of its own. Each check reads a
+layout, a netlist, a log or a sign-off report, prints its figure and its
+limit, and ends with exit 0 on a pass and 1 on a miss. The scripts end with
+exit 2 when an input is missing or cannot be read, and the simulator with
+exit 1. A check that cannot run therefore never passes.
+
+The checks are listed below, each with the document that gives its limit.
+The make targets are defined in the make include of the checks, which the
+root Makefile includes.
+
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Check                 | Make target          | Limit                        | Source of the limit                       |
++=======================+======================+==============================+===========================================+
+| Four-state simulation | checks-fourstate     | no unknown control output    | Damghan ROP design review, D5; Damghan    |
+|                       |                      | after reset, no unknown bit  | ROP interface specification, section 2    |
+|                       |                      | in a valid L2 line           |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Scan shift, slice     | checks-scan-slice    | 4 chains shift with their    | Damghan ROP specification, section 5;     |
+|                       |                      | recorded length, inversion   | Damghan ROP integration notes, section 5  |
+|                       |                      | and flop order               |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Scan shift, top       | checks-scan-top      | 40 chains shift with their   | Damghan ROP specification, section 5;     |
+|                       |                      | recorded length and          | Damghan ROP integration notes, section 5  |
+|                       |                      | inversion                    |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Slice utilization     | checks-utilization   | 53% target, window 52% to    | Damghan ROP specification, section 2.6    |
+|                       |                      | 58%                          |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Vt mix                | checks-vt-mix        | SLVT at most 32% of the      | the specification's target                |
+|                       |                      | cells at each level          |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Channels              | checks-channels      | at most 10 um between slice  | Damghan ROP specification, section 3      |
+|                       |                      | rows                         |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Port register clock   | checks-port-clock    | skew at most 60 ps at each   | rop_slice port budgets, section 1         |
+|                       |                      | level and between slice and  |                                           |
+|                       |                      | spine registers              |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Flush latency         | checks-flush-latency | equal for all slices, at     | Damghan ROP specification, section 2.4    |
+|                       |                      | most 10 cycles               |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Static IR drop        | checks-ir-drop       | slice plus top at most 3% on | Damghan ROP specification, section 2.7    |
+|                       |                      | each rail                    |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
+
+``make checks`` runs all of them and lists those that failed, and
+``make checks-selftest`` runs each on a bad input that it must fail on
+(section 4). Neither target builds a layout. Each reads what the flows have
+left under build/, so the flows must have run first.
+
+2 Simulation checks
+===================
+
+2.1 Four-state simulation
+-------------------------
+
+rop_fourstate_tb drives rop_top from the all-unknown start of the
+four-state simulator, with no register initialized. Both resets are held
+from time zero, rst_n for 30 clk cycles and ring_rst_n for 14 ring_clk
+cycles, as in the main testbench. A configuration with partial channel
+masks is then committed over the ring, and six tiles of sparse, random
+coverage and random blend states follow. Six tiles over four slots reuse
+two slots, so first writes land both on words never written since reset
+and on words of an earlier tile. The shader cores answer with random
+latency and single-cycle drops of ready, and l2_ready drops in the same way.
+The testbench reuses the stimulus package, the shader core, the L2 port and
+the ring driver of the main testbench, and their own checks count too.
+
+From the first clk edge that samples rst_n high, every edge checks that
+rast_ready, tile_ready, l2_valid, every sh<s>_req_valid and sh<s>_rsp_ready
+and all of scan_out are 0 or 1, and that l2_addr and l2_data have no
+unknown bit while l2_valid is high. From the first ring_clk edge that
+samples ring_rst_n high, bit 43 of ring_out (the ring word's valid bit) is
+checked the same way. The run fails unless all 384 lines of the six tiles
+leave the L2 port.
+
+The check runs on the RTL alone. The routed netlists are left out, and
+their chains are covered by the scan shift check. In the RTL scan_out is
+tied low, because the chains are stitched in the layout, so its part of the
+check holds trivially. Data outputs other than l2_data, such as
+sh<s>_req_record, are not checked for unknowns, and the main testbench
+compares them where they matter.
+
+2.2 Scan shift simulation
+-------------------------
+
+The scan shift testbenches simulate the routed netlists with the kit's cell
+models. The kit has Verilog models for its RVT cells only. Before each run a
+script writes an LVT and an SLVT module for every RVT model, with the same
+ports, that instantiates the RVT one. The wrappers are written under
+build/ and are never committed. The register files use the project's own
+models, and the simulation runs without specify blocks, so it is a zero-delay
+check of connections and inversions. Shift timing is left to the sign-off
+command's hold check in mode shift.
+
+rop_slice_scan_tb drives scan_clk onto both clock pins of rop_slice with
+scan_en high. rop_top_scan_tb drives scan_clk with test_mode and scan_en
+high, and holds clk and ring_clk low. Every scan input then takes a
+pseudo-random bit stream. After n rising edges, the output of a chain of L
+flops must show the bit applied before edge n - L + 1, inverted when L is
+odd, since every SDFH flop has a QN output only. Each chain is compared for
+at least 256 cycles after it has filled, and a chain that is cut, shorter
+or longer fails on an unknown or a wrong bit.
+
+The chain lengths come from the chain record that the slice flow writes at
+placement and from the chain lines of the top's stitching log. Chains 4s to
+4s + 3 of rop_top run through slice s alone, so they take the slice's
+lengths. The slice's lockup latch adds no cycle and no inversion. After
+the longest chain has filled, a probe module generated from the slice's
+chain record reads every slice scan flop in 16 consecutive cycles and
+checks that each holds the bit of its recorded chain and position. At the
+top it probes the slice flops of all eight instances. The spine's chain
+order is not recorded, so its flops are checked only through the length
+and inversion of chains 32 to 39.
+
+3 Target checks
+===============
+
+3.1 Slice utilization
+---------------------
+
+The slice's routed DEF gives the area of the standard cells, taps and
+macros, without fill and decap cells, over the core, which is the bounding
+box of the rows. The limit is the specification's 53% with the window of
+the placement check, 1 point below and 5 points above, because hold repair
+and port buffers add cells after the outline is fixed.
+
+3.2 Vt mix
+----------
+
+The share of SLVT cells among the standard cells of each routed DEF, taps,
+fill and decap cells left out, must not exceed 32%. The top counts only its
+own cells, and each slice instance counts at the slice level.
+
+3.3 Channels
+------------
+
+The top's routed DEF and the slice's LEF give the box of each of the eight
+rop_slice instances. A channel is the gap between a slice and the next one
+below it in the same column, and each of the six must be between 0 and 10
+um. The spine between the two columns is reported and not judged.
+
+3.4 Port register clock
+-----------------------
+
+A timing session in the place-and-route tool reads the routed database of
+each level with its extracted parasitics, the functional constraints and
+the slow libraries, and propagates the clocks. A port register is a
+register whose data pin is reached from an input port, or whose clock pin
+starts a path to an output port. Clock, scan and test ports are left out,
+and at the top so are the asynchronous resets. The figures are the late
+clock arrival at the port registers of clk (insertion delay, least, mean
+and most) and their spread (skew). The slice port budgets keep 60 ps of
+skew between slice and spine registers, and that is the limit for the
+skew at each level and between the levels.
+
+Between the levels, a slice's port registers see the arrival at the
+instance's clk pin plus the slice's own insertion delay at its port
+registers, taken from the slice's run of the same check. The spine
+registers that face a slice are the clk registers on paths to and from its
+pins. The skew between them is the larger of the latest spine arrival less
+the earliest slice arrival and the reverse. ring_clk figures are printed but
+not judged, because the ring ports have half the 10 ns ring period.
+
+The session uses the slow corner alone and the late arrival, with its 5%
+derate, at every register. It does not use the sign-off report's
+clock_skew_ns, clock_latency_ns and port_skew_ns, which measure each level
+on its own and take the mean of early and late arrival.
+
+3.5 Flush latency
+-----------------
+
+The workload run of the main testbench prints the largest flush latency of
+each slice as measured by the latency monitor in the gather unit. The check
+runs the workload in the four-state simulator, or reads the log of a
+sign-off bench run named by CHECKS_WORKLOAD_LOG, and requires a passing run
+in which all eight figures are equal and at most 10 cycles.
+
+3.6 Static IR drop
+------------------
+
+The drops of the two levels add along the path from a bump to a slice
+cell. The check takes the newest sign-off report of each level that holds
+the figure ir_drop_pct, reads the drop of VDD and of VSS from its items, and
+adds the two levels' drops of each rail. Each sum must be at most 3%. Where
+a report gives no drop for a net, the level's worst net stands in for it.
+When either level has no such report, the check fails and says which one
+is missing.
+
+4 Bad inputs
+============
+
+``make checks-selftest`` writes one bad input for each check and requires
+each check to end with exit 1 and a line that reports the miss. The inputs
+are listed below. The generators are kept under tests/cases.
+
++-----------------------+---------------------------------------------------+----------------------------------+
+| Check                 | Bad input                                         | Generator                        |
++=======================+===================================================+==================================+
+| Four-state simulation | RTL copy without the reset of sh_req_valid in     | make_fault_rtl.py unreset        |
+|                       | rop_reorder                                       |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Four-state simulation | RTL copy whose blend reads the stored word of an  | make_fault_rtl.py stale_read     |
+|                       | unwritten pixel instead of the clear value (D5)   |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Scan shift            | routed slice netlist with the scan input of the   | make_cut_scan_netlist.py         |
+|                       | middle flop of chain 2 left open                  |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Slice utilization     | 100 x 100 um slice core with one macro and 20     | make_target_cases.py             |
+|                       | cells                                             |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Vt mix                | 5 SLVT cells of 10                                | make_target_cases.py             |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Channels              | slice rows 90 um apart, channels of 12.24 um      | make_target_cases.py             |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Port register clock   | slice insertion delay of 400 to 410 ps against    | make_target_cases.py             |
+|                       | the routed top                                    |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Flush latency         | slice 5 at 10 cycles, the others at 9             | make_target_cases.py             |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Static IR drop        | 0.4% in the slice and 2.8% in the top             | make_target_cases.py             |
++-----------------------+---------------------------------------------------+----------------------------------+
+
+Every check failed on its bad input. The four-state run without the reset
+reported sh<s>_req_valid unknown in all eight slices from the first edge
+after rst_n rose. With the stale destination read, the first line of the
+first tile after reset left the L2 port with unknown pixels, and the
+testbench counted 440 unknown events. The scan run found 257 of the 257 compared bits of chain 2
+wrong, the first of them unknown.
+
+5 Results
+=========
+
+The figures below come from one run of ``make checks`` on the routed slice
+(final stage, 3,618 scan flops) and the routed top (final stage) in the
+build tree, with seed 1.
+
++-----------------------+-----------------------------------------------------+---------+
+| Check                 | Figure                                              | Result  |
++=======================+=====================================================+=========+
+| Four-state simulation | 2,633 clk and 297 ring_clk cycles checked, 384      | pass    |
+|                       | lines, no unknown                                   |         |
++-----------------------+-----------------------------------------------------+---------+
+| Scan shift, slice     | chains of 905, 905, 904 and 904 flops, 3,618 flops  | pass    |
+|                       | at their recorded position                          |         |
++-----------------------+-----------------------------------------------------+---------+
+| Scan shift, top       | 32 slice chains as above, spine chains of 1,452     | pass    |
+|                       | (six), 1,448 and 188 flops, 28,944 slice flops at   |         |
+|                       | their recorded position                             |         |
++-----------------------+-----------------------------------------------------+---------+
+| Slice utilization     | 55.8% of 98.928 x 77.760 um                         | pass    |
++-----------------------+-----------------------------------------------------+---------+
+| Vt mix                | slice 0.0%, top 4.0% SLVT                           | pass    |
++-----------------------+-----------------------------------------------------+---------+
+| Channels              | six channels of 8.64 um, spine 40.01 um             | pass    |
++-----------------------+-----------------------------------------------------+---------+
+| Port register clock   | slice 10.2 ps over 356 registers (insertion 156.4   | pass    |
+|                       | ps), top 35.1 ps over 790 (530.8 ps), slice to      |         |
+|                       | spine 37.7 ps at u_slice_2                          |         |
++-----------------------+-----------------------------------------------------+---------+
+| Flush latency         | 9 cycles in every slice                             | pass    |
++-----------------------+-----------------------------------------------------+---------+
+| Static IR drop        | no figure of either level                           | fail    |
++-----------------------+-----------------------------------------------------+---------+
+
+The IR drop check fails because no sign-off layout run of either level had
+written ir_drop_pct at the time of the run. An earlier sign-off layout run
+of the slice, on the routed slice before its last rebuild, gave 0.412% on
+VDD and 0.611% on VSS, and the VSS figure is above the slice's 0.5% share,
+which the sign-off command reports at its own level. No sign-off layout run
+of rop_top has given a figure yet.
+
+The top in this run was routed against the slice abstract of the earlier
+slice build, while the slice netlist, DEF and database came from its last
+build. Both scan checks and the port register check were run on that
+pairing.
