@@ -30,5 +30,8 @@ specification is binding for ports, records, registers and ordering rules.
 +---------------------+-------------------------------------------+----------------------------------------+
 | verification.rst    | Damghan ROP verification                  | testbench, reference model, runs       |
 +---------------------+-------------------------------------------+----------------------------------------+
+| checks.rst          | Damghan ROP own checks                    | four-state, scan shift and layout      |
+|                     |                                           | target checks                          |
++---------------------+-------------------------------------------+----------------------------------------+
 | design_review.rst   | Damghan ROP design review                 | findings, fixes and covers             |
 +---------------------+-------------------------------------------+----------------------------------------+
