@@ -9,6 +9,7 @@ SLICE          ?= rop_slice
 SLICE_BUILD    ?= $(BUILD)/$(SLICE)
 SLICE_FLOW     := flow/slice
 SLICE_SDC      := constraints/$(SLICE)_func.sdc
+SLICE_SHIFT    := constraints/$(SLICE)_shift.sdc
 SLICE_DESIGN   := designs/$(SLICE).json
 SLICE_PYTHON   ?= python3
 SLICE_RTL      ?= $(shell $(SLICE_PYTHON) -c 'import json, sys; \
@@ -34,6 +35,7 @@ LAYPNR_VERSION  := $(shell laypnr --version 2>/dev/null)
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 .PHONY: slice-synth slice-floorplan slice-taps slice-grid slice-pins slice-scan slice-place \
+        slice-cts slice-groute slice-route slice-final slice-gds slice-final-eqcheck \
         slice-eqcheck slice-check slice-early ci-slice slice-stamps-force
 
 # ----------------------------------------------------------------------------
@@ -73,7 +75,8 @@ slice-synth: $(SLICE_NETLIST)
 # Layout stages
 # ----------------------------------------------------------------------------
 # $(call layout_stage,stage,script,input database or netlist,further inputs)
-SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl $(SLICE_SDC)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl tools/worst_paths.tcl $(SLICE_SDC) \
+                $(SLICE_SHIFT)
 
 define layout_stage
 $(SLICE_BUILD)/$(1)/inputs.sha256: slice-stamps-force $(3)
@@ -82,7 +85,7 @@ $(SLICE_BUILD)/$(1)/inputs.sha256: slice-stamps-force $(3)
 $(SLICE_BUILD)/$(1)/$(SLICE).odb: $(SLICE_BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
 	@start=$$$$(date +%s); \
-	STAGE_OUT=$$(@D) STAGE_SDC=$(SLICE_SDC) \
+	STAGE_OUT=$$(@D) STAGE_SDC=$(SLICE_SDC) STAGE_SHIFT_SDC=$(SLICE_SHIFT) \
 	  $(if $(filter %.v,$(3)),STAGE_NETLIST=$(3),STAGE_IN=$(3)) \
 	  laypnr -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/$(2).tcl > $$(@D)/$(1).log 2>&1 \
 	  || { rm -f $$@; tail -n 30 $$(@D)/$(1).log; exit 1; }; \
@@ -96,7 +99,12 @@ $(eval $(call layout_stage,taps,taps,$(SLICE_BUILD)/floorplan/$(SLICE).odb))
 $(eval $(call layout_stage,grid,grid,$(SLICE_BUILD)/taps/$(SLICE).odb))
 $(eval $(call layout_stage,pins,pins,$(SLICE_BUILD)/grid/$(SLICE).odb))
 $(eval $(call layout_stage,scan,scan,$(SLICE_BUILD)/pins/$(SLICE).odb))
-$(eval $(call layout_stage,place,place,$(SLICE_BUILD)/scan/$(SLICE).odb))
+$(eval $(call layout_stage,place,place,$(SLICE_BUILD)/scan/$(SLICE).odb,$(SLICE_FLOW)/stitch.tcl))
+
+$(eval $(call layout_stage,cts,cts,$(SLICE_BUILD)/place/$(SLICE).odb))
+$(eval $(call layout_stage,groute,groute,$(SLICE_BUILD)/cts/$(SLICE).odb))
+$(eval $(call layout_stage,route,route,$(SLICE_BUILD)/groute/$(SLICE).odb))
+$(eval $(call layout_stage,final,final,$(SLICE_BUILD)/route/$(SLICE).odb))
 
 SLICE_PLACED_DEF := $(SLICE_BUILD)/place/$(SLICE).def
 SLICE_PLACED_V   := $(SLICE_BUILD)/place/$(SLICE).v
@@ -104,33 +112,85 @@ SLICE_PLACED_V   := $(SLICE_BUILD)/place/$(SLICE).v
 $(SLICE_PLACED_DEF) $(SLICE_PLACED_V): $(SLICE_BUILD)/place/$(SLICE).odb ;
 
 # ----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# GDS and picture of the routed slice
+# ----------------------------------------------------------------------------
+# KLayout merges the cells' layouts into the routed DEF. The register files
+# have no layout and stay empty cells, which sign-off takes as black boxes.
+SLICE_FINAL    := $(SLICE_BUILD)/final
+SLICE_GDS      := $(SLICE_FINAL)/$(SLICE).gds
+SLICE_PICTURE  := runs/$(SLICE)_layout.png
+PICTURE_PIXELS ?= 420
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS     := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+SLICE_CELL_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+PYTHON_EXE     ?= python3
+
+$(SLICE_FINAL)/$(SLICE).def $(SLICE_FINAL)/$(SLICE).v: $(SLICE_FINAL)/$(SLICE).odb ;
+
+$(SLICE_FINAL)/gds.sha256: slice-stamps-force $(SLICE_FINAL)/$(SLICE).def
+	$(call content_stamp,$(SLICE_FINAL)/$(SLICE).def scripts/def_to_gds.py,$(SLICE_LEFS) $(SLICE_CELL_GDS))
+
+$(SLICE_GDS): $(SLICE_FINAL)/gds.sha256
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/def_to_gds.py --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) \
+	  --gds $(SLICE_CELL_GDS) --allow-empty 'fakeregfile_.*' $(SLICE_FINAL)/$(SLICE).def $@ \
+	  > $(SLICE_FINAL)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(SLICE_FINAL)/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_FINAL)/runtime.txt
+	@cat $(SLICE_FINAL)/gds.log
+
+$(SLICE_FINAL)/picture.sha256: slice-stamps-force $(SLICE_FINAL)/$(SLICE).def
+	$(call content_stamp,$(SLICE_FINAL)/$(SLICE).def scripts/layout_picture.tcl,$(PICTURE_PIXELS))
+
+$(SLICE_PICTURE): $(SLICE_FINAL)/picture.sha256
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
+	  PICTURE_DEF=$(SLICE_FINAL)/$(SLICE).def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_PIXELS) \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(SLICE_FINAL)/picture.log 2>&1 \
+	  || { tail -n 20 $(SLICE_FINAL)/picture.log; exit 1; }
+	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
+	if [ $$size -ge 300000 ]; then echo "$@ is over 300 kB"; rm -f $@; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed and routed netlists with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through links, and build/ is one, so the job runs in
 # the resolved folder with its inputs one folder below. Scan outputs leave
 # both sides, since the chains are stitched after synthesis.
-SLICE_EQ := $(SLICE_BUILD)/eqcheck
-
-$(SLICE_EQ)/inputs.sha256: slice-stamps-force $(SLICE_PLACED_V) $(SLICE_NETLIST)
-	$(call content_stamp,$(SLICE_RTL) $(SLICE_PLACED_V) $(SLICE_NETLIST) \
+# $(call equivalence,folder,netlist)
+define equivalence
+$(1)/inputs.sha256: slice-stamps-force $(2) $(SLICE_NETLIST)
+	$$(call content_stamp,$(SLICE_RTL) $(2) $(SLICE_NETLIST) \
 	  tools/eqcheck/$(SLICE).yaml tools/eqcheck/strip_ports.py,$(GATESYN_VERSION) $(EQCHECK_VERSION))
 
-$(SLICE_EQ)/passed: $(SLICE_EQ)/inputs.sha256
-	@rm -rf $@ $(@D)/in && mkdir -p $(@D)/in
+$(1)/passed: $(1)/inputs.sha256
+	@rm -rf $$@ $$(@D)/in && mkdir -p $$(@D)/in
 	@gatesyn ref --top $(SLICE) $(addprefix --lib ,$(SLICE_LIBERTY)) --remove-port scan_out \
-	  --findings $(@D)/in/findings.txt -o $(@D)/in/reference.v $(SLICE_RTL) > $(@D)/reference.log 2>&1 \
-	  || { tail -n 20 $(@D)/reference.log; exit 1; }
-	@$(SLICE_PYTHON) tools/eqcheck/strip_ports.py $(SLICE_PLACED_V) $(SLICE) scan_out > $(@D)/in/$(SLICE).v
-	@cp -r $(SLICE_BUILD)/synth/stages $(@D)/in/stages
+	  --findings $$(@D)/in/findings.txt -o $$(@D)/in/reference.v $(SLICE_RTL) > $$(@D)/reference.log 2>&1 \
+	  || { tail -n 20 $$(@D)/reference.log; exit 1; }
+	@$(SLICE_PYTHON) tools/eqcheck/strip_ports.py $(2) $(SLICE) scan_out > $$(@D)/in/$(SLICE).v
+	@cp -r $(SLICE_BUILD)/synth/stages $$(@D)/in/stages
 	@sed "s|@LIBERTY@|$(subst $(slice_space),$(slice_comma)$(slice_space),$(patsubst %,'%',$(SLICE_LIBERTY)))|" \
-	  tools/eqcheck/$(SLICE).yaml > $(@D)/job.yaml
-	@start=$$(date +%s); \
-	cd "$$(readlink -f $(@D))"; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
-	echo "eqcheck: exit $$status, $$(( $$(date +%s) - start )) s" | tee runtime.txt; \
+	  tools/eqcheck/$(SLICE).yaml > $$(@D)/job.yaml
+	@start=$$$$(date +%s); \
+	cd "$$$$(readlink -f $$(@D))"; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$$$?; \
+	echo "eqcheck: exit $$$$status, $$$$(( $$$$(date +%s) - start )) s" | tee runtime.txt; \
 	grep -h "Verdict" run.log || tail -n 20 run.log; \
-	if [ $$status -ne 0 ]; then exit 1; fi; touch passed
+	if [ $$$$status -ne 0 ]; then exit 1; fi; touch passed
+endef
+
+SLICE_EQ       := $(SLICE_BUILD)/eqcheck
+SLICE_FINAL_EQ := $(SLICE_BUILD)/final_eqcheck
+$(eval $(call equivalence,$(SLICE_EQ),$(SLICE_PLACED_V)))
+$(eval $(call equivalence,$(SLICE_FINAL_EQ),$(SLICE_FINAL)/$(SLICE).v))
 
 slice-eqcheck: $(SLICE_EQ)/passed
+slice-final-eqcheck: $(SLICE_FINAL_EQ)/passed
+
+# ----------------------------------------------------------------------------
+# Routed slice, GDS, picture and proof
+# ----------------------------------------------------------------------------
+slice-gds: $(SLICE_GDS) $(SLICE_PICTURE) $(SLICE_FINAL_EQ)/passed
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
