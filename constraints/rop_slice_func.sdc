@@ -32,12 +32,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # and the clock gates' test enables.
 if {![info exists free_scan_en]} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # With scan_en free, the flow also times the scan ports from clk into the
-  # ring_clk flops and clock gates. They hold still in this mode, so they are
-  # bounded like a crossing, and shift mode times them against scan_clk.
-  set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -93,6 +87,13 @@ set_input_delay  {*}$clk_outside -max 588 $scan_inputs
 set_input_delay  {*}$clk_outside -min 0   $scan_inputs
 set_output_delay {*}$clk_outside -max 588 $scan_outputs
 set_output_delay {*}$clk_outside -min 0   $scan_outputs
+
+# The first scan chain starts on ring_clk flops, and with scan_en free the
+# flow also reaches the ring_clk flops and clock gates from scan_en. Both
+# stand still in this mode and shift mode times them against scan_clk, so
+# here they are bounded like a crossing.
+set_max_delay 1176 -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
+set_false_path -hold -from $scan_inputs -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
 # Crossings between ring_clk and clk

@@ -264,7 +264,7 @@ set plain {}
 set unhooked {}
 foreach inst $cells {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getName] eq $scan_lockup} continue
   if {[$master findMTerm SE] eq "NULL" || [$master findMTerm SI] eq "NULL"} {
     lappend plain [$inst getName]
     continue
@@ -301,6 +301,154 @@ verdict scan_flops \
   [format "%d scan flops for %d synthesized flops, %d without a twin, %d with SE or SI loose%s" \
     $scan_flops $synthesized [llength $plain] [llength $unhooked] \
     [expr {[llength $unhooked] ? ", such as [lindex $unhooked 0]" : ""}]]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced from its scan_in port through buffers and inverters
+# to a flop's SI or a lockup latch's D, and on from the flop's QN or the
+# latch's Q, until it reaches its scan_out port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return "none"
+}
+
+# The next chain element on a net: {kind object} of a scan input, a latch
+# input or the port, through buffers and inverters.
+proc chain_next {net port} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $port} {
+        lappend found [list port $term]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$cell getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $cell]
+      } elseif {$master eq $::scan_lockup && $pin eq "D"} {
+        lappend found [list latch $cell]
+      } elseif {[string match {[BI][UN][FV]*} $master]} {
+        lappend nets [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc barred_end {name} {
+  foreach pattern $::scan_last_barred {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain_faults {}
+set lengths {}
+set lockups 0
+set chained [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_term  [$block findBTerm "$scan_in_port\[$chain\]"]
+  set out_name "$scan_out_port\[$chain\]"
+  if {$in_term eq "NULL" || [$block findBTerm $out_name] eq "NULL"} {
+    lappend chain_faults "chain $chain has no ports"
+    continue
+  }
+  set net [$in_term getNet]
+  set flops 0
+  set last ""
+  set last_domain ""
+  set latch_domain ""
+  set ended 0
+  while {!$ended} {
+    set next [chain_next $net $out_name]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain breaks after $flops flops ([llength $next] next elements)"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    switch $kind {
+      port {
+        set ended 1
+      }
+      latch {
+        incr lockups
+        set latch_domain [clock_domain $object]
+        set net [[$object findITerm Q] getNet]
+      }
+      flop {
+        if {[dict exists $chained [$object getName]]} {
+          lappend chain_faults "chain $chain meets [$object getName] twice"
+          break
+        }
+        dict set chained [$object getName] $chain
+        set domain [clock_domain $object]
+        if {$last_domain ne "" && $domain ne $last_domain && $latch_domain ne $last_domain} {
+          lappend chain_faults "chain $chain goes from $last_domain to $domain at [$object getName] without a lockup latch"
+        }
+        set last_domain $domain
+        set latch_domain ""
+        set last $object
+        incr flops
+        set net [[$object findITerm QN] getNet]
+      }
+    }
+  }
+  if {$ended && $last ne "" && [barred_end [$last getName]]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $flops
+}
+
+set unchained 0
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+  }
+}
+if {$unchained} {
+  lappend chain_faults "$unchained scan flops in no chain"
+}
+if {[llength $lengths] == $scan_chains} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > $scan_balance * $longest} {
+    lappend chain_faults "lengths $lengths differ by more than [expr {round(100 * $scan_balance)}]%"
+  }
+}
+verdict scan_chains [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "$scan_chains chains of [join $lengths {, }] flops, $lockups lockup latches"}]
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -13,6 +13,11 @@ buffer_ports -inputs -outputs
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------------------
+# Scan chains and scan enable tree
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] stitch.tcl]
 save_stage global
 
 # ----------------------------------------------------------------------------
@@ -46,21 +51,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_ou
 # ----------------------------------------------------------------------------
 # Worst paths by register
 # ----------------------------------------------------------------------------
-# Every register bus within 150 ps of failing, with the time that its worst
-# path spends in logic, buffers and wire, so the RTL owners see the unit.
-report_failing_paths -format tsv -slack_max 150 -file $stage_out/worst.tsv
-set worst [open $stage_out/worst.tsv]
-gets $worst header
-set columns [split $header \t]
-puts [format "%-44s %-44s %7s %6s %6s %6s %6s" end start slack logic buffer wire um]
-for {set line 0} {$line < 15 && [gets $worst row] >= 0} {incr line} {
-  foreach name $columns value [split $row \t] {
-    set field($name) $value
-  }
-  puts [format "%-44s %-44s %7s %6s %6s %6s %6s" $field(register) $field(start_register) \
-    $field(slack) $field(logic) $field(buffer) $field(wire) $field(distance)]
-}
-close $worst
+report_worst_paths $stage_out/worst.tsv
 
 save_stage $design
 write_verilog $stage_out/$design.v

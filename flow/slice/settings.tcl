@@ -20,6 +20,9 @@ set slow_libs        [list \
   $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $platform/lib/NLDM/fakeregfile_64x64.lib \
   $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+# The register files have a typical view only, which serves both corners.
+set fast_libs        [string map {_SS_ _FF_} $slow_libs]
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 
 # ----------------------------------------------------------------------------
@@ -75,6 +78,7 @@ set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set tap_reach        30
 set grid_pin_layer   M6
+set macro_strap_step 1.08
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -84,11 +88,72 @@ set scan_swap        {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                       DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
                       DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 
+# Chains run through the ring_clk flops first and then the clk flops, so at
+# most one chain changes domain, through a lockup latch. No chain may end on
+# the first stage of a synchronizer.
+set scan_chains      4
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_domains     {ring_clk clk}
+set scan_balance     0.10
+set scan_band        4.32
+set scan_lockup      DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_last_barred {*.stage_1 *.stage_1$*}
+set scan_en_buffer   BUFx4_ASAP7_75t_L
+set scan_en_fanout   32
+
 # ----------------------------------------------------------------------------
 # Routing and placement
 # ----------------------------------------------------------------------------
 set signal_layers    M2-M6
 set clock_layers     M4-M6
+set bottom_layer     M2
 set top_layer        M6
 set place_density    0.60
 set place_seed       1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A leaf cluster of 24 flops loads its buffer with about 11 fF of clock pins
+# and 2 fF of wire. BUFx6f drives that at the slow corner with a 27 ps edge
+# and 25 ps of delay, where BUFx4f gives 38 ps. BUFx12f drives the trunks,
+# about 46 fF across the slice, with a 54 ps edge. A 60 ps aim at the slow
+# corner keeps the typical edge well inside sign-off's 60 ps. Buffers rather
+# than inverters keep the gated branches on the same edge as the rest.
+set macro_clock_pins {rclk wclk}
+set clock_wire_layer M5
+set cts_buffers      {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_span 20
+set cts_max_skew     30
+set cts_max_slew     60
+
+# Each register file's rclk and wclk load 25 fF each. BUFx12f drives the
+# pair with a 54 ps edge at the slow corner.
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Stages from the clock tree on time both corners in both modes. Hold keeps
+# 10 ps in hand for extraction and for the top's flat timing, which read
+# block hold a few ps worse than the block alone.
+set corner_names     {slow fast}
+set setup_margin     10
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at the slow corner is no worse than route_gate_wns.
+set route_adjustment 0.25
+set pin_column_layer M5
+set pin_column_keep  0.048
+set route_gate_wns   -24
+set fill_cells       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                      DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                      FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -17,6 +17,7 @@ FAULTS = {
     "macro_orientation": "u_dispatch_ram turned from MY (FN) to R0 (N)",
     "pin_sides": "sh_req_valid moved to the spine (east) edge",
     "scan_flops": "SE of the first three scan flops left unconnected",
+    "scan_chains": "SI of one scan flop left unconnected, which breaks its chain",
 }
 
 
@@ -50,6 +51,10 @@ def main():
             lines[number] = re.sub(r"\( -?\d+ (-?\d+) \)", lambda m: f"( {die_width - 35} {m.group(1)} )", line)
             in_pin = False
             done.add("pin_sides")
+            continue
+        if "scan_chains" not in done and re.search(r"\( \S+ SI \)", line):
+            lines[number] = re.sub(r" \( \S+ SI \)", "", line, count=1)
+            done.add("scan_chains")
             continue
         if loose < 3 and re.search(r"\( \S+ SE \)", line):
             lines[number] = re.sub(r" \( \S+ SE \)", "", line, count=1)
