@@ -14,6 +14,7 @@ OPENROAD       ?= openroad
 TOP_DIR        := $(BUILD)/rop_top
 TOP_STAMPS     := $(TOP_DIR)/stamps
 TOP_SDC        := constraints/rop_top_func.sdc
+TOP_SHIFT_SDC  := constraints/rop_top_shift.sdc
 TOP_SETUP      := flow/top/setup.tcl
 TOP_VERSIONS   := $(shell $(LAYPNR) --version 2>/dev/null; $(GATESYN) --version 2>/dev/null)
 TOP_DESIGN     := designs/rop_top.json
@@ -23,14 +24,19 @@ TOP_RTL        ?= $(shell python3 -c 'import json, sys; \
 # ----------------------------------------------------------------------------
 # Slice abstract
 # ----------------------------------------------------------------------------
-# The abstract is written from the slice's placed database until the routed
-# one exists. The tree flag must follow the stage that the database comes from.
-SLICE_ABSTRACT_FROM ?= $(BUILD)/rop_slice/place/rop_slice.odb
-SLICE_ABSTRACT_TREE ?= 0
+# The abstract is written from the slice's routed database once it exists, and
+# from its placed one before. The tree flag must follow the stage that the
+# database comes from, because a view without a tree has no insertion delay
+# and carries the whole clock net's load on its clock pins.
+SLICE_FINAL_DB      := $(BUILD)/rop_slice/final/rop_slice.odb
+SLICE_ABSTRACT_FROM ?= $(if $(wildcard $(SLICE_FINAL_DB)),$(SLICE_FINAL_DB),$(BUILD)/rop_slice/place/rop_slice.odb)
+SLICE_ABSTRACT_TREE ?= $(if $(wildcard $(SLICE_FINAL_DB)),1,0)
 SLICE_ABSTRACT_DIR  ?= $(BUILD)/rop_slice/abstract
 SLICE_ABSTRACT_SDC  := constraints/rop_slice_func.sdc
 SLICE_LEF           := $(SLICE_ABSTRACT_DIR)/rop_slice.lef
 SLICE_LIB_SS        := $(SLICE_ABSTRACT_DIR)/rop_slice_SS.lib
+SLICE_LIB_FF        := $(SLICE_ABSTRACT_DIR)/rop_slice_FF.lib
+SLICE_LATENCY       := $(SLICE_ABSTRACT_DIR)/rop_slice_SS.latency
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,9 +47,13 @@ SLICE_LIB_SS        := $(SLICE_ABSTRACT_DIR)/rop_slice_SS.lib
 top-stamp-force:
 
 # Inputs that are built here come first, as order-only prerequisites, so that
-# the stamp reads them once they are up to date.
+# the stamp reads them once they are up to date. The slice's own databases and
+# GDS are read as they stand and never built from here, because the slice
+# flow may be running beside the top's.
+TOP_READ_ONLY = $(BUILD)/rop_slice/final/% $(BUILD)/rop_slice/place/%
+
 define top_stamp_rule
-$(TOP_STAMPS)/$(1).sum: top-stamp-force | $(filter $(BUILD)/%,$(2))
+$(TOP_STAMPS)/$(1).sum: top-stamp-force | $(filter-out $(TOP_READ_ONLY),$(filter $(BUILD)/%,$(2)))
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3) $(TOP_VERSIONS)'; } > $$@.new || { rm -f $$@.new; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
@@ -56,8 +66,10 @@ define top_stage
 	@rm -f $(TOP_DIR)/$(1)/rop_top.odb $(TOP_DIR)/$(1)/rop_top.def
 	@echo "top $(1)"
 	@start=$$(date +%s); \
-	STAGE_OUT=$(TOP_DIR)/$(1) STAGE_SDC=$(TOP_SDC) $(if $(3),STAGE_IN=$(3),STAGE_NETLIST=$(TOP_DIR)/synth/rop_top.v) \
-	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SS) $(if $(4),STAGE_HOOK=$(4)) \
+	STAGE_OUT=$(TOP_DIR)/$(1) STAGE_SDC=$(TOP_SDC) STAGE_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	$(if $(3),STAGE_IN=$(3),STAGE_NETLIST=$(TOP_DIR)/synth/rop_top.v) \
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SS) SLICE_LIB_FAST=$(SLICE_LIB_FF) SLICE_LATENCY=$(SLICE_LATENCY) \
+	$(if $(4),STAGE_HOOK=$(4)) \
 	$(LAYPNR) -threads $(THREADS) -exit $(2) > $(TOP_DIR)/$(1)/log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/$(1)/log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(TOP_DIR)/$(1)/runtime
@@ -67,7 +79,9 @@ endef
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: slice-abstract top-synth top-floorplan top-scan top-pins top-taps top-pdn \
-        top-global-place top-stitch top-place top-budgets top-picture top-early ci-top
+        top-global-place top-stitch top-place top-budgets top-picture top-early ci-top \
+        top-cts top-groute top-route top-final top-gds top-layout-picture top-timing top-layout \
+        top-routed-budgets
 
 slice-abstract: $(SLICE_LEF) $(SLICE_LIB_SS)
 top-synth:        $(TOP_DIR)/synth/rop_top.v
@@ -81,6 +95,12 @@ top-stitch:       $(TOP_DIR)/stitch/rop_top.odb
 top-place:        $(TOP_DIR)/place/rop_top.odb
 top-budgets:      $(TOP_DIR)/place/budgets.rpt
 top-picture:      $(TOP_DIR)/place/rop_top.png
+top-cts:          $(TOP_DIR)/cts/rop_top.odb
+top-groute:       $(TOP_DIR)/groute/rop_top.odb
+top-route:        $(TOP_DIR)/route/rop_top.odb
+top-final:        $(TOP_DIR)/final/rop_top.odb
+top-gds:          $(TOP_DIR)/final/rop_top.gds
+top-layout-picture: runs/rop_top_layout.png
 
 # ----------------------------------------------------------------------------
 # Slice abstract, one corner a session
@@ -96,7 +116,11 @@ $(SLICE_ABSTRACT_DIR)/rop_slice_%.lib: $(SLICE_ABSTRACT_SUM)
 	  || { tail -20 $(@D)/abstract_$*.log; exit 1; }
 
 # The slow session writes the LEF too, and every corner is built with it.
+# Each session also writes the mean clock arrival inside the slice.
 $(SLICE_LEF): $(SLICE_LIB_SS) $(addprefix $(SLICE_ABSTRACT_DIR)/rop_slice_,$(addsuffix .lib,TT FF))
+	@test -s $@
+
+$(SLICE_ABSTRACT_DIR)/rop_slice_%.latency: $(SLICE_ABSTRACT_DIR)/rop_slice_%.lib
 	@test -s $@
 
 # ----------------------------------------------------------------------------
@@ -154,6 +178,72 @@ $(TOP_DIR)/place/rop_top.odb: $(TOP_PLACE_SUM) | $(TOP_DIR)/stitch/rop_top.odb
 	$(call top_stage,place,flow/top/detail_place.tcl,$(TOP_DIR)/stitch/rop_top.odb,tools/top_place.tcl)
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# From the clock tree on, stages time the fast corner too, with the slice's
+# fast view.
+TOP_ROUTE_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_SHIFT_SDC) $(SLICE_LIB_FF) $(SLICE_LATENCY) tools/top_route.tcl
+
+TOP_CTS_SUM := $(call top_stamp,cts,$(TOP_ROUTE_INPUTS) flow/top/cts.tcl $(TOP_DIR)/place/rop_top.odb)
+TOP_GROUTE_SUM := $(call top_stamp,groute,$(TOP_ROUTE_INPUTS) flow/top/groute.tcl $(TOP_DIR)/cts/rop_top.odb)
+TOP_ROUTE_SUM := $(call top_stamp,route,$(TOP_ROUTE_INPUTS) flow/top/route.tcl $(TOP_DIR)/groute/rop_top.odb)
+TOP_FINAL_SUM := $(call top_stamp,final,$(TOP_ROUTE_INPUTS) flow/top/final.tcl $(TOP_DIR)/route/rop_top.odb)
+
+$(TOP_DIR)/cts/rop_top.odb: $(TOP_CTS_SUM) | $(TOP_DIR)/place/rop_top.odb
+	$(call top_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/place/rop_top.odb,tools/top_route.tcl)
+
+$(TOP_DIR)/groute/rop_top.odb: $(TOP_GROUTE_SUM) | $(TOP_DIR)/cts/rop_top.odb
+	$(call top_stage,groute,flow/top/groute.tcl,$(TOP_DIR)/cts/rop_top.odb,tools/top_route.tcl)
+
+$(TOP_DIR)/route/rop_top.odb: $(TOP_ROUTE_SUM) | $(TOP_DIR)/groute/rop_top.odb
+	$(call top_stage,route,flow/top/route.tcl,$(TOP_DIR)/groute/rop_top.odb,tools/top_route.tcl)
+
+$(TOP_DIR)/final/rop_top.odb: $(TOP_FINAL_SUM) | $(TOP_DIR)/route/rop_top.odb
+	$(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/route/rop_top.odb,tools/top_route.tcl)
+
+# ----------------------------------------------------------------------------
+# Merged GDS and picture of the routed top
+# ----------------------------------------------------------------------------
+# The slice's GDS joins the merge once the slice is routed, and until then
+# the slice stays an empty cell. Its register files have no layout and are
+# empty cells inside it.
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_CELL_LEFS  := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS   := $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_GDS      := $(BUILD)/rop_slice/final/rop_slice.gds
+TOP_GDS_SUM    := $(call top_stamp,gds,scripts/def_to_gds.py $(TOP_DIR)/final/rop_top.odb $(SLICE_LEF) $(wildcard $(SLICE_GDS)))
+
+$(TOP_DIR)/final/rop_top.gds: $(TOP_GDS_SUM)
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/def_to_gds.py $(TOP_DIR)/final/rop_top.def $@ \
+	  --lyt $(ASAP7_PLATFORM)/KLayout/asap7.lyt $(if $(wildcard $(SLICE_GDS)),,--allow-empty rop_slice) \
+	  --lef $(TOP_CELL_LEFS) $(abspath $(SLICE_LEF)) --gds $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS)) \
+	  > $(TOP_DIR)/final/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_DIR)/final/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee $(TOP_DIR)/final/gds_runtime
+	@tail -1 $(TOP_DIR)/final/gds.log
+
+TOP_LAYOUT_PICTURE_SUM := $(call top_stamp,layout_picture,scripts/layout_picture.tcl $(TOP_DIR)/final/rop_top.odb $(SLICE_LEF))
+
+runs/rop_top_layout.png: $(TOP_LAYOUT_PICTURE_SUM)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=520 \
+	PICTURE_DEF=$(abspath $(TOP_DIR)/final/rop_top.def) PICTURE_PNG=$(abspath $@) \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl > $(TOP_DIR)/final/picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final/picture.log; exit 1; }
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed top
+# ----------------------------------------------------------------------------
+top-timing: $(TOP_DIR)/final/rop_top.odb
+	signoff run signoff/rop_top.toml --only timing --out $(BUILD)/signoff/top_timing -j $(THREADS)
+
+top-layout: $(TOP_DIR)/final/rop_top.gds
+	signoff run signoff/rop_top.toml --only layout --out $(BUILD)/signoff/top_layout -j $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Slice port budgets from the eight placed contexts
 # ----------------------------------------------------------------------------
 TOP_BUDGETS_SUM := $(call top_stamp,budgets,$(TOP_LAYOUT_INPUTS) flow/top/budgets.tcl $(TOP_DIR)/place/rop_top.odb)
@@ -164,6 +254,19 @@ $(TOP_DIR)/place/budgets.rpt: $(TOP_BUDGETS_SUM)
 	$(LAYPNR) -threads $(THREADS) -exit flow/top/budgets.tcl > $(TOP_DIR)/place/budgets.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/place/budgets.log; exit 1; }
 	@cat $@
+
+# The same on the routed top, against the slices' mean clock arrival.
+TOP_ROUTED_BUDGETS_SUM := $(call top_stamp,routed_budgets,$(TOP_ROUTE_INPUTS) flow/top/budgets.tcl $(TOP_DIR)/final/rop_top.odb)
+
+$(TOP_DIR)/final/budgets.rpt: $(TOP_ROUTED_BUDGETS_SUM)
+	BUDGETS_ROUTED=1 STAGE_OUT=$(TOP_DIR)/final STAGE_SDC=$(TOP_SDC) STAGE_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	STAGE_IN=$(TOP_DIR)/final/rop_top.odb SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SS) \
+	SLICE_LIB_FAST=$(SLICE_LIB_FF) SLICE_LATENCY=$(SLICE_LATENCY) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/top/budgets.tcl > $(TOP_DIR)/final/budgets.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final/budgets.log; exit 1; }
+	@cat $@
+
+top-routed-budgets: $(TOP_DIR)/final/budgets.rpt
 
 # ----------------------------------------------------------------------------
 # Picture of the placed top, from its DEF
