@@ -81,6 +81,12 @@ if {[info exists free_scan_en]} {
   set_output_delay {*}$outside -min 0   [get_ports scan_out*]
   set_input_delay  {*}$outside -max 0   [get_ports scan_en]
   set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+
+  # Only hold of the scan ports counts at clk rate. Their setup belongs to
+  # the shift mode, and the slices' scan pins sit up to 320 um from the
+  # north-edge ports, which no half period of clk covers.
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------------------
@@ -108,10 +114,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ----------------------------------------------------------------------------
 # With scan_en held low the chains carry no data in this mode, and the scan
 # ports have no budget here. The slice views keep their scan arcs for the
-# shift mode, so the chain ends are only bounded, to half the clk period.
+# shift mode, so the chain ends are only bounded, to one clk period without
+# clock latency. The slices' scan pins lie up to 320 um from the north-edge
+# ports, and a slice takes some 400 ps from its clock to scan_out, so half a
+# period with the latency counted does not hold.
 if {![info exists free_scan_en]} {
-  set_max_delay 588 -from [get_ports scan_in*]
-  set_max_delay 588 -to [get_ports scan_out*]
+  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------------------

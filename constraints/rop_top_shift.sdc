@@ -19,6 +19,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Chains shift, and the clock gates are open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The flow times clk and ring_clk as data in this mode, into the clock gating
+# checks that it infers at the root muxes, although test_mode holds both
+# muxes on scan_clk. Its repair leaves these paths alone.
+if {[info exists free_scan_en]} {
+  set_false_path -from [get_ports {clk ring_clk}]
+}
+
 # ----------------------------------------------------------------------------
 # drivers, loads and derates
 # ----------------------------------------------------------------------------

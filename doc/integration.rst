@@ -24,7 +24,10 @@ pins on M6.
 
 The flow is run by make (tools/top.mk). Every stage reads the functional
 constraints (constraints/rop_top_func.sdc) with scan_en left free and writes a
-database and a DEF under build/rop_top/STAGE/.
+database and a DEF under build/rop_top/STAGE/. From the clock tree on, the
+stages time the slow (SS) and fast (FF) corners, and the shift mode
+(constraints/rop_top_shift.sdc) beside the functional one, so that hold
+repair also sees the paths that scan_clk times between the two trees.
 
 +---------------------+-----------------------------+------------------------------------+
 | Target              | Script                      | Contents                           |
@@ -53,6 +56,24 @@ database and a DEF under build/rop_top/STAGE/.
 | top-budgets         | flow/top/budgets.tcl        | slice port budgets (section 6)     |
 +---------------------+-----------------------------+------------------------------------+
 | top-picture         | scripts/layout_picture.tcl  | PNG of the placed top              |
++---------------------+-----------------------------+------------------------------------+
+| top-cts             | flow/top/cts.tcl            | clock trees, alignment, repair     |
++---------------------+-----------------------------+------------------------------------+
+| top-groute          | flow/top/groute.tcl         | global route, congestion map,      |
+|                     |                             | repair, route gate                 |
++---------------------+-----------------------------+------------------------------------+
+| top-route           | flow/top/route.tcl          | detailed route, antennas, repair   |
+|                     |                             | on extracted wires                 |
++---------------------+-----------------------------+------------------------------------+
+| top-final           | flow/top/final.tcl          | fillers, rule check, final DEF,    |
+|                     |                             | netlist, SPEF                      |
++---------------------+-----------------------------+------------------------------------+
+| top-gds             | scripts/def_to_gds.py       | GDS merged with the slice's        |
++---------------------+-----------------------------+------------------------------------+
+| top-layout-picture  | scripts/layout_picture.tcl  | runs/rop_top_layout.png            |
++---------------------+-----------------------------+------------------------------------+
+| top-timing,         | signoff                     | sign-off of the routed top         |
+| top-layout          |                             |                                    |
 +---------------------+-----------------------------+------------------------------------+
 
 2 Floorplan
@@ -250,11 +271,20 @@ Chains 0 to 31 pass through the slices, four a slice, and chains 32 to 39
 through the spine. The scan stage swaps every spine flop for its scan twin
 after the floorplan, with SE on scan_en. After global placement the stitch
 stage orders the spine's scan flops in a serpentine of 8.64 um bands from
-north to south and cuts them into chains 32 to 38 of even length. The
-ring_clk flops form chain 39 alone, so that no chain crosses between the two
-clock trees. No chain ends on the first stage of a synchronizer. Each chain
-end at a port gets its own buffer, and the scan outputs of the slices drive
-scan_out[0] to scan_out[31] through such buffers.
+north to south and cuts them into chains 32 to 38 of even length. The flops
+are first grouped by the cell that drives their clock pin (one of 76 clock
+gates or the root mux), and the serpentine runs within each group. Chain
+neighbours then share a branch of the clock tree, and the hold check between
+them pays no skew between the branches of different gates. Ordered by place
+alone, the gather unit's chains crossed between the entries' gates at almost
+every step, and 4,158 shift paths missed hold at FF after the tree, against
+587 with the grouping.
+
+The ring_clk flops form chain 39 alone, so that no chain crosses between the
+two clock trees. No chain ends on the first stage of a synchronizer. Each
+chain end at a port gets its own buffer, kept through repair, and the scan
+outputs of the slices drive scan_out[0] to scan_out[31] through such
+buffers.
 
 The table below gives the spine's chains of the run in section 8.
 
@@ -271,8 +301,11 @@ The table below gives the spine's chains of the run in section 8.
 6 Slice abstract
 ================
 
-The slice's LEF and Liberty views are written from its placed database, and
-later from its routed one, by make slice-abstract. Each corner is written in
+The slice's LEF and Liberty views are written by make slice-abstract from
+the routed slice (build/rop_slice/final/) once it exists, and from the placed
+slice before. A view of the placed slice has no clock tree, so its clock pin
+carries the load of every clock pin inside (1.3 pF) and gives no insertion
+delay, and a tree at the top cannot be built against it. Each corner is written in
 a session of its own, because with several corners loaded the fast view takes
 the slow clock-to-output and hides hold misses at the top. The constraints
 are the slice's functional ones without set_driving_cell, because the clock
@@ -284,8 +317,139 @@ written without derates. The register files inside keep 5 % of their own,
 which with the top's derate gives the 10 % that their typical-only view
 needs. The LEF blocks every layer that the slice uses over its whole area.
 
-7 Slice port budgets
+Each session also writes the mean clock arrival at the slice's registers,
+counted from its clock pins, to rop_slice_CORNER.latency. The view gives the
+insertion delay of the latest register, and the top's tree uses the mean to
+align the slices (section 7.2).
+
+7 Clock trees
+=============
+
+7.1 Structure
+-------------
+
+clk and ring_clk each enter at the north edge and pass their root mux,
+u_clk_mux and u_ring_clk_mux (rop_clock_mux). test_mode selects scan_clk in
+both, so in the shift mode scan_clk drives both trees. Synthesis flattens
+each mux into one gate (OA222x2), which the tree stage finds by its ports,
+renames to its RTL instance and keeps as it is. scan_clk enters through a
+port buffer of its own, placed by the global placement stage, because the
+port buffering passes over inputs under case analysis.
+
+The tree builder takes the spine's flops, the clock gates and the eight
+slices' clk and ring_clk pins as sinks. A slice pin is a sink with the
+insertion delay of the slice's view. The settings are those of the slice's
+own tree, as listed below.
+
++-------------------------------+-----------------------------------------+
+| Setting                       | Value                                   |
++===============================+=========================================+
+| Tree cells                    | BUFx6f and BUFx12f, LVT; BUFx12f root   |
++-------------------------------+-----------------------------------------+
+| Leaf cluster                  | 24 sinks, 20 um across                  |
++-------------------------------+-----------------------------------------+
+| Slew aim at sinks             | 60 ps at SS                             |
++-------------------------------+-----------------------------------------+
+| Skew limit of the builder     | 30 ps                                   |
++-------------------------------+-----------------------------------------+
+| Estimated clock wire          | M5                                      |
++-------------------------------+-----------------------------------------+
+| Trunk nets                    | M6 and M7                               |
++-------------------------------+-----------------------------------------+
+| Leaf nets                     | M4 and M5                               |
++-------------------------------+-----------------------------------------+
+
+Trunk nets, which drive only tree buffers, run on M6 and M7, because their
+resistance is about 60 % of that of M5 and the trunk runs some 390 um from
+the north pins to the south strip. Leaf nets keep to M4 and M5, so that the
+via stacks down to 10,000 clock pins stop low. Leaves hold most of the clock
+wire, so clock wires are estimated on M5. Without the split the router put
+9 mm of clock wire on M3. Routed from one tree, the top had 22 ps of setup
+slack at SS before repair without the split, against 45 ps with it.
+
+7.2 Alignment
+-------------
+
+Port budgets at both levels count from the mean clock arrival at the
+registers. The builder balances a slice's clock pin against the latest
+register inside, so the slices' registers came out some 40 ps ahead of the
+spine's on average. After the tree, one or two BUFx4f in front of each slice
+clock pin bring the slice's mean arrival (pin arrival plus the mean latency
+inside, section 6) to within half a buffer (9 ps) of the spine's mean at SS.
+
+The ring_clk tree has 188 flops and is far shallower than the clk tree. In
+the shift mode, paths between the two trees (the handshakes into their
+synchronizers and the ring ports) are timed for hold against scan_clk, and
+the first routed top missed hold there by up to 131 ps at SS. A chain of
+BUFx4f behind u_ring_clk_mux brings the ring_clk tree's mean arrival to that
+of the clk tree at SS.
+
+7.3 Constraints and repair
+--------------------------
+
+After the tree the stage sets clock_tree_built and reads both modes'
+constraints again, so that the port delays count from the mean arrival of
+the built tree. Setup and hold are then repaired at SS and FF in both modes,
+with the margins below, and the placement is legalized.
+
++-------------------+---------------+---------------+
+| Stage             | Setup margin  | Hold margin   |
++===================+===============+===============+
+| Clock tree        | 10 ps         | 5 ps          |
++-------------------+---------------+---------------+
+| Global route      | 5 ps          | 5 ps          |
++-------------------+---------------+---------------+
+| Detailed route    | 3 ps          | 3 ps          |
++-------------------+---------------+---------------+
+
+Flops stay LVT, as clock buffers do, and repair may move logic to RVT or
+SLVT. The first run let placement repair move 87 % of the flops to RVT.
+
+8 Routing
+=========
+
+8.1 Global route
+----------------
+
+Global routing runs on M2 to M7 with 20 % of each layer's capacity held
+back. The stage fails on any overflow left, and detailed routing starts only
+from a global route whose setup slack at SS is no worse than -20 ps. The
+route's guides give a congestion map of the south end, where the 540 L2 pins
+leave on M5 and M7 (build/rop_top/groute/south_map.rpt). It splits the lower
+34.56 um of the die into bins of 12.33 x 4.32 um and gives the share of the
+tracks taken on the busiest horizontal and vertical layer. The supply straps
+are not taken off the tracks in this map.
+
+8.2 Detailed route
+------------------
+
+Signals and clocks are routed on M2 to M7, with M1 for pin access only, and
+M8 and M9 carry only the supply mesh. The technology LEF has no antenna
+rules, so the antenna check runs for the record and any finding stops the
+stage. Setup and hold are then repaired on fully extracted wires, rerouted
+and extracted again.
+
+The final stage fills the rows with plain fillers (FILLER and FILLERxp5 of
+each threshold flavour), which have nothing but the rails and leave the
+wires as they are, and checks the routing rules again. It writes
+build/rop_top/final/rop_top.{def,v,odb,spef}.
+
+8.3 GDS and picture
+-------------------
+
+scripts/def_to_gds.py streams the final DEF through KLayout with the
+platform's layer map and puts the cells' own layouts in place of their LEF
+views, kept as instances: the standard cells of the three flavours and the
+slice's GDS (build/rop_slice/final/rop_slice.gds). The register files inside
+the slice have no GDS and stay empty cells there. Without the slice's GDS
+the slice stays an empty cell. runs/rop_top_layout.png is drawn from the
+final DEF by OpenROAD.
+
+9 Slice port budgets
 ====================
+
+9.1 Placed top
+--------------
 
 The budgets below were measured on the placed top (make top-budgets) at the
 slow corner, with estimated wires and ideal clocks, as the worst of the eight
@@ -316,64 +480,154 @@ The buffers of the shader links are kept at BUFx4_ASAP7_75t_L through repair,
 and with the input's own driver they add 49 ps at SS, so the slice's shader
 budget is 520 ps. The spine edge fits within half the clk period (588 ps) on
 both sides, the outputs with 24 ps to spare, and the ring ports within half
-the ring_clk period. These figures are estimates until they are measured
-again on the routed top with the routed slice's views.
+the ring_clk period.
 
-The scan ports are not budgeted here, because the slice's chains are not yet
-stitched and its views have no scan arcs.
+9.2 Routed top
+--------------
 
-8 Placement results
-===================
+make top-routed-budgets measures the same groups on the routed top with
+extracted wires and built trees, at SS. Each figure counts from the slice's
+own mean clock arrival, which is its pin arrival plus the mean latency
+inside (section 6), as the slice's constraints count. The table below gives
+the run of section 10.
 
-The results below are from make top-place on the RTL and slice abstract as
-they stood when these notes were written, at the slow corner with estimated
-wires and ideal clocks. The
-first synthesis of the complete top RTL gave 25,439 cells, 8 of them slices,
-and 11,348 registers.
++------------+----------+----------+---------+---------------------------------+
+| Group      | Clock    | Least    | Worst   | Worst pin                       |
++============+==========+==========+=========+=================================+
+| shader in  | clk      | -31 ps   | 640 ps  | u_slice_1/sh_rsp_data[57]       |
++------------+----------+----------+---------+---------------------------------+
+| shader out | clk      | 29 ps    | 531 ps  | u_slice_1/sh_req_record[12]     |
++------------+----------+----------+---------+---------------------------------+
+| spine in   | clk      | 28 ps    | 318 ps  | u_slice_5/disp_record[19]       |
++------------+----------+----------+---------+---------------------------------+
+| spine out  | clk      | 3 ps     | 505 ps  | u_slice_7/flush_data_valid      |
++------------+----------+----------+---------+---------------------------------+
+| ring in    | ring_clk | 66 ps    | 1066 ps | u_slice_7/ring_rst_n            |
++------------+----------+----------+---------+---------------------------------+
+| ring out   | ring_clk | 117 ps   | 676 ps  | u_slice_7/ring_out[29]          |
++------------+----------+----------+---------+---------------------------------+
+
+The shader inputs arrive up to 640 ps after the slice's mean, because the
+slice's view asks for up to 36 ps of hold at its shader inputs at FF (the
+write data of the shaded-quad register files). Repair meets that at the top
+with up to three buffers behind the port buffer, which cost 110 ps at SS.
+Without them an input arrives 470 ps plus 41 ps of port buffer and wire
+after the edge. The shader outputs need 531 ps after the slice pin. A slice
+shader budget of 520 ps for inputs and 530 ps for outputs therefore fits the
+top, if the slice meets the hold of its shader inputs itself, with an early
+input delay of -30 ps. The spine and ring edges stay within half their
+periods.
+
+The scan ports are not budgeted here. The top times them against clk for
+hold only, and the shift mode times them against scan_clk.
+
+10 Results
+==========
+
+10.1 Flow
+---------
+
+The results below are from one make top-final, make top-gds and make
+top-layout-picture on the RTL, the routed slice and its views as they stood
+when these notes were written. Slacks are the flow's own, at SS and FF, in
+the functional (func) and shift modes. Up to the clock tree the wires are
+estimated from the placement, at global route from the routes, and from
+detailed route on they are extracted. Synthesis gave 23,895 cells, 8 of them
+slices, with 10,348 registers.
+
++----------------------+---------+---------+---------+---------+--------+
+| Stage                | Setup   | TNS     | Hold    | Hold    | Hold   |
+|                      | SS func | SS func | SS func | FF func | FF     |
+|                      |         |         |         |         | shift  |
++======================+=========+=========+=========+=========+========+
+| Placement (ideal)    | +99 ps  | 0       | +24 ps  | -       | -      |
++----------------------+---------+---------+---------+---------+--------+
+| Tree, before repair  | +32 ps  | 0       | -51 ps  | -37 ps  | -81 ps |
++----------------------+---------+---------+---------+---------+--------+
+| Tree, repaired       | +6 ps   | 0       | +23 ps  | +6 ps   | +6 ps  |
++----------------------+---------+---------+---------+---------+--------+
+| Global route         | +24 ps  | 0       | +10 ps  | -13 ps  | -13 ps |
++----------------------+---------+---------+---------+---------+--------+
+| Global route,        | +18 ps  | 0       | +24 ps  | +7 ps   | +7 ps  |
+| repaired             |         |         |         |         |        |
++----------------------+---------+---------+---------+---------+--------+
+| Detailed route       | +19 ps  | 0       | +24 ps  | +2 ps   | +2 ps  |
++----------------------+---------+---------+---------+---------+--------+
+| Final, extracted     | +19 ps  | 0       | +24 ps  | +5 ps   | +5 ps  |
++----------------------+---------+---------+---------+---------+--------+
+
+Setup at FF keeps 150 ps or more, and the shift mode 3.8 ns. The worst setup
+path is the one from l2_ready into the L2 output registers. Further figures
+of the run are listed below.
 
 +-------------------------------------+------------------------------------+
 | Figure                              | Value                              |
 +=====================================+====================================+
-| Cells after synthesis               | 23,878, 8 of them slices, with     |
-|                                     | 10,348 registers                   |
-+-------------------------------------+------------------------------------+
 | Outline                             | 246.510 x 388.800 um               |
 +-------------------------------------+------------------------------------+
-| Worst setup slack                   | +98.6 ps                           |
+| Cell area with slices               | 69,111 um2, 72 % of the core       |
 +-------------------------------------+------------------------------------+
-| Total negative slack                | 0 ps                               |
+| Clock tree                          | 1,047 buffers on clk and ring_clk, |
+|                                     | 6 ring_clk delay buffers, 24 slice |
+|                                     | pin buffers                        |
 +-------------------------------------+------------------------------------+
-| Worst hold slack                    | +25.0 ps                           |
+| Hold buffers                        | 3,527 at the tree, 1,590 at global |
+|                                     | route, 1,747 at detailed route     |
 +-------------------------------------+------------------------------------+
-| Slew, load and fanout violations    | none                               |
+| Global route overflow               | 0, tightest area 102 % at the      |
+|                                     | north pins, (177.8, 386.5) um      |
 +-------------------------------------+------------------------------------+
-| Threshold mix of placed cells       | LVT 31.6 %, RVT 67.4 %, SLVT 1.0 % |
+| South end, busiest bin              | 67 % of the M3 tracks              |
++-------------------------------------+------------------------------------+
+| Router violations                   | 0 after detailed route and after   |
+|                                     | the fillers                        |
++-------------------------------------+------------------------------------+
+| Antenna violations                  | 0 (no rules in the technology LEF) |
++-------------------------------------+------------------------------------+
+| Clock wire                          | M4 12.0 mm, M5 14.0 mm, M6 6.8 mm, |
+|                                     | M7 5.4 mm, M2 and M3 0.3 mm        |
++-------------------------------------+------------------------------------+
+| Threshold mix of placed cells       | LVT 31.3 %, RVT 63.3 %, SLVT 5.3 % |
 +-------------------------------------+------------------------------------+
 
-The run times of the stages, at 4 threads, are listed below.
+The run times of the stages, at 4 threads on a shared machine, are listed
+below.
 
 +--------------+---------+
 | Stage        | Time    |
 +==============+=========+
-| synthesis    | 7 s     |
+| synthesis    | 9 s     |
 +--------------+---------+
-| floorplan    | 1 s     |
+| floorplan to | 32 s    |
+| stitch       |         |
 +--------------+---------+
-| scan         | 1 s     |
+| place        | 12 s    |
 +--------------+---------+
-| pins         | 2 s     |
+| clock tree   | 134 s   |
 +--------------+---------+
-| taps         | 1 s     |
+| global route | 99 s    |
 +--------------+---------+
-| power grid   | 2 s     |
+| route        | 149 s   |
 +--------------+---------+
-| global place | 14 s    |
+| final        | 29 s    |
 +--------------+---------+
-| stitch       | 1 s     |
-+--------------+---------+
-| place        | 9 s     |
+| GDS          | 75 s    |
 +--------------+---------+
 
-An early sign-off run on the placed DEF (make top-early) passed its lock,
-placement (taps), constraints, exceptions and SDC checks in both modes.
-Clock tree, routing, hold repair and the drop analysis are not run yet.
+The south-end map of the global route (section 8.1) is reproduced below, in
+percent of the tracks on the busiest horizontal and vertical layer, the L2
+pins in the lowest row.
+
+.. code-block:: text
+
+   y (um)  x bins of 12.33 um from the west edge
+   17.28   50/67 44/48 45/45 51/52 48/46 51/49 55/52 59/50 57/53 49/57 ...
+   12.96   47/55 51/56 45/50 50/63 48/61 56/61 58/60 59/61 53/61 50/55 ...
+    8.64   44/55 46/56 52/57 47/57 52/62 58/63 58/59 61/59 61/63 60/61 ...
+    4.32   37/53 45/58 48/64 48/62 50/64 60/67 61/62 63/64 59/64 57/60 ...
+    0.00   27/20 43/27 56/35 53/35 62/39 63/44 63/43 62/40 55/43 33/27 ...
+
+10.2 Sign-off
+-------------
+
+SIGNOFF_PLACEHOLDER

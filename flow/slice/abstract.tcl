@@ -79,3 +79,12 @@ write_timing_model -library_name rop_slice_${corner} $out/rop_slice_${corner}.li
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/rop_slice.lef
 }
+
+# mean clock arrival at the slice's registers
+# The view's insertion delay is that of the latest register, while port
+# budgets count from the mean. The top aligns each slice's mean with its own.
+set latency [open $out/rop_slice_${corner}.latency w]
+foreach clock {clk ring_clk} {
+  puts $latency [format "%-9s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $latency

@@ -1,8 +1,30 @@
 # ----------------------------------------------------------------------------
-# budgets.tcl : slice port budgets from the eight placed contexts
+# budgets.tcl : slice port budgets from the eight slice contexts
 # ----------------------------------------------------------------------------
+# On the placed top the clocks are ideal. On the routed top the stage sets
+# clock_tree_built, and each figure counts from the slice's own mean clock
+# arrival, its pin arrival plus the mean latency inside, as the slice's
+# constraints do.
+if {[info exists ::env(BUDGETS_ROUTED)]} {
+  set both_corners 1
+  set clock_tree_built 1
+}
 source [file dirname [info script]]/setup.tcl
-estimate_parasitics -placement
+if {[info exists clock_tree_built]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
+  set inside [dict create {*}[read [open $::env(SLICE_LATENCY)]]]
+} else {
+  estimate_parasitics -placement
+}
+
+proc slice_reference {inst clock} {
+  if {![info exists ::clock_tree_built]} { return 0.0 }
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $inst/$clock]]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "budgets: no clock arrival at $inst/$clock"
+  }
+  expr {($early + $late) / 2 + [dict get $::inside $clock]}
+}
 
 # Ports of a group share one budget in the slice constraints.
 set groups {
@@ -18,7 +40,8 @@ set groups {
 
 # {clock rise_early rise_late fall_early fall_late} of one report line
 proc times {command pin} {
-  with_output_to_variable text [list $command -digits 3 $pin]
+  set scene [expr {[info exists ::clock_tree_built] ? [list -scene slow] : {}}]
+  with_output_to_variable text [list $command {*}$scene -digits 3 $pin]
   set number {-?[0-9.]+}
   if {![regexp "\\((\\S+) \\^\\) r ($number):($number) f ($number):($number)" $text -> clock re rl fe fl]} {
     return {}
@@ -50,16 +73,18 @@ foreach {group patterns} $groups {
         set found [times report_arrival $pin]
         if {$found eq ""} continue
         lassign $found clock re rl fe fl
-        set late [expr {max($rl, $fl)}]
-        set early [expr {min($re, $fe)}]
+        set reference [slice_reference [$inst getName] [expr {$clock eq "ring_clk" ? "ring_clk" : "clk"}]]
+        set late [expr {max($rl, $fl) - $reference}]
+        set early [expr {min($re, $fe) - $reference}]
       } else {
         # output budget: time the top needs after the slice pin, setup included
         set found [times report_required $pin]
         if {$found eq ""} continue
         lassign $found clock re rl fe fl
+        set reference [slice_reference [$inst getName] [expr {$clock eq "ring_clk" ? "ring_clk" : "clk"}]]
         set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
-        set late [expr {$period - $uncertainty - min($rl, $fl)}]
-        set early [expr {-max($re, $fe)}]
+        set late [expr {$period - $uncertainty - (min($rl, $fl) - $reference)}]
+        set early [expr {-(max($re, $fe) - $reference)}]
       }
       if {$worst eq "" || $late > [lindex $worst 0]} { set worst [list $late $clock [$inst getName]/$name] }
       if {$least eq "" || $early < $least} { set least $early }

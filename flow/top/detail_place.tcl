@@ -8,39 +8,6 @@ if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
 
-# Buffers from the placer's and the repair's own steps can stand outside the
-# region of their group, or in a region without one, and the legalizer would
-# carry them across the die. Each movable cell takes the group of the region
-# that it stands in, and none outside every region.
-proc settle_regions {} {
-  set boxes {}
-  foreach region [$::block getRegions] {
-    set group [$::block findGroup [$region getName]]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  set moved 0
-  foreach inst [$::block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set home NULL
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set home $group
-        break
-      }
-    }
-    set current [$inst getGroup]
-    if {$current eq $home} continue
-    if {$current ne "NULL"} { $current removeInst $inst }
-    if {$home ne "NULL"} { $home addInst $inst }
-    incr moved
-  }
-  puts "cells that changed region: $moved"
-}
-
 settle_regions
 estimate_parasitics -placement
 repair_design

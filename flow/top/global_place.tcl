@@ -7,6 +7,12 @@ source [file dirname [info script]]/setup.tcl
 # the placer puts the shader-link buffers into the side strips.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# buffer_ports passes over scan_clk, which the functional constraints hold at
+# 0, and the shift mode clocks both trees from it.
+set scan_clk_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_clk] \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered]
+[$block findInst [get_full_name $scan_clk_buffer]] setDoNotTouch 1
+
 # The slice's shader budgets count on the edge buffer as placed here, so the
 # buffers of the shader links keep their size through repair.
 set kept 0

@@ -40,7 +40,8 @@ proc free_port_net {port} {
   return $net
 }
 
-# A port buffer between a chain and its port, at the port's place.
+# A port buffer between a chain and its port, at the port's place. Repair
+# would take it out as a plain buffer, so it is kept as it is.
 proc port_buffer {name input output port} {
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   [$inst findITerm A] connect $input
@@ -48,6 +49,7 @@ proc port_buffer {name input output port} {
   set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
   $inst setLocation [$box xMin] [expr {max(0, [$box yMin] - 2000)}]
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
   return $inst
 }
 
@@ -72,9 +74,21 @@ puts "slice chains joined to ports: $joined"
 # ----------------------------------------------------------------------------
 # chains 32 to 39, through the spine
 # ----------------------------------------------------------------------------
-# The spine's scan flops are ordered in a serpentine of 8.64 um bands from
-# north to south and cut into even chains. The ring_clk flops form the last
-# chain of their own, so that no chain crosses between the two clock trees.
+# The spine's scan flops are ordered by the cell that drives their clock pin,
+# a clock gate or the root mux, and within each such group in a serpentine
+# of 8.64 um bands from north to south. The chains are then cut to even
+# lengths. Neighbours in a chain thus share a branch of the clock tree, and
+# hold between them pays no skew between the branches of different gates.
+# The ring_clk flops form the last chain of their own, so that no chain
+# crosses between the two clock trees.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return [$net getName]
+}
+
 set top [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -83,17 +97,19 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {($top - $y) / [ord::microns_to_dbu 8.64]}]
   set key [expr {$band % 2 ? -$x : $x}]
-  lappend clocks([lindex $names 0]) [list $band $key $inst]
+  lappend clocks([lindex $names 0]) [list [clock_driver $inst] $band $key $inst]
 }
 foreach name [array names clocks] {
-  puts "scan flops on $name: [llength $clocks($name)]"
+  set groups [lsort -unique [lmap entry $clocks($name) { lindex $entry 0 }]]
+  puts "scan flops on $name: [llength $clocks($name)] behind [llength $groups] clock drivers"
 }
 if {![info exists clocks(clk)] || ![info exists clocks(ring_clk)]} {
   error "scan flops of clk and ring_clk expected, found [array names clocks]"
 }
 
 proc serpentine {entries} {
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] { lindex $entry 2 }
+  set order [lsort -dictionary -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $entries]]]
+  lmap entry $order { lindex $entry 3 }
 }
 
 set main [serpentine $clocks(clk)]
