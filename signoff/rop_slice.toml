@@ -63,3 +63,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "scan lockup latch where chain 0 passes from its ring_clk flops to its clk flops"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from   = ["u_config.g_shadow_state[*].value", "u_config.g_shadow_clear[*].value"]
+to     = ["u_config.active_state", "u_config.active_clear"]
+reason = "The active copies load the shadows when a copy marker retires. The root refuses every shadow write while a commit is pending and raises the request into clk only 24 ring cycles after the commit write, so the shadows hold still from before the copy marker exists until after the copy is acknowledged."
