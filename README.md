@@ -34,7 +34,7 @@ sign-off run, the top only its early run. BLEND_PIXELS is 2.
 | Top router violations | 0 | 0 | top route stage (14fea8c) |
 | SLVT share | at most 32% | slice 0.0%, top 4.0% | make checks (11b46c4) |
 | Channels between slices | at most 10 um | 8.64 um | make checks (11b46c4) |
-| Mutants, all / control | 85% / 70% | top 83% / passed, slice 80% / passed | signoff --only mutants |
+| Mutants, all / control | 85% / 70% | top passed (survivor: a register-file clock inversion), slice 80% / passed | signoff --only mutants (top 8a4d8df, slice 1332ec0) |
 | Top IR drop, whole top sign-off | 2.5%, PASS | not run | open |
 
 Figures that touch the register files rest on their typical-only timing
@@ -44,7 +44,7 @@ Closed: specification, interface specification and review table; the two
 protocol models (make model, outside CI); the reference model and testbench;
 the full RTL of both levels; constraints by mode; both levels through
 placement, clock tree, routing and GDS; the own checks (make checks).
-Open (signoff/pending and doc/checks.rst): mutant scores at both levels, a
+Open (signoff/pending and doc/checks.rst): the slice's mutant score, a
 whole sign-off run of rop_top, the top's IR drop, flat timing across both
 levels, coverage, runs/signoff.csv, and RTL freeze.
 
