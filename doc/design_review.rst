@@ -102,10 +102,10 @@ The findings are listed below.
 |     | before slice 1 has, so one tile |          |                                  | +test=ring_reset_commit (run)    |
 |     | mixes configurations.           |          |                                  |                                  |
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+
-| R4  | Retire and allocation can       | serious  | The allocation waits one cycle;  | wrapper assertion in             |
-|     | access one u_dispatch_ram word  |          | rop_sram_2p_64x64 asserts that   | rop_sram_2p_64x64 during every   |
-|     | in one cycle, and the macro     |          | no word is read and written in   | testbench run (run)              |
-|     | gives undefined data.           |          | one cycle.                       |                                  |
+| R4  | Retire and allocation can       | serious  | The allocation waits one cycle;  | register-file assertion in       |
+|     | access one u_dispatch_ram word  |          | rop_slice asserts that no word   | rop_slice during every testbench |
+|     | in one cycle, and the macro     |          | of a register file is read and   | run (run); fires on an RTL copy  |
+|     | gives undefined data.           |          | written in one cycle.            | without the wait (run)           |
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+
 | R5  | The active configuration after  | moderate | A reset of clk returns it to its | messages_resets (run);           |
 |     | a reset of clk alone was        |          | reset values, and a new commit   | bug_active_undef fails on an     |
@@ -211,7 +211,7 @@ below.
 | bug_no_previous,     | coverage                                      |                                |
 | bug_oldest_first     |                                               |                                |
 +----------------------+-----------------------------------------------+--------------------------------+
-| bug_read_while_write | quads to one word 4 cycles apart              | +test=hazard, wrapper          |
+| bug_read_while_write | quads to one word 4 cycles apart              | +test=hazard, register-file    |
 |                      |                                               | assertion                      |
 +----------------------+-----------------------------------------------+--------------------------------+
 | bug_masked_first     | masked first write after slot reuse           | +test=random_masks             |
