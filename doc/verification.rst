@@ -157,6 +157,10 @@ no check failed.
 | after a reset in the return phase of a       |                         |
 | handshake is copied                          |                         |
 +----------------------------------------------+-------------------------+
+| While every slot holds a tile that waits for | sections 5, 8.3         |
+| one held quad, the next tile is not begun    |                         |
+| and COMMIT reads 1                           |                         |
++----------------------------------------------+-------------------------+
 | LATENCY_LAST and LATENCY_MAX of every slice  | sections 7, 8.2         |
 | after the run (section 4), and every read of |                         |
 | a latency register 0 or at least 9           |                         |
@@ -211,10 +215,14 @@ covers.
 |                            | the reset; tiles after it must use the     |          |
 |                            | reset blend states until a new commit      |          |
 +----------------------------+--------------------------------------------+----------+
-| +test=reset_ring           | ring_rst_n alone for 12 ring cycles during | D2       |
+| +test=reset_ring           | every shadow register read after power-up; | D2       |
+|                            | ring_rst_n alone for 12 ring cycles during |          |
 |                            | tiles and ring reads, probe reads from the |          |
 |                            | last cycles of the reset on; shadows read  |          |
-|                            | as reset, active copies unchanged          |          |
+|                            | as reset, active copies unchanged; then    |          |
+|                            | ten rounds of walking patterns written to  |          |
+|                            | all 96 shadow registers and read back      |          |
+|                            | while tiles flush                          |          |
 +----------------------------+--------------------------------------------+----------+
 | +test=reset_pulse          | one-period rst_n pulse while core 3 holds  | D7       |
 |                            | 128 requests and the rasterizer stalls,    |          |
@@ -243,8 +251,11 @@ covers.
 +----------------------------+--------------------------------------------+----------+
 | +test=empty_tiles          | empty tiles between normal ones, a tile    |          |
 |                            | ended by a beat with no lane, single-lane  |          |
-|                            | beats, new clear colors midway; then one   |          |
-|                            | tile and ring polls on scan_clk            |          |
+|                            | beats; core 0 holds the answer to the only |          |
+|                            | quad of a tile while a commit and three    |          |
+|                            | empty tiles fill the other slots, and a    |          |
+|                            | fifth tile waits; new clear colors; then   |          |
+|                            | one tile and ring polls on scan_clk        |          |
 +----------------------------+--------------------------------------------+----------+
 | +test=ring_reset_commit    | ring resets with the commit word still on  | D2       |
 |                            | the ring (commit lost); with the request   |          |
@@ -313,51 +324,55 @@ The plusargs are listed below.
 6 Results
 =========
 
-The twelve runs were simulated on the RTL in Verilator 5.046 (built with
---x-initial unique, run with +period_ns=1.176 last) and in the four-state
+The twelve runs were simulated on the RTL in Verilator 5.046 (built with the
+command of section 5, run with +period_ns=1.176 last) and in the four-state
 simulator (seed 3). All twelve passed in both. The table gives the Verilator
-CPU time and what each run carried.
+CPU time, measured while the machine carried other jobs, and what each run
+carried.
 
 +----------------------------+--------+-------+-------+--------------------------------+
 | Run                        | CPU s  | Tiles | Lines | Notes                          |
 +============================+========+=======+=======+================================+
-| +test=workload             | 0.53   | 16    | 1024  | 16.000 pixels a cycle,         |
+| +test=workload             | 0.70   | 16    | 1024  | 16.000 pixels a cycle,         |
 |                            |        |       |       | latency 9 in every slice       |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=hazard               | 0.84   | 16    | 1024  | 16.000 pixels a cycle in the   |
+| +test=hazard               | 1.02   | 16    | 1024  | 16.000 pixels a cycle in the   |
 |                            |        |       |       | skewed tiles                   |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=ready_drops          | 0.68   | 10    | 640   | 5607 cycles of a held line,    |
+| +test=ready_drops          | 1.00   | 10    | 640   | 5607 cycles of a held line,    |
 |                            |        |       |       | 1971 of a held request,        |
 |                            |        |       |       | latency up to 255 cycles       |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=reset_clk            | 0.45   | 7     | 456   | first beat taken 15 cycles     |
+| +test=reset_clk            | 0.71   | 7     | 456   | first beat taken 15 cycles     |
 |                            |        |       |       | after rst_n rose               |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=reset_ring           | 0.37   | 13    | 832   | 15 ring words dropped          |
+| +test=reset_ring           | 2.53   | 13    | 832   | 2238 ring words, 15 dropped    |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=reset_pulse          | 0.53   | 8     | 512   | pulse and release with 128     |
+| +test=reset_pulse          | 0.81   | 8     | 512   | pulse and release with 128     |
 |                            |        |       |       | requests held by core 3        |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=commit               | 1.02   | 30    | 1920  | 24 writes refused              |
+| +test=commit               | 1.52   | 30    | 1920  | 24 writes refused              |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=clear_change         | 0.44   | 4     | 256   | commit with 128 requests held  |
+| +test=clear_change         | 0.59   | 4     | 256   | commit with 128 requests held  |
 |                            |        |       |       | by core 5 and no beat waiting  |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=random_masks +seed=1 | 0.59   | 14    | 896   |                                |
+| +test=random_masks +seed=1 | 0.70   | 14    | 896   |                                |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=empty_tiles          | 0.57   | 17    | 1088  | one tile on scan_clk           |
+| +test=empty_tiles          | 1.00   | 22    | 1408  | one tile on scan_clk           |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=ring_reset_commit    | 1.44   | 21    | 1344  | ring held 84 and 985 cycles,   |
+| +test=ring_reset_commit    | 1.94   | 21    | 1344  | ring held 84 and 985 cycles,   |
 |                            |        |       |       | see below                      |
 +----------------------------+--------+-------+-------+--------------------------------+
-| +test=random +seed=2       | 0.64   | 18    | 1152  | 9 writes refused, latency up   |
+| +test=random +seed=2       | 0.87   | 18    | 1152  | 9 writes refused, latency up   |
 |                            |        |       |       | to 33 cycles                   |
 +----------------------------+--------+-------+-------+--------------------------------+
 
-The twelve runs take about 8.1 s of CPU time together in Verilator and about
-14 s of wall time in the four-state simulator, build excluded. The longest,
-+test=ring_reset_commit, simulates 33 us.
+The twelve runs take about 13.4 s of CPU time together in Verilator, against
+11.0 s for the bench without the register walk and the marker backlog
+measured at the same time, and about 15 s of wall time in the four-state
+simulator with each run built on its own. The sign-off's own build ran them
+in 5.1 to 6.8 s of CPU time. The longest, +test=ring_reset_commit, simulates 33 us,
+and +test=reset_ring now simulates 26 us.
 
 In +test=ring_reset_commit the first word answered after each ring reset was
 taken at the ring cycle below, counted from the rise of ring_rst_n.
@@ -372,10 +387,12 @@ taken at the ring cycle below, counted from the rise of ring_rst_n.
 | request out, rst_n low                         | 13    |
 +------------------------------------------------+-------+
 
-The runs also passed from random and from all-ones register states
-(+verilator+rand+reset+2 and +1, Verilator seed 7) with the design's
-assertions left out (--no-assert), because some of them fire at the first
-edge, before the reset has reached them (section 8).
+The runs also pass from random and from all-ones register states with the
+design's assertions on, in the sign-off gate-level simulation of the top's
+synthesized netlist (three seeds and all ones). The assertions start only
+after eight consecutive cycles of reset (rop_check_arm), because the state
+before the first reset is arbitrary and a register that powers up high can
+look like a short reset.
 
 To see that the checks fire, faults were put one at a time into copies of
 the RTL, and the runs named below failed on each.
@@ -426,8 +443,14 @@ between tiles.
 ==================
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more
-in control logic, and the bench must catch 26 and 14 of them. A run of the
-check before this revision left the seven survivors below. Each was tried
+in control logic at each level, and the bench must catch 26 and 14 of them.
+rop_slice has no bench of its own, so its check puts the mutant into every
+slice of dut and runs the same twelve runs.
+
+7.1 rop_top
+-----------
+
+An earlier run of the check left the seven survivors below. Each was tried
 again with the check's own mutated design, built with the current bench and
 selected by the plusarg signoff_mutant. That design predates the ring reset
 hold in rop_spine_config, so survivor 16 was made by hand instead, in a copy
@@ -459,11 +482,12 @@ of the current RTL.
 |    |                                               | register reads 6            |
 +----+-----------------------------------------------+-----------------------------+
 
-The check was then run again on this revision. It caught 29 of the 30
-mutants drawn over all modules and all 20 in control logic, after 3 control
-mutants had been proved equivalent and replaced. Survivor 15 is the only
-mutant left, and each of the others was caught by the run named in the
-table.
+The check was then run again. It caught 29 of the 30 mutants drawn over all
+modules and all 20 in control logic, after 3 control mutants had been proved
+equivalent and replaced. Survivor 15 is the only mutant left, and each of
+the others was caught by the run named in the table. The check gave the same
+result with the register walk and the marker backlog of section 7.2 in the
+bench.
 
 Survivors 97 and 108 passed ready_drops with its 400-cycle hold alone,
 because LATENCY_MAX of a side is set by the other entries and the bench read
@@ -483,9 +507,118 @@ that follows. The enable, address and data come from registers of the rising
 edge, so the same word is written with the same data half a cycle earlier. A
 read at that rising edge could tell the two apart only if it read the word
 being written, and the dispatch logic delays an allocation by one cycle in
-that case (interface specification, section 9), which the assertion in
-rop_sram_2p_64x64 checks. The fault is a matter of the macro's setup and hold
-times, which static timing covers.
+that case (interface specification, section 9), which the register-file
+assertion in rop_slice checks. The fault is a matter of the macro's setup and
+hold times, which static timing covers.
+
+7.2 rop_slice
+-------------
+
+Before the register walk of +test=reset_ring and the marker backlog of
++test=empty_tiles were added, the slice's check caught 24 of the 30 mutants
+drawn over all modules and 17 of the 20 in control logic. It left the nine
+survivors below. With the additions, the same draw caught 25 and 17.
+
++-----+---------------------------------------------+------------------------------+
+| No  | Mutant                                      | Now                          |
++=====+=============================================+==============================+
+| 0   | one bit of the shadow blend states stuck at | reset_ring, BLEND 1 of slice |
+|     | 1 in the ring read-back multiplexer         | 0 reads bit 12 set           |
++-----+---------------------------------------------+------------------------------+
+| 6   | read enable of u_tile_ram_1 stuck at 1      | not observable               |
++-----+---------------------------------------------+------------------------------+
+| 9   | write coverage of pixel 1 of each beat      | not observable               |
+|     | stuck at 1                                  |                              |
++-----+---------------------------------------------+------------------------------+
+| 15  | u_shaded_ram_1 read in beat 1 as well as in | not observable               |
+|     | beat 0                                      |                              |
++-----+---------------------------------------------+------------------------------+
+| 25  | write_beat inverted in cycles without a     | not observable               |
+|     | valid product                               |                              |
++-----+---------------------------------------------+------------------------------+
+| 26  | bit 21 of the reset value of the clear      | not observable               |
+|     | value of slot 1 inverted                    |                              |
++-----+---------------------------------------------+------------------------------+
+| 101 | write_addr loaded in cycles without a valid | not observable               |
+|     | product                                     |                              |
++-----+---------------------------------------------+------------------------------+
+| 102 | room in the marker FIFO stuck at 1          | not observable               |
++-----+---------------------------------------------+------------------------------+
+| 105 | product_valid without its reset             | not observable               |
++-----+---------------------------------------------+------------------------------+
+
+Survivor 0 passed because no earlier read of the affected register found
+that bit clear. The walk now gives every bit of every shadow register both
+values and reads each register back.
+
+The other eight never change a port of any slice in these runs. Every run was
+repeated with each of them and without a mutant, with all outputs of the
+eight slices and their ring words recorded at every change, and the records
+were identical. A copy of the bench with counters on the RTL, not kept in the
+project, shows that the condition of each mutant arises and that nothing
+that feeds an output uses what it changes. The counts below are summed over
+the eight slices and the twelve runs.
+
++----------+---------------------------------------+---------+----------------------------------+------+
+| Survivor | Condition                             | Count   | Use of the change                | Uses |
++==========+=======================================+=========+==================================+======+
+| 6        | rst_n high and no read of             | 800,536 | data of such a cycle taken by    | 0    |
+|          | u_tile_ram_1                          |         | the hold register or the flush   |      |
+|          |                                       |         | output                           |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 15       | hold register in beat 1               | 86,552  | beat 1 source data without a     | 0    |
+|          |                                       |         | read in the cycle before         |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 25, 101  | no valid product                      | 773,160 | write in the cycle after one     | 0    |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 105      | reset with the destination stage      | 8       | reset of one cycle at a slice    | 0    |
+|          | valid                                 |         |                                  |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 9        | write of a beat whose pixel 1 is      | 56,946  | written value that differs from  | 0    |
+|          | uncovered                             |         | the value that the pixel shows   |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 26       | use of the clear value of slot 1      | 35,518  | use before a begin marker of     | 0    |
+|          |                                       |         | slot 1 since reset               |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+| 102      | marker FIFO of slice 0 full, in       | 475     | marker waiting at the ingress    | 0    |
+|          | +test=empty_tiles                     |         | head while it is full            |      |
++----------+---------------------------------------+---------+----------------------------------+------+
+
+The reasons are these.
+
+* Survivors 6 and 15 add macro reads. The tile buffer uses the data of
+  u_tile_ram_1 only in the cycle after a blend or flush read, and the shaded
+  source of beat 1 only in the cycle after beat 0 has read it. The design
+  makes those reads itself, so the extra ones are never used.
+* Survivors 25 and 101 change write-back registers that are only used in a
+  cycle that follows a valid product, in which they load as designed. Until
+  then they change only the write pins of an idle macro.
+* Survivor 105 lets product_valid stay high for the first cycle of a reset,
+  while the write stage is held in reset. It could write only after a reset
+  of one cycle, but every reset reaches a slice stretched by 8 cycles
+  (interface specification, section 2), and the shortest seen at a slice
+  lasted 9.
+* Survivor 9 also writes pixels 1 and 3 when they are uncovered. An
+  uncovered pixel keeps its destination, which the pipeline forwards as for
+  a covered one, so the write stores the value that the pixel already shows
+  and sets its written bit. A flush then returns the stored clear value in
+  place of the slot's clear value, which is the same, and clears the bit
+  before the slot's next begin marker.
+* Survivor 26 changes the reset value of a slot's clear value, which every
+  tile replaces at its begin marker before any quad or flush read of the slot
+  (interface specification, section 6.4).
+* Survivor 102 would let a ninth marker overwrite the 8-entry marker FIFO.
+  Four slots bound the markers behind one unanswered quad to eight: the end
+  marker of its tile, one copy marker, because the next commit waits for
+  this slice's copy, and a begin and an end marker for each of the three
+  other slots. +test=empty_tiles builds exactly that backlog.
+
+With the inputs of a slice free, each of the eight does reach a port, for
+example through a flush read of a slot that no begin marker opened, a reset
+of one cycle or a ninth marker. The check therefore can neither prove them
+equivalent nor set them aside, while rop_top never drives a slice that way.
+With this draw the slice's check stays at 25 of the 30 mutants over all
+modules, one short of its 26, and passes in control logic with 17 of 20.
 
 8 Readings of the specification
 ===============================
@@ -525,7 +658,3 @@ specification leaves them open.
 * A commit that is pending when rst_n alone falls is not tried, because the
   specification does not say whether a commit that clk has already
   acknowledged is carried out again.
-* Some of the design's assertions (in rop_reorder, rop_sram_2p_128x64 and
-  rop_tile_buffer) are gated by resets that are themselves unknown for the
-  first cycles from a random start, so they can fire at the first edge,
-  before the reset has acted.
