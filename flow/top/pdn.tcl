@@ -18,15 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails and the M5 and M6 straps serve the spine and strip rows as the slice
 # grid does. M7 straps run over everything and join the slices' M6 grid, and
-# the M8 and M9 mesh carries the current from the bumps.
+# the M8 and M9 mesh carries the current from the bumps. M8 and M9 have the
+# sheet resistance of M7 at sign-off, and a slice draws about 50 mA a rail
+# from four bumps. Their straps are 2 um wide, the widest that the layers
+# allow, at twice the bump pitch. With one 1.6 um strap a rail every 21.6 um
+# the drop at the slices was 3.2%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.6   -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.6   -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,7 +39,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the cut spacing rules of V6 and V8.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # ----------------------------------------------------------------------------
 # slices
@@ -52,14 +56,16 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 # bumps
 # ----------------------------------------------------------------------------
-# Each rail has a bump on every other M9 strap of its own, every 43.2 um in y,
-# with VDD and VSS bumps on alternate strap pairs. A 16 um pad feeds its strap
-# at three points, which are written as the sources of the grid analysis.
+# Each rail has a bump on every fourth M9 strap of its own, so 43.2 um apart
+# in x, and every 43.2 um in y. VDD and VSS bumps stand on alternate strap
+# pairs, 21.6 um apart. A 16 um pad feeds its strap at three points, which
+# are written as the sources of the grid analysis.
 set bump_pitch 43.2
+set bump_step  4
 set pad_reach  6.0
 set die [$block getDieArea]
 set sources [open $result/sources.toml w]
-foreach net_name {VDD VSS} offset {0 1} {
+foreach net_name {VDD VSS} offset {0 2} {
   set centres {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -69,7 +75,7 @@ foreach net_name {VDD VSS} offset {0 1} {
   }
   set centres [lsort -integer -unique $centres]
   set points {}
-  for {set i $offset} {$i < [llength $centres]} {incr i 2} {
+  for {set i $offset} {$i < [llength $centres]} {incr i $bump_step} {
     set x [ord::dbu_to_microns [lindex $centres $i]]
     for {set y [expr {$bump_pitch / 2}]} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
       foreach dy [list -$pad_reach 0 $pad_reach] {
