@@ -49,6 +49,7 @@ write_verilog $result/rop_top.v
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
 write_spef $result/rop_top.spef
+read_constraints
 report_design_area
 report_clock_skew > $result/skew.rpt
 report_clock_latency -include_internal_latency > $result/latency.rpt

@@ -54,6 +54,12 @@ if {$antenna_nets > 0} {
 # Every net is extracted in full, as in the final stage.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules -exact]
 extract_parasitics {*}$extraction -for_timing
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints take from one reference pin chosen when they are read.
+# They are read again on the extracted wires, so that the pin is the one
+# that sign-off chooses.
+read_constraints
 report_slack routed
 repair_routed_timing -rounds 3 -setup_margin 3 -hold_margin 3 -extract_args $extraction \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result/drc.rpt]
