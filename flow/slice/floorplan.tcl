@@ -47,7 +47,11 @@ while {$width / $height < $aspect_min} {
 }
 puts [format "outline: cells %.1f um2, hold room %.1f um2 for %d pins, macros %.1f um2" \
   $cell_area $hold_area $hold_pins $macro_area]
-puts [format "outline: die %.3f x %.3f um, aspect %.2f" $width $height [expr {$width / $height}]]
+puts [format "outline: derived die %.3f x %.3f um, aspect %.2f" $width $height [expr {$width / $height}]]
+set width  $frozen_width
+set height $frozen_height
+puts [format "outline: fixed die %.3f x %.3f um, %.1f %% of it used at synthesis" $width $height \
+  [expr {100.0 * ($cell_area + $hold_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
 source $platform/openRoad/make_tracks.tcl

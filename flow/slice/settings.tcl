@@ -39,6 +39,11 @@ set height_step      8.64
 set width_step       0.432
 set site             asap7sc7p5t
 
+# The outline was fixed at RTL freeze. The floorplan still derives one from
+# the netlist and reports it beside the fixed one.
+set frozen_width     98.928
+set frozen_height    77.760
+
 # The register files need about 50 ps of hold at every input, which repair
 # after the clock tree meets with about five buffers a pin. The outline
 # keeps room for them.

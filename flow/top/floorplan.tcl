@@ -71,6 +71,15 @@ set south_height [snap_up [expr {max($strip_least, $south_area / $strip_utilizat
 puts [format "cell area %.1f um2 in the north strip, %.1f um2 in the south strip" $north_area $south_area]
 set die_height   [expr {$south_height + 3 * $row_pitch + $slice_height + $north_height}]
 
+# The outline was fixed at RTL freeze, with both strips 25.92 um tall. A
+# netlist or slice that no longer fits it stops the floorplan.
+set frozen_width  246.510
+set frozen_height 388.800
+if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
+  error [format "derived outline %.3f x %.3f um differs from the fixed %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
