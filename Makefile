@@ -16,6 +16,7 @@ all: bench
 -include tools/flow.mk
 -include tools/top.mk
 -include tools/checks.mk
+-include tools/flat.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -32,7 +33,7 @@ mutants:
 # Sign-off of both levels from the sources
 # ----------------------------------------------------------------------------
 # Each level is rebuilt to GDS, the slice is signed off before the top that
-# places it, and the own checks run last. Every step runs, so that one call
+# places it, and flat timing and the own checks run last. Every step runs, so that one call
 # reports all misses, and the target fails if any step failed.
 signoff:
 	@status=0; \
@@ -40,6 +41,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 

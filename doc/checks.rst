@@ -287,3 +287,165 @@ The top in this run was routed against the slice abstract of the earlier
 slice build, while the slice netlist, DEF and database came from its last
 build. Both scan checks and the port register check were run on that
 pairing.
+
+6 Flat timing
+=============
+
+6.1 Method
+----------
+
+Flat timing shows that the one slice netlist closes in all eight placed
+contexts, and that the assembled design closes across both levels with
+extracted parasitics. flow/flat/timing.tcl runs in the timer of the
+place-and-route tool and reads the following:
+
+- the final netlists of rop_slice and rop_top, linked as rop_top with the
+  hierarchy kept,
+- the top's extracted SPEF, and the slice's extracted SPEF once for each
+  of u_slice_0 to u_slice_7 at that instance,
+- the kit's NLDM cell libraries of one corner in all three Vt flavours, and
+  the typical views of the register files,
+- the functional and shift constraints of rop_top, in two modes of one
+  session.
+
+No LEF is read, so fillers, decaps and taps link as empty boxes. The SDCs
+hold the 5% derate and the 10% derate of the register files, so paths that
+touch a register file are estimates. free_scan_en stays unset, and scan_en
+is held low in the functional mode as at sign-off.
+
+In the shift mode the script also holds clk and ring_clk at 0. test_mode
+already holds both root clock muxes on scan_clk, but the timer keeps the
+arcs of their functional clock inputs, while the shift constraints give
+both ports an input delay. Without the case analysis the timer infers clock
+gating checks at the muxes (-592 ps of setup and -4,648 ps of hold at SS)
+and cuts a loop through the reference pin of the ports' own input delay.
+
+Each corner runs in a session of its own, because a session with several
+corners mixes their clock latencies. ``make flat-timing`` runs SS and FF
+side by side on four threads each. ``make signoff`` runs it after the
+top's sign-off, and ``make checks`` does not include it.
+
+The SDCs count the port budgets from the mean clock arrival of the design's
+registers. Timed flat, that mean includes the slice registers, while the
+top's sign-off reads the slices as abstracts and takes the spine's
+registers alone. Paths from and to the ports of rop_top can therefore read
+a few ps apart in the two.
+
+6.2 Contexts and verdict
+------------------------
+
+Each context below gets the worst setup and hold slack in each mode and
+corner.
+
++-------------------+-----------------------------------------------------+
+| Context           | Paths                                               |
++===================+=====================================================+
+| u_slice_N         | every path that starts or ends inside the instance, |
+|                   | or crosses its pins                                 |
++-------------------+-----------------------------------------------------+
+| u_slice_N, inside | paths that start and end inside the instance, as    |
+|                   | the slice alone has them (reported, not judged)     |
++-------------------+-----------------------------------------------------+
+| top               | paths that start and end outside every slice and    |
+|                   | pass no slice pin                                   |
++-------------------+-----------------------------------------------------+
+
+The run ends with exit 0 when every context meets setup and hold, and with
+exit 1 on any negative slack. It ends with exit 2 when it cannot time the
+whole design, which is the case for any of the following:
+
+- a missing or empty input, or a corner without its 15 cell libraries,
+- a warning or error while Liberty, Verilog, SPEF or SDC is read or the
+  design is timed, apart from the empty boxes above and the SPEF loads
+  across the slice edge that only the other level's file joins,
+- a leaf cell other than a filler, decap or tap without a library,
+- a driver with loads that lacks all or part of its parasitics,
+- a SPEF path that is no instance, or a rop_slice instance without the
+  slice SPEF,
+- a sample net of either level whose wire capacitance is zero or differs
+  between the two modes,
+- a context without a timed path,
+- an input whose checksum changed during the run.
+
+The wire check guards against a trap of the timer. A scene made after the
+SPEF is read is timed without wires, and the annotation count does not show
+it. A development run with that order reported -7.0 ps of hold into the
+tile-buffer macros of every slice in the shift mode at FF, against 9.6 ps
+with wires.
+
+The run writes build/flat/summary.txt with both corners, the verdicts, the
+inputs' checksums and the runtime. Each corner's folder holds its table,
+the worst path of every context, mode and side (paths_func.rpt and
+paths_shift.rpt) and the log.
+
+``make flat-timing-selftest`` runs the script at SS on three bad inputs,
+each of which must end with exit 2 and a FAIL line that names the fault.
+All three did.
+
++--------------------------------------+-----------------------------------------+
+| Bad input                            | FAIL line                               |
++======================================+=========================================+
+| top SPEF absent                      | missing or empty FLAT_TOP_SPEF          |
++--------------------------------------+-----------------------------------------+
+| u_slice_8 in place of u_slice_7      | read_spef: no instance u_slice_8        |
++--------------------------------------+-----------------------------------------+
+| slice SPEF cut to its first half of  | drivers without full parasitics, 9,682  |
+| nets                                 | in each slice                           |
++--------------------------------------+-----------------------------------------+
+
+6.3 Results
+-----------
+
+The figures below come from one run of ``make flat-timing`` on the routed
+slice and top (final stage) in the build tree, whose netlists had the
+checksums d82fbeb0 (rop_slice.v) and e11a4e62 (rop_top.v). Both corners
+passed, in 29 s. Slack is in ps.
+
++-----------+-------+----------+---------+----------+---------+
+| Context   | Mode  | SS setup | SS hold | FF setup | FF hold |
++===========+=======+==========+=========+==========+=========+
+| u_slice_0 | func  | 77.7     | 24.5    | 423.8    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_1 | func  | 77.7     | 24.5    | 423.6    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_2 | func  | 77.7     | 24.5    | 391.8    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_3 | func  | 77.7     | 24.5    | 423.2    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_4 | func  | 77.7     | 24.5    | 422.4    | 9.5     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_5 | func  | 77.7     | 24.5    | 381.8    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_6 | func  | 77.7     | 24.5    | 421.8    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_7 | func  | 77.7     | 24.5    | 424.1    | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| top       | func  | 0.8      | 23.2    | 183.2    | 6.4     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_0 | shift | 4373.0   | 24.5    | 4656.2   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_1 | shift | 4094.2   | 24.5    | 4506.5   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_2 | shift | 4393.4   | 24.5    | 4662.8   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_3 | shift | 4210.2   | 24.5    | 4570.8   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_4 | shift | 4073.8   | 24.5    | 4512.8   | 9.3     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_5 | shift | 3848.1   | 24.5    | 4404.4   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_6 | shift | 4003.0   | 24.5    | 4462.8   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| u_slice_7 | shift | 4000.8   | 24.5    | 4471.7   | 9.6     |
++-----------+-------+----------+---------+----------+---------+
+| top       | shift | 4287.7   | 23.2    | 4605.8   | 6.4     |
++-----------+-------+----------+---------+----------+---------+
+
+The inside figures were the same in all eight slices: 77.7 ps of setup and
+24.5 ps of hold in the functional mode at SS, 567.9 ps and 9.6 ps at FF,
+and 24.5 ps and 9.6 ps of hold in the shift mode. A session of the same
+timer on the slice alone, with its own constraints, gave 24.6 ps and 9.6 ps
+of hold inside, so hold inside a slice is no worse flat than alone. The
+worst hold across a slice edge was 9.3 ps, from sh4_rsp_data[14] into
+u_slice_4 in the shift mode at FF. The tightest figure is the top's own
+setup at SS, 0.75 ps from rast_valid[2] to u_steer.rast_ready.

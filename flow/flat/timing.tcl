@@ -1,0 +1,331 @@
+# ----------------------------------------------------------------------------
+# timing.tcl : flat timing of rop_top and its slices
+# ----------------------------------------------------------------------------
+set corner   $::env(FLAT_CORNER)
+set result   $::env(FLAT_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $result
+
+# A run that cannot read, link or annotate the whole design ends with exit 2,
+# so that it never passes. Negative slack ends it with exit 1.
+proc stop {message} {
+  puts "FAIL flat $::corner: $message"
+  exit 2
+}
+
+# Any warning or error that a reading or timing command prints stops the
+# run, except the messages that match one of the expected patterns.
+proc strictly {command {expected {}}} {
+  set ::messages ""
+  if {[catch {uplevel #0 [list tee -variable ::messages $command]} message]} {
+    regexp -line {^.*(ERROR|Error).*$} $::messages message
+    stop "[lindex $command 0]: $message"
+  }
+  foreach line [split $::messages \n] {
+    if {![regexp -nocase {warning|error} $line]} continue
+    set known 0
+    foreach pattern $expected {
+      if {[regexp $pattern $line]} { set known 1 }
+    }
+    if {!$known} { stop "[lindex $command 0]: $line" }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# inputs
+# ----------------------------------------------------------------------------
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
+              FLAT_FUNC_SDC FLAT_SHIFT_SDC FLAT_SLICES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+  if {$name ne "FLAT_SLICES" && (![file isfile $::env($name)] || [file size $::env($name)] == 0)} {
+    stop "missing or empty $name: $::env($name)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# libraries, one corner
+# ----------------------------------------------------------------------------
+# The register files have a typical view only. It serves both corners, and
+# the constraints derate it by 10%.
+set libraries {}
+foreach file [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_2*.lib*]] {
+  if {[string match *SRAM* $file] || [string match *250407* $file]} continue
+  lappend libraries $file
+}
+if {[llength $libraries] != 15} {
+  stop "[llength $libraries] cell libraries for corner $corner, 15 expected"
+}
+lappend libraries $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach file $libraries {
+  strictly [list read_liberty $file]
+}
+
+# ----------------------------------------------------------------------------
+# design
+# ----------------------------------------------------------------------------
+# No LEF is read, so the fillers, decaps and taps of both netlists have no
+# cell and link as empty boxes. Any other cell without a library is a fault.
+strictly [list read_verilog $::env(FLAT_SLICE_NETLIST)]
+strictly [list read_verilog $::env(FLAT_TOP_NETLIST)]
+set physical_cells {^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(L|R|SL)$}
+strictly {link_design -hier rop_top} {
+  {LPN-0068}
+  {STA-0198\] .* line [0-9]+: (FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(L|R|SL) is neither}
+}
+
+set unlinked {}
+set cells    0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  incr cells
+  if {[get_property $cell liberty_cell] ne "NULL"} continue
+  if {[regexp $physical_cells [get_property $cell ref_name]]} continue
+  lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+}
+if {[llength $unlinked]} {
+  stop "[llength $unlinked] cells without a library, first [lindex $unlinked 0]"
+}
+
+# slice instances
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == rop_slice" *] { get_full_name $cell }]]
+set named  [lsort -dictionary $::env(FLAT_SLICES)]
+if {[llength $slices] != 8} {
+  stop "[llength $slices] rop_slice instances, 8 expected"
+}
+puts "flat: $cells leaf cells, slices $slices"
+
+# ----------------------------------------------------------------------------
+# modes
+# ----------------------------------------------------------------------------
+# Both scenes are made before the parasitics are read, because a scene made
+# later times every net without its wires, and report_parasitic_annotation
+# does not show it.
+set_mode func
+define_scene func -mode func -liberty $libraries
+set_mode shift
+define_scene shift -mode shift -liberty $libraries
+set_mode func
+
+# ----------------------------------------------------------------------------
+# parasitics
+# ----------------------------------------------------------------------------
+# Each file leaves the loads across the slice edge without a resistor path to
+# their drivers (STA-3192), because the other level holds the rest of the
+# net. The count of drivers left without parasitics judges the files.
+strictly [list read_spef $::env(FLAT_TOP_SPEF)] {STA-3192}
+foreach path $named {
+  strictly [list read_spef -path $path $::env(FLAT_SLICE_SPEF)] {STA-3192}
+}
+if {$named ne $slices} {
+  stop "slice parasitics for {$named}, rop_slice instances are {$slices}"
+}
+
+# A driver whose net has no load has no wire to extract and is left out.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+set counted 0
+set kind    ""
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[regexp {^Found [0-9]+ (unannotated|partially)} $name -> kind]} {
+    incr counted
+    continue
+  }
+  if {$name eq "" || $kind eq ""} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$kind eq "unannotated" && $driver ne ""
+      && ($net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2)} {
+    continue
+  }
+  set context top
+  foreach path $slices {
+    if {[string match $path/* $name]} { set context $path }
+  }
+  dict incr missing "$context $kind"
+}
+if {$counted != 2} {
+  stop "no counts from report_parasitic_annotation"
+}
+puts "flat: drivers without full parasitics: [expr {[dict size $missing] ? $missing : 0}]"
+if {[dict size $missing]} {
+  stop "drivers without full parasitics, by level: $missing"
+}
+
+# wires in every scene
+# One net with loads at each level must have the same wire capacitance in
+# both scenes.
+proc timed_cells {pattern} {
+  set found {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {[get_property $cell liberty_cell] ne "NULL"} { lappend found $cell }
+  }
+  return $found
+}
+
+proc wire_capacitance {net scene} {
+  tee -quiet -variable text [list report_net -scene $scene -digits 4 $net]
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> capacitance]} {
+    stop "no wire capacitance of [get_full_name $net] in scene $scene"
+  }
+  return $capacitance
+}
+
+foreach level [concat top $slices] {
+  set pattern [expr {$level eq "top" ? "*" : "$level/*"}]
+  set sample  ""
+  foreach cell [timed_cells $pattern] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [llength [get_pins -of_objects $net]] > 1} {
+        set sample $net
+        break
+      }
+    }
+    if {$sample ne ""} break
+  }
+  if {$sample eq ""} {
+    stop "no net with loads in $level"
+  }
+  set func  [wire_capacitance $sample func]
+  set shift [wire_capacitance $sample shift]
+  if {$func <= 0 || $shift != $func} {
+    stop "[get_full_name $sample] in $level has wire capacitance $func in func and $shift in shift"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# constraints
+# ----------------------------------------------------------------------------
+# Clocks are propagated, and the port budgets count from the mean clock
+# arrival of the registers that the flat design holds, slices included.
+# free_scan_en stays unset, so scan_en is held low in the functional mode.
+set clock_tree_built 1
+strictly [list read_sdc -mode func $::env(FLAT_FUNC_SDC)]
+
+# In shift test_mode holds both root clock muxes on scan_clk, but the timer
+# keeps the arcs of their functional clock inputs. clk and ring_clk, which
+# the shift constraints time as data, then run into both clock trees, get
+# clock gating checks at the muxes and close a loop through the reference
+# pin of their own input delay. Both ports are held low in this mode alone.
+set_mode shift
+set_case_analysis 0 [get_ports {clk ring_clk}]
+strictly [list read_sdc -mode shift $::env(FLAT_SHIFT_SDC)]
+set_mode func
+
+if {[llength [get_lib_cells -quiet */fakeregfile_*]] != 2} {
+  stop "the register files' libraries are not loaded, so their derate is lost"
+}
+
+# A loop cut or any other warning while the design is timed stops the run.
+strictly {report_worst_slack -max}
+strictly {report_worst_slack -min}
+
+# ----------------------------------------------------------------------------
+# contexts
+# ----------------------------------------------------------------------------
+# A slice context is every path that starts, ends or passes inside the
+# instance. Paths that pass without a start or an end there cross its pins.
+# The inside figures keep the paths that start and end in the instance, as
+# the slice timed alone has them.
+set contexts {}
+foreach path $slices {
+  set inside [timed_cells $path/*]
+  dict set contexts $path all [list [list -from $inside] [list -to $inside] \
+                                    [list -through [get_pins $path/*]]]
+  dict set contexts $path inside [list [list -from $inside -to $inside]]
+}
+
+# The top's own paths start and end outside every slice and pass no slice
+# pin. Among the 50 worst of each path group, the worst with no point inside
+# a slice is taken.
+set spine [timed_cells *]
+dict set contexts top all [list [list -from [concat $spine [all_inputs]] \
+                                      -to [concat $spine [all_outputs]]]]
+
+proc in_slice {end} {
+  foreach point [get_property $end points] {
+    set pin [get_full_name [get_property $point pin]]
+    foreach path $::slices {
+      if {[string match $path/* $pin]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# worst path end of a context, or "" where it has none
+proc worst_end {queries scene side {own 0}} {
+  set worst ""
+  set count [expr {$own ? 50 : 1}]
+  foreach query $queries {
+    foreach end [find_timing_paths {*}$query -scenes $scene -path_delay $side \
+                   -group_path_count $count -sort_by_slack] {
+      if {$own && [in_slice $end]} continue
+      if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# slack by context, mode and side
+# ----------------------------------------------------------------------------
+proc figure {end} {
+  if {$end eq ""} { return "-" }
+  format %.1f [get_property $end slack]
+}
+
+set summary  [open $result/summary.txt w]
+set negative 0
+set empty    {}
+puts $summary "flat timing of rop_top, corner $corner, slack in ps"
+puts $summary [format "%-10s %-6s %-6s %9s %9s %13s %13s" context mode corner setup hold "setup inside" "hold inside"]
+
+foreach scene {func shift} {
+  set paths $result/paths_$scene.rpt
+  file delete $paths
+  foreach context [concat $slices top] {
+    set row {}
+    foreach side {max min} {
+      set end [worst_end [dict get $contexts $context all] $scene $side [expr {$context eq "top"}]]
+      if {$end eq ""} {
+        lappend empty "$context $scene $side"
+      } elseif {[$end slack] < 0} {
+        incr negative
+      }
+      lappend row [figure $end]
+      if {$end ne ""} {
+        set report [open $paths a]
+        puts $report "==== $context $scene $corner [expr {$side eq "max" ? "setup" : "hold"}]"
+        close $report
+        tee -quiet -append -file $paths [list sta::report_path_end $end]
+      }
+    }
+    foreach side {max min} {
+      if {[dict exists $contexts $context inside]} {
+        lappend row [figure [worst_end [dict get $contexts $context inside] $scene $side]]
+      } else {
+        lappend row -
+      }
+    }
+    set line [format "%-10s %-6s %-6s %9s %9s %13s %13s" $context $scene $corner {*}$row]
+    puts $summary $line
+    puts "flat: $line"
+  }
+}
+close $summary
+
+# ----------------------------------------------------------------------------
+# verdict
+# ----------------------------------------------------------------------------
+if {[llength $empty]} {
+  stop "no timed path in [join $empty {, }]"
+}
+if {$negative} {
+  puts "FAIL flat $corner: $negative negative slacks, see $result/summary.txt"
+  exit 1
+}
+puts "PASS flat $corner: every context meets setup and hold in both modes"
