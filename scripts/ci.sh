@@ -4,34 +4,53 @@
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
-
-# run one step, keep its log
+# run one step, keep its log and its verdict
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
+  echo "$*" > "build/ci/$name.command"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
+    echo "passed in $((SECONDS - start)) s" > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name FAILED in $((SECONDS - start)) s, last lines:"
-    tail -n 40 "build/ci/$name.log"
+    echo "FAILED in $((SECONDS - start)) s" > "build/ci/$name.status"
   fi
 }
 
-step bench_slice signoff run signoff/rop_slice.toml --only lock,design,bench -j 4 --out build/signoff/ci_bench_slice
-step bench_top   signoff run signoff/rop_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_bench_top
-step mutants_top signoff run signoff/rop_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_top
-step slice_flow  make ci-slice
-step top_early   make ci-top
+# Three lanes run side by side on 14 threads: the function checks of each
+# level, and the flow through placement with the early sign-off runs.
+steps=(function_slice function_top slice_flow top_early)
+
+step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci_function_slice &
+step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/signoff/ci_function_top &
+{
+  step slice_flow make ci-slice THREADS=4
+  step top_early make ci-top THREADS=4
+} &
+wait
+
+# summary
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  echo "=== $name: $(cat "build/ci/$name.command")"
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo "FAILED: no verdict")
+  echo "=== $name $status"
+  if [[ $status == passed* ]]; then
+    passed=$((passed + 1))
+    grep -h "^PASS\|^OPEN\|^SIGNOFF\|^ci-\|FIGURE" "build/ci/$name.log" | tail -n 12
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 40 "build/ci/$name.log"
+  fi
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
