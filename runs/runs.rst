@@ -1,0 +1,94 @@
+..  ---------------------------------------------------------------------------
+..  runs.rst : table of the layout and sign-off runs
+..  ---------------------------------------------------------------------------
+
+==============
+Runs of record
+==============
+
+1 Table
+=======
+
+The table lists every run that decided something, at both levels, with the
+furthest stage that it reached. Slack is in ps at SS in the functional mode
+(setup) and the worse of SS and FF in either mode (hold), from the flow's
+own timer unless the stage is sign-off. TNS is setup TNS. Area is standard
+cells, taps and macros in um2. Overflow is what global routing left, and
+DRC counts the router's violations (sign-off rows count the kit deck's
+judged markers). The records named in the last column give the paths,
+report lines and fixes. Figures that touch the register files rest on their
+typical-only timing views and are estimates.
+
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| Run | Level     | Change                            | Reached    | WNS    | TNS   | Hold  | OF | DRC   | Area   | Record                |
++=====+===========+===================================+============+========+=======+=======+====+=======+========+=======================+
+| S1  | rop_slice | first detailed route              | route      | \-     | \-    | \-    | 0  | 1403  | 4293   | slice route, 3.1      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S2  | rop_slice | M5 blocked over the register file | final      | +77.7  | 0     | +6.8  | 0  | 0     | 4293   | slice route, 2 and    |
+|     |           | pin columns                       |            |        |       |       |    |       |        | 3.1                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S3  | rop_slice | first sign-off run                | sign-off   | -751   | \-    | -6.6  | \- | \-    | 4293   | slice route, 3.2      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S4  | rop_slice | scan_in bound in both branches,   | sign-off   | \-     | \-    | \-    | \- | \-    | 4293   | slice route, 3.3      |
+|     |           | shift mode in the repair          |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S5  | rop_slice | own buffer for each register file | sign-off   | \-     | \-    | \-    | \- | \-    | 4293   | slice route, 3.4      |
+|     |           | clock, denser M5 straps           |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S6  | rop_slice | whole sign-off run from a clean   | sign-off   | +84.8  | 0     | +8.2  | 0  | 0     | 4293   | sign-off of both      |
+|     |           | build                             |            |        |       |       |    |       |        | levels, 1             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T1  | rop_top   | first tree, view of the placed    | tree (cut) | -803   | -35768| -467  | \- | \-    | \-     | top route, 2.1        |
+|     |           | slice                             |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T2  | rop_top   | view of the slice with its tree   | tree       | -0.5   | -0.5  | -30   | \- | \-    | 68487  | top route, 1          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T3  | rop_top   | flops kept LVT, chains by clock   | final      | +3.7   | 0     | +6.5  | 0  | 0     | 68766  | top route, 1          |
+|     |           | gate, routed slice view           |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T4  | rop_top   | clock trunks on M6 and M7         | final      | +45.5  | 0     | +6.7  | 0  | 0     | \-     | top route, 1          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T5  | rop_top   | shift mode in the repair, trees   | final      | +19.2  | 0     | +5.1  | 0  | 0     | 69111  | top route, 1          |
+|     |           | and slices aligned                |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T6  | rop_top   | whole sign-off run from a clean   | sign-off   | +0.2   | 0     | +0.8  | 0  | 0     | 68838  | sign-off of both      |
+|     |           | build                             |            |        |       |       |    |       |        | levels, 1             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S7  | rop_slice | RTL freeze, clean build           | sign-off   | +84.8  | 0     | +8.2  | 0  | 0     | 4293   | sign-off of both      |
+|     |           |                                   |            |        |       |       |    |       |        | levels, 3             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T7  | rop_top   | M8 and M9 straps widened,         | sign-off   | +1.2   | 0     | +6.2  | 0  | 0     | 68959  | sign-off of both      |
+|     |           | constraints read again after      |            |        |       |       |    |       |        | levels, 2.4, 2.5 and  |
+|     |           | extraction, clean build           |            |        |       |       |    |       |        | 3                     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+
+Runs S1 to S5 and T1 to T5 were made before the commit that added this
+table, and their rows are taken from their records. S6 and T6 ran on commit
+24b85f0, and S7 and T7 on commit a899ae3, each with ``make signoff`` from an
+empty build folder. The areas of T6 and T7 are sign-off's cell and macro
+area (7296 and 7417 um2 of cells, 61541 um2 of slices) without taps.
+
+2 Sizes
+=======
+
+Cells were counted at synthesis of each level, the slice with its register
+files as macros and the top with the slice as a black box. BLEND_PIXELS is 2,
+since that value comes nearer to the plan's 23,000 cells a slice. The spine
+is half as large again as the plan's 16,000 cells, and 10,348 of its cells
+are registers.
+
++---------------------------+-----------+-----------+-----------+-----------------------+
+| Level                     | Setting   | Cells     | Registers | Run                   |
++===========================+===========+===========+===========+=======================+
+| rop_slice                 | BP = 1    | 11,537    | 3,337     | slice synthesis,      |
+|                           |           |           |           | first RTL (338d5ae)   |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_slice                 | BP = 2    | 14,246    | 3,615     | slice synthesis,      |
+|                           |           |           |           | first RTL (338d5ae)   |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_slice                 | BP = 2    | 14,738    | 3,618     | slice synthesis of    |
+|                           |           |           |           | run S6                |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_top without slices    | BP = 2    | 23,868    | 10,348    | top synthesis of run  |
+|                           |           |           |           | T6                    |
++---------------------------+-----------+-----------+-----------+-----------------------+
