@@ -1,0 +1,50 @@
+name,figure,value
+rop_slice,bench_flush_latency_max,9
+rop_slice,bench_flush_latency_min,9
+rop_slice,bench_flush_latency_slice_0,9
+rop_slice,bench_flush_latency_slice_1,9
+rop_slice,bench_flush_latency_slice_2,9
+rop_slice,bench_flush_latency_slice_3,9
+rop_slice,bench_flush_latency_slice_4,9
+rop_slice,bench_flush_latency_slice_5,9
+rop_slice,bench_flush_latency_slice_6,9
+rop_slice,bench_flush_latency_slice_7,9
+rop_slice,bench_pixels_per_cycle,16
+rop_slice,cell_area_um2,2880.02
+rop_slice,core_area_um2,7692.64
+rop_slice,die_area_um2,7692.64
+rop_slice,excepted_endpoints,676
+rop_slice,exceptions,6
+rop_slice,hold_slack_ns,0.008192
+rop_slice,max_delays_ns,1.176
+rop_slice,period_ns,1.176
+rop_slice,power_mw,33.2219
+rop_slice,setup_slack_ns,0.084825
+rop_slice,synth_cells,14733
+rop_slice,timed_endpoints,16166
+rop_slice,wire_length_um,103925
+rop_top,bench_flush_latency_max,9
+rop_top,bench_flush_latency_min,9
+rop_top,bench_flush_latency_slice_0,9
+rop_top,bench_flush_latency_slice_1,9
+rop_top,bench_flush_latency_slice_2,9
+rop_top,bench_flush_latency_slice_3,9
+rop_top,bench_flush_latency_slice_4,9
+rop_top,bench_flush_latency_slice_5,9
+rop_top,bench_flush_latency_slice_6,9
+rop_top,bench_flush_latency_slice_7,9
+rop_top,bench_pixels_per_cycle,16
+rop_top,cell_area_um2,7416.86
+rop_top,core_area_um2,95843.1
+rop_top,die_area_um2,95843.1
+rop_top,excepted_endpoints,162
+rop_top,exceptions,17
+rop_top,flush_latency_spread,0
+rop_top,hold_slack_ns,0.006235
+rop_top,max_delays_ns,11.176
+rop_top,period_ns,1.176
+rop_top,power_mw,275.027
+rop_top,setup_slack_ns,0.001186
+rop_top,synth_cells,23860
+rop_top,timed_endpoints,47098
+rop_top,wire_length_um,579562
