@@ -185,3 +185,14 @@ checks-selftest:
 	$(call checks_expect_miss,ir_drop,$(CHECKS_PYTHON) scripts/check_ir_drop.py $(CHECKS_CASES)/ir_drop_rop_slice.json \
 	  $(CHECKS_CASES)/ir_drop_rop_top.json)
 	$(call checks_expect_miss,port_clock,$(call checks_port_clock,$(CHECKS_TOP_DB),constraints/rop_top_func.sdc,$(CHECKS_TOP_SPEF),$(CHECKS_LIBS) $(CHECKS_SLICE_LIB),$(CHECKS_TOP_SKIP),$(CHECKS_CASES)/port_clock_late_slice.log))
+
+# ----------------------------------------------------------------------------
+# One bench run in the four-state simulator
+# ----------------------------------------------------------------------------
+# make sim TEST=hazard runs one run of the top bench, with SEED as its seed.
+TEST ?= workload
+SEED ?= $(CHECKS_SEED)
+
+.PHONY: sim
+sim:
+	poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps --seed $(SEED) -f tb/bench.f --top rop_top_tb +test=$(TEST)
