@@ -305,7 +305,7 @@ With the four-state simulator:
 
 .. code-block:: sh
 
-   poppy sim -f tb/bench.f --top rop_top_tb --seed 1 +test=hazard
+   make sim TEST=hazard SEED=1
 
 The plusargs are listed below.
 
