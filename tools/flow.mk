@@ -35,8 +35,8 @@ LAYPNR_VERSION  := $(shell laypnr --version 2>/dev/null)
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 .PHONY: slice-synth slice-floorplan slice-taps slice-grid slice-pins slice-scan slice-place \
-        slice-cts slice-groute slice-route slice-final slice-gds slice-final-eqcheck \
-        slice-eqcheck slice-check slice-early ci-slice slice-stamps-force
+        slice-cts slice-groute slice-route slice-final slice-gds slice-final-equivalence \
+        slice-equivalence slice-check slice-early ci-slice slice-stamps-force
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -179,13 +179,13 @@ $(1)/passed: $(1)/inputs.sha256
 	if [ $$$$status -ne 0 ]; then exit 1; fi; touch passed
 endef
 
-SLICE_EQ       := $(SLICE_BUILD)/eqcheck
-SLICE_FINAL_EQ := $(SLICE_BUILD)/final_eqcheck
+SLICE_EQ       := $(SLICE_BUILD)/equivalence
+SLICE_FINAL_EQ := $(SLICE_BUILD)/final_equivalence
 $(eval $(call equivalence,$(SLICE_EQ),$(SLICE_PLACED_V)))
 $(eval $(call equivalence,$(SLICE_FINAL_EQ),$(SLICE_FINAL)/$(SLICE).v))
 
-slice-eqcheck: $(SLICE_EQ)/passed
-slice-final-eqcheck: $(SLICE_FINAL_EQ)/passed
+slice-equivalence: $(SLICE_EQ)/passed
+slice-final-equivalence: $(SLICE_FINAL_EQ)/passed
 
 # ----------------------------------------------------------------------------
 # Routed slice, GDS, picture and proof
@@ -229,6 +229,6 @@ ci-slice:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory slice-place && \
 	$(MAKE) --no-print-directory slice-check && \
-	$(MAKE) --no-print-directory slice-eqcheck && \
+	$(MAKE) --no-print-directory slice-equivalence && \
 	$(MAKE) --no-print-directory slice-early || status=$$?; \
 	echo "ci-slice: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
