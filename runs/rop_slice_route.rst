@@ -148,6 +148,6 @@ stand every 2.7 um, and the drop fell to 0.39%.
 A separate sign-off run (``--only drc,lvs``) passed both checks on the GDS.
 drc ran on 36 of the 80 windows, and its 21376 markers lie in 11 rules that
 stock blocks break too. The register files have no layout and were taken as
-their LEF pins. ``make slice-final-eqcheck`` proved the routed netlist equal
+their LEF pins. ``make slice-final-equivalence`` proved the routed netlist equal
 to the RTL with scan_en held at 0. The chains were not simulated, and
 nothing ran at TT beyond sign-off's own corner.
