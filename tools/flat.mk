@@ -11,6 +11,7 @@ FLAT_CASES         := $(FLAT_DIR)/selftest
 FLAT_THREADS       ?= 4
 FLAT_CORNERS       := SS FF
 FLAT_SLICES        := $(addprefix u_slice_,0 1 2 3 4 5 6 7)
+FLAT_PORT_GROUPS   ?= sh_* disp_* flush_* done_* rst_n ring_* scan_*
 FLAT_TOP_NETLIST   ?= $(BUILD)/rop_top/final/rop_top.v
 FLAT_TOP_SPEF      ?= $(BUILD)/rop_top/final/rop_top.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/rop_slice/final/rop_slice.v
@@ -22,9 +23,9 @@ FLAT_INPUTS         = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST)
 
 .PHONY: flat-timing flat-timing-selftest
 
-# $(call flat_run,corner,folder,top SPEF,slice SPEF,slice instances)
+# $(call flat_run,corner,folder,top SPEF,slice SPEF,slice instances[,port groups])
 flat_run = mkdir -p $(2) && \
-  FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SLICES="$(5)" \
+  FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SLICES="$(5)" FLAT_PORT_GROUPS="$(or $(6),$(FLAT_PORT_GROUPS))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
   FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC) \
@@ -38,17 +39,21 @@ flat_run = mkdir -p $(2) && \
 # target keeps the worst exit code: 1 for negative slack, 2 for a run that
 # could not read or annotate the design. The inputs' checksums are kept with
 # the figures, and a build that rewrites an input during the run fails it.
+# Each corner's table of slice ports is copied to ports_CORNER.txt.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@start=$$(date +%s); runs=""; \
 	sha256sum $(FLAT_INPUTS) > $(FLAT_DIR)/inputs.sha256 || true; \
 	for corner in $(FLAT_CORNERS); do \
-	  rm -f $(FLAT_DIR)/$$corner/summary.txt; \
+	  rm -f $(FLAT_DIR)/$$corner/summary.txt $(FLAT_DIR)/$$corner/ports.txt $(FLAT_DIR)/ports_$$corner.txt; \
 	  ( $(call flat_run,$$corner,$(FLAT_DIR)/$$corner,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_SLICES)) ) & \
 	  runs="$$runs $$!"; \
 	done; \
 	status=0; \
 	for run in $$runs; do wait $$run || { code=$$?; [ $$code -le $$status ] || status=$$code; }; done; \
+	for corner in $(FLAT_CORNERS); do \
+	  if [ -s $(FLAT_DIR)/$$corner/ports.txt ]; then cp $(FLAT_DIR)/$$corner/ports.txt $(FLAT_DIR)/ports_$$corner.txt; fi; \
+	done; \
 	{ \
 	  for corner in $(FLAT_CORNERS); do \
 	    if [ -s $(FLAT_DIR)/$$corner/summary.txt ]; then cat $(FLAT_DIR)/$$corner/summary.txt; echo; fi; \
@@ -66,10 +71,11 @@ flat-timing:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each case must end with exit 2 and name its fault: an absent top SPEF, a
-# slice instance that does not exist, and a slice SPEF cut to half its nets.
-# $(call flat_expect_stop,name,text of the FAIL line,top SPEF,slice SPEF,slice instances)
+# slice instance that does not exist, a slice SPEF cut to half its nets, and
+# a port group that names no slice pin.
+# $(call flat_expect_stop,name,text of the FAIL line,top SPEF,slice SPEF,slice instances[,port groups])
 define flat_expect_stop
-	@status=0; $(call flat_run,SS,$(FLAT_CASES)/$(1),$(3),$(4),$(5)) || status=$$?; \
+	@status=0; $(call flat_run,SS,$(FLAT_CASES)/$(1),$(3),$(4),$(5),$(6)) || status=$$?; \
 	if [ $$status -ne 2 ]; then \
 	  echo "selftest $(1): exit $$status, expected 2"; tail -n 5 $(FLAT_CASES)/$(1)/log; exit 1; \
 	fi; \
@@ -86,3 +92,4 @@ flat-timing-selftest:
 	$(call flat_expect_stop,missing_spef,missing or empty FLAT_TOP_SPEF,$(FLAT_CASES)/absent/rop_top.spef,$(FLAT_SLICE_SPEF),$(FLAT_SLICES))
 	$(call flat_expect_stop,wrong_instance,no instance u_slice_8,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(filter-out u_slice_7,$(FLAT_SLICES)) u_slice_8)
 	$(call flat_expect_stop,half_spef,without full parasitics,$(FLAT_TOP_SPEF),$(FLAT_CASES)/rop_slice_half.spef,$(FLAT_SLICES))
+	$(call flat_expect_stop,renamed_port,port group shader_\* matches no pin,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_SLICES),shader_* disp_*)
