@@ -35,11 +35,11 @@ proc strictly {command {expected {}}} {
 # inputs
 # ----------------------------------------------------------------------------
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
-              FLAT_FUNC_SDC FLAT_SHIFT_SDC FLAT_SLICES} {
+              FLAT_FUNC_SDC FLAT_SHIFT_SDC FLAT_SLICES FLAT_PORT_GROUPS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
-  if {$name ne "FLAT_SLICES" && (![file isfile $::env($name)] || [file size $::env($name)] == 0)} {
+  if {$name ni {FLAT_SLICES FLAT_PORT_GROUPS} && (![file isfile $::env($name)] || [file size $::env($name)] == 0)} {
     stop "missing or empty $name: $::env($name)"
   }
 }
@@ -95,6 +95,22 @@ if {[llength $slices] != 8} {
   stop "[llength $slices] rop_slice instances, 8 expected"
 }
 puts "flat: $cells leaf cells, slices $slices"
+
+# port groups
+# The clock pins carry no data and join no group.
+set port_groups {}
+foreach path $slices {
+  foreach group $::env(FLAT_PORT_GROUPS) {
+    set pins {}
+    foreach pin [get_pins -quiet $path/$group] {
+      if {[get_property $pin name] ni {clk ring_clk}} { lappend pins $pin }
+    }
+    if {![llength $pins]} {
+      stop "port group $group matches no pin of $path"
+    }
+    dict set port_groups $path $group $pins
+  }
+}
 
 # ----------------------------------------------------------------------------
 # modes
@@ -317,6 +333,139 @@ foreach scene {func shift} {
   }
 }
 close $summary
+
+# ----------------------------------------------------------------------------
+# slice ports
+# ----------------------------------------------------------------------------
+# The budgets count a port's outside delay from the mean clock arrival at the
+# slice's registers, each register midway between its early and late
+# arrival, as the reference pin of the slice's constraints does. The
+# register files are no sinks of the tree and are left out. Flat, each
+# context, mode and clock has a mean of its own.
+proc mean_arrivals {scene} {
+  set sums {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+      set path [lindex [split [get_full_name $pin] /] 0]
+      if {$path ni $::slices} continue
+      if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      tee -quiet -variable text [list report_arrival -scene $scene -digits 6 $pin]
+      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        stop "no arrival of $name at [get_full_name $pin] in $scene: [string trim $text]"
+      }
+      dict lappend sums "$path $name" [expr {($early + $late) / 2}]
+    }
+  }
+  dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# The boundary is the first point inside the instance on the way in, and the
+# last point inside on the way out, so the wire across the edge counts on the
+# top's side. The timer keeps no arrival at a hierarchical pin. The net of
+# that inside point names the port.
+proc boundary {end path names} {
+  set before {}
+  foreach point [get_property $end points] {
+    set inside [string match $path/* [get_full_name [get_property $point pin]]]
+    if {[llength $before] && $inside != [lindex $before 1]} {
+      set leaf [expr {$inside ? $point : [lindex $before 0]}]
+      set net  [get_full_name [get_nets -of_objects [get_property $leaf pin]]]
+      set port [string range $net [string length $path/] end]
+      if {$port in $names} {
+        return [list $leaf $port [expr {$inside ? "in" : "out"}]]
+      }
+    }
+    set before [list $point $inside]
+  }
+  stop "[get_full_name [$end startpoint]] to [get_full_name [$end endpoint]] crosses no pin of its group in $path"
+}
+
+# Each row splits the worst path through a group's pins at the boundary. The
+# launch side runs from the mean arrival to the boundary, and the capture
+# side is the rest. The clock uncertainty counts on the slice's side, as in
+# the slice's own constraints. At setup, top + slice + slack is the cycle,
+# and at hold, top + slice is the slack. A path under set_max_delay without
+# clock latency is split from its launch edge.
+set table   [open $result/ports.txt w]
+set columns "%-10s %-6s %-8s %-9s %8s %8s %8s %7s %-9s %7s %-20s %s"
+puts $table "slice ports of rop_top, corner $corner, times in ps"
+puts $table [format $columns context mode group check slack top slice cycle clock mean pin direction]
+set untimed {}
+foreach scene {func shift} {
+  set_mode $scene
+  set means [mean_arrivals $scene]
+  set paths $result/ports_$scene.rpt
+  file delete $paths
+  foreach path $slices {
+    foreach group $::env(FLAT_PORT_GROUPS) {
+      set pins  [dict get $port_groups $path $group]
+      set names [lmap pin $pins { get_property $pin name }]
+      foreach side {max min} {
+        set end [worst_end [list [list -through $pins]] $scene $side]
+        if {$end eq ""} {
+          set row [list $path $scene $group [expr {$side eq "max" ? "setup" : "hold"}] untimed - - - - - - -]
+          puts $table [format $columns {*}$row]
+          lappend untimed "$path $scene $group $side"
+          continue
+        }
+        lassign [boundary $end $path $names] point port direction
+        set slack   [get_property $end slack]
+        set arrival [get_property $point arrival]
+        set cycle   [sta::time_sta_ui [$end target_clk_time]]
+
+        # launch edge, mean and uncertainty
+        if {[$end is_path_delay]} {
+          set check   max_delay
+          set clock   -
+          set mean    0.0
+          set arrival [expr {$arrival - [sta::time_sta_ui [$end source_clk_latency]]}]
+          set uncertainty 0.0
+        } else {
+          set check [expr {$side eq "max" ? "setup" : "hold"}]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$point tag] -> launch_clock launch_edge]} {
+            stop "no launch clock on the path to [get_full_name [$end endpoint]]: [$point tag]"
+          }
+          set clock [expr {$direction eq "in" ? [get_name [$end target_clk]] : $launch_clock}]
+          if {![dict exists $means "$path $clock"]} {
+            stop "no $clock register in $path for the mean arrival"
+          }
+          set mean [dict get $means "$path $clock"]
+          set edge [lindex [[get_clocks $launch_clock] waveform] [expr {$launch_edge eq "v"}]]
+          set arrival [expr {$arrival - [sta::time_sta_ui $edge]}]
+          set cycle   [expr {$cycle - [sta::time_sta_ui $edge]}]
+          set sign    [expr {$side eq "max" ? 1 : -1}]
+          set uncertainty [sta::time_sta_ui [expr {$sign * ([$end target_clk_arrival] + [$end check_crpr] - [$end required])
+                                                   - [$end margin]}]]
+        }
+
+        # split at the boundary
+        set launch  [expr {$arrival - $mean}]
+        set capture [expr {$side eq "max" ? $cycle - $launch - $slack : $slack - $launch}]
+        if {$direction eq "in"} {
+          set top   $launch
+          set slice $capture
+        } else {
+          set moved [expr {$side eq "max" ? $uncertainty : -$uncertainty}]
+          set slice [expr {$launch + $moved}]
+          set top   [expr {$capture - $moved}]
+        }
+
+        set row [list $path $scene $group $check [format %.1f $slack] [format %.1f $top] [format %.1f $slice] \
+                   [expr {$side eq "max" ? [format %.0f $cycle] : "-"}] $clock \
+                   [expr {$clock eq "-" ? "-" : [format %.1f $mean]}] $port $direction]
+        puts $table [format $columns {*}$row]
+        set report [open $paths a]
+        puts $report "==== $path $scene $group $check through $port, uncertainty [format %.1f $uncertainty]"
+        close $report
+        tee -quiet -append -file $paths [list sta::report_path_end $end]
+      }
+    }
+  }
+}
+set_mode func
+close $table
+puts "flat: slice ports in $result/ports.txt, [llength $untimed] untimed: $untimed"
 
 # ----------------------------------------------------------------------------
 # verdict
