@@ -39,10 +39,14 @@ flat_run = mkdir -p $(2) && \
 # target keeps the worst exit code: 1 for negative slack, 2 for a run that
 # could not read or annotate the design. The inputs' checksums are kept with
 # the figures, and a build that rewrites an input during the run fails it.
-# Each corner's table of slice ports is copied to ports_CORNER.txt.
+# Each corner's table of slice ports is copied to ports_CORNER.txt, and the
+# summary names the commit that the run started from.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@start=$$(date +%s); runs=""; \
+	commit="$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	git status --porcelain -- $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) flow/flat 2>/dev/null | grep -q . \
+	  && commit="$$commit with local changes to the flat script or the constraints"; \
 	sha256sum $(FLAT_INPUTS) > $(FLAT_DIR)/inputs.sha256 || true; \
 	for corner in $(FLAT_CORNERS); do \
 	  rm -f $(FLAT_DIR)/$$corner/summary.txt $(FLAT_DIR)/$$corner/ports.txt $(FLAT_DIR)/ports_$$corner.txt; \
@@ -62,6 +66,7 @@ flat-timing:
 	  sha256sum --check --quiet $(FLAT_DIR)/inputs.sha256 2>&1 \
 	    || { echo "FAIL flat: an input changed during the run"; status=2; }; \
 	  echo; cat $(FLAT_DIR)/inputs.sha256; \
+	  echo "commit $$commit"; \
 	  echo "flat timing: exit $$status, $$(( $$(date +%s) - start )) s"; \
 	} > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; \
