@@ -338,10 +338,11 @@ close $summary
 # slice ports
 # ----------------------------------------------------------------------------
 # The budgets count a port's outside delay from the mean clock arrival at the
-# slice's registers, each register midway between its early and late
-# arrival, as the reference pin of the slice's constraints does. The
-# register files are no sinks of the tree and are left out. Flat, each
-# context, mode and clock has a mean of its own.
+# slice's registers, through a reference pin that the timer takes late where
+# the outside delay launches at setup and early where it captures, and the
+# reverse at hold. Each context, mode and clock gets the mean early and the
+# mean late arrival of its own registers. The register files are no sinks of
+# the tree and are left out.
 proc mean_arrivals {scene} {
   set sums {}
   foreach clock [all_clocks] {
@@ -354,7 +355,8 @@ proc mean_arrivals {scene} {
       if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         stop "no arrival of $name at [get_full_name $pin] in $scene: [string trim $text]"
       }
-      dict lappend sums "$path $name" [expr {($early + $late) / 2}]
+      dict lappend sums "$path $name early" $early
+      dict lappend sums "$path $name late" $late
     }
   }
   dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
@@ -427,10 +429,11 @@ foreach scene {func shift} {
             stop "no launch clock on the path to [get_full_name [$end endpoint]]: [$point tag]"
           }
           set clock [expr {$direction eq "in" ? [get_name [$end target_clk]] : $launch_clock}]
-          if {![dict exists $means "$path $clock"]} {
+          set late  [expr {($side eq "max") == ($direction eq "in") ? "late" : "early"}]
+          if {![dict exists $means "$path $clock $late"]} {
             stop "no $clock register in $path for the mean arrival"
           }
-          set mean [dict get $means "$path $clock"]
+          set mean [dict get $means "$path $clock $late"]
           set edge [lindex [[get_clocks $launch_clock] waveform] [expr {$launch_edge eq "v"}]]
           set arrival [expr {$arrival - [sta::time_sta_ui $edge]}]
           set cycle   [expr {$cycle - [sta::time_sta_ui $edge]}]
