@@ -279,6 +279,12 @@ is high whenever clk is out of reset. The response is written into
 u_shaded_ram_0 (pixels 0 and 1) and u_shaded_ram_1 (pixels 2 and 3) and makes
 the entry ready.
 
+The spine never sends more than eight markers behind an unanswered quad. A
+marker that finds the marker FIFO full waits at the head of the ingress FIFO,
+and every record behind it waits too, until a marker retires. Nothing is lost,
+and the waiting records return their credits only when they leave the ingress
+FIFO.
+
 Entries retire in order. A quad retires into the blend pipeline in a blend
 slot of the tile-buffer read port. A marker retires once every older quad has
 retired, one marker a cycle, and takes no blend slot. It acts at the end of
@@ -391,6 +397,21 @@ A begin marker latches the value of the active clear color that it names as
 the slot's clear value at retire. That value serves blend reads and the flush
 of the tile, whatever is committed later.
 
+A reset of clk sets the clear value of every slot to 0 and clears every
+written bit. A slot that no begin marker has opened since then therefore
+flushes as 0 in every pixel that no quad has written, and a quad sent to it
+blends against 0. Written bits are cleared only by a flush read of their word
+and by a reset of clk, and a begin marker changes only the clear value. A slot
+that is begun again before it is flushed keeps the pixels written since their
+last flush read and shows the new clear value in the others. A second flush
+read of a word returns the clear value in every pixel.
+
+A quad reads its slot's clear value two cycles after it retires, while a begin
+marker acts at the end of its own cycle. A begin marker must therefore not
+follow a quad of its own slot with no other marker between them, because it
+would change the clear value that the quad reads. The spine always sends the
+slot's end marker between them.
+
 6.5 Done reports
 ----------------
 
@@ -398,6 +419,70 @@ An end marker is reported as done_valid with its slot once every write of an
 earlier quad has been written into the tile buffer. A copy marker is reported
 as done_valid with done_copy high once its copy has been made. Reports leave
 in marker order, one a cycle at most.
+
+6.6 Reset at the slice pins
+---------------------------
+
+The slice registers rst_n and ring_rst_n once, in the domain of each. Let L be
+the first cycle in which rst_n is low at the pin and H the first cycle in
+which it is high again. The table below gives what the pins of the clk domain
+show. A reset of one cycle (H = L + 1) is a full reset, and the slice behaves
+after it as after a longer one.
+
++------------------+---------------------------------------------------------+
+| Cycle            | Behaviour                                               |
++==================+=========================================================+
+| L                | disp_valid is not taken, and every register-file enable |
+|                  | is low. Outputs still show transfers as in any other    |
+|                  | cycle (sh_req_valid, disp_credit, done_valid,           |
+|                  | flush_data_valid), and sh_rsp_ready is still high.      |
++------------------+---------------------------------------------------------+
+| L + 1            | Outputs may still show a transfer from before the       |
+|                  | reset. sh_rsp_ready is low. Every register with a reset |
+|                  | value is cleared at the end of each cycle from L + 1 to |
+|                  | H.                                                      |
++------------------+---------------------------------------------------------+
+| L + 2 to H       | sh_req_valid, disp_credit, done_valid and               |
+|                  | flush_data_valid are low, and so is sh_rsp_ready.       |
++------------------+---------------------------------------------------------+
+| H                | A record on disp_valid is taken. flush_valid is first   |
+|                  | allowed in H + 1 (c0 = H in section 6.4).               |
++------------------+---------------------------------------------------------+
+| H + 1            | sh_rsp_ready is high.                                   |
++------------------+---------------------------------------------------------+
+
+The spine and the core treat cycles L and L + 1 as reset cycles. They take no
+request, credit, report or flush answer in them, and the core answers no
+request made before H. Every quad, marker and flush read that the slice held
+when rst_n fell is dropped.
+
+ring_rst_n acts in the same way in ring_clk. A ring word sampled while
+ring_rst_n is low is dropped, ring_out is 0 from the second cycle after
+ring_rst_n falls to the first cycle after it rises, the shadow registers take
+their reset values, and the word sampled in the first cycle high is taken.
+
+6.7 Register files
+------------------
+
+The power and IR-drop figures take 1.0 mW for each register file at full
+access, and a register file gives no defined data for a word that is read
+while it is written. Its read data stays at its output until the next read.
+The slice keeps to the rules below at the pins of all five register files
+(u_dispatch_ram, u_shaded_ram_0, u_shaded_ram_1, u_tile_ram_0 and
+u_tile_ram_1).
+
++------------------------------------------+--------------------------------------+
+| Rule                                     | Reason                               |
++==========================================+======================================+
+| Both enables are low in every cycle in   | No access before the slice's state   |
+| which rst_n is low at the pin.           | is known.                            |
++------------------------------------------+--------------------------------------+
+| A word is never read in the cycle in     | The data would be undefined.         |
+| which it is written.                     |                                      |
++------------------------------------------+--------------------------------------+
+| A word is never read in two consecutive  | The second read would return the     |
+| cycles.                                  | data already at the output.          |
++------------------------------------------+--------------------------------------+
 
 7 Flush and L2 write
 ====================
@@ -521,10 +606,18 @@ below.
 | the same slot                        | after every slice reported it done.  |
 +--------------------------------------+--------------------------------------+
 | Marker against quads                 | Stream order at retire. A marker     |
-|                                      | takes no blend slot.                 |
+|                                      | takes no blend slot. A begin marker  |
+|                                      | must not directly follow a quad of   |
+|                                      | its own slot (section 6.4).          |
++--------------------------------------+--------------------------------------+
+| Ninth marker behind an unanswered    | Waits in the ingress FIFO (section   |
+| quad                                 | 6.2).                                |
 +--------------------------------------+--------------------------------------+
 | Retire read against allocation write | The allocation waits one cycle.      |
 | of one u_dispatch_ram word           |                                      |
++--------------------------------------+--------------------------------------+
+| Read against write of one word of    | Never in one cycle (section 6.7).    |
+| any register file                    |                                      |
 +--------------------------------------+--------------------------------------+
 | Commit against shadow writes         | Writes taken before the commit reach |
 |                                      | their node before the request        |
@@ -537,5 +630,5 @@ below.
 | Ring read and write of one register  | In ring order; a read sees every     |
 |                                      | write ahead of it.                   |
 +--------------------------------------+--------------------------------------+
-| Reset of one domain alone            | Section 2.                           |
+| Reset of one domain alone            | Sections 2 and 6.6.                  |
 +--------------------------------------+--------------------------------------+
