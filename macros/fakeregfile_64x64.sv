@@ -34,4 +34,39 @@ module fakeregfile_64x64 (
     end
   end
 
+`ifndef SYNTHESIS
+  // access rules
+  // The pins are arbitrary until the design's reset has acted, and the design
+  // holds both enables low while it is in reset. The rules therefore start
+  // after 8 consecutive edges with both enables known low.
+  logic [3:0] idle_edges = '0;
+  logic       armed      = 1'b0;
+  logic       last_read  = 1'b0;
+  logic [5:0] last_addr  = '0;
+
+  always_ff @(posedge rclk) begin
+    if ((ren_in === 1'b0) && (wen_in === 1'b0)) begin
+      if (idle_edges != 4'd8) begin
+        idle_edges <= idle_edges + 4'd1;
+      end
+    end else begin
+      idle_edges <= '0;
+    end
+    if (idle_edges == 4'd8) begin
+      armed <= 1'b1;
+    end
+
+    if (armed && (ren_in === 1'b1)) begin
+      if ((wen_in === 1'b1) && (waddr_in == raddr_in)) begin
+        $error("%m: word %0d read and written in one cycle", raddr_in);
+      end
+      if (last_read && (last_addr == raddr_in)) begin
+        $error("%m: word %0d read in two consecutive cycles", raddr_in);
+      end
+    end
+    last_read <= (ren_in === 1'b1);
+    last_addr <= raddr_in;
+  end
+`endif
+
 endmodule
