@@ -57,6 +57,22 @@ model = ["macros/fakeregfile_64x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# slice bench, driving the slice at its own ports
+[[extra_bench]]
+top       = "rop_slice_tb"
+files     = ["tb/rop_ref_model.sv", "tb/rop_stimulus.sv", "tb/rop_shader_model.sv", "tb/rop_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=flush",
+  "+test=markers",
+  "+test=reset_pulse",
+  "+test=reset_clk",
+  "+test=reset_ring",
+  "+test=random +seed=3",
+  "+test=random +seed=4",
+  "+test=random +seed=5",
+]
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0 }
