@@ -1,80 +1,95 @@
 ..  ---------------------------------------------------------------------------
-..  integration.rst : top-level floorplan, grid and slice budgets
+..  integration.rst : outline, pins, supply, clocks and hand-off views
 ..  ---------------------------------------------------------------------------
 
-=====================================
+=============================
 Damghan ROP integration notes
-=====================================
+=============================
 
 1 Design
 ========
 
-rop_top holds the spine logic and eight instances of the hardened slice,
-u_slice_0 to u_slice_7. The slices stand in two columns of four, in mirrored
-pairs on either side of a north-south spine. Slice s sits in row
-r = {s[2], s[0]}, counted from the north, on the west side for s[1] = 0 and
-on the east side for s[1] = 1. The rasterizer, tile list, ring, clock, reset
-and scan pins enter at the north end, the L2 write port leaves at the south
-end, and each shader link crosses the side edge straight to the outer edge of
-its slice.
+rop_top is the block that the chip integrates. It holds the spine logic and
+eight placed copies of one hardened slice, u_slice_0 to u_slice_7, in two
+columns of four on either side of a north-south spine. The rasterizer
+dispatch, tile list, ring, clock, reset and test pins enter at the north
+edge, the L2 write port leaves at the south edge, and each shader link
+crosses the west or east edge straight to the outer edge of its slice. The
+slice routes on M1 to M6 and is a block to the top. The top routes signals
+on M2 to M7 and carries its supply mesh on M8 and M9, whose M9 straps are its
+supply pins.
 
-The top routes on M2 to M7. M1 carries only cell pins and rails, and M8 and
-M9 carry the supply mesh. The slice is a block of M1 to M6, with its supply
-pins on M6.
+The layout figures in these notes are read from the final DEF, the abstract
+and the sign-off reports of runs S7 and T7 of the runs table (commit
+a899ae3), which built the views that are handed off. The design is not yet
+signed off (section 10).
 
-The flow is run by make (tools/top.mk). Every stage reads the functional
-constraints (constraints/rop_top_func.sdc) with scan_en left free and writes a
-database and a DEF under build/rop_top/STAGE/. From the clock tree on, the
-stages time the slow (SS) and fast (FF) corners, and the shift mode
-(constraints/rop_top_shift.sdc) beside the functional one, so that hold
-repair also sees the paths that scan_clk times between the two trees.
+1.1 Hand-off views
+------------------
 
-+---------------------+-----------------------------+------------------------------------+
-| Target              | Script                      | Contents                           |
-+=====================+=============================+====================================+
-| slice-abstract      | flow/slice/abstract.tcl     | slice LEF and SS, TT, FF views     |
-+---------------------+-----------------------------+------------------------------------+
-| top-synth           | tools/synth.tcl             | flat netlist with unit names,      |
-|                     |                             | slices as black boxes              |
-+---------------------+-----------------------------+------------------------------------+
-| top-floorplan       | flow/top/floorplan.tcl      | outline, rows, slices, regions     |
-+---------------------+-----------------------------+------------------------------------+
-| top-scan            | flow/top/scan.tcl           | scan twins of the spine's flops    |
-+---------------------+-----------------------------+------------------------------------+
-| top-pins            | flow/top/pins.tcl           | port placement                     |
-+---------------------+-----------------------------+------------------------------------+
-| top-taps            | flow/top/taps.tcl           | row cuts, end caps, well taps      |
-+---------------------+-----------------------------+------------------------------------+
-| top-pdn             | flow/top/pdn.tcl            | supply grid and bump sources       |
-+---------------------+-----------------------------+------------------------------------+
-| top-global-place    | flow/top/global_place.tcl   | port buffers, global placement     |
-+---------------------+-----------------------------+------------------------------------+
-| top-stitch          | flow/top/stitch.tcl         | scan chains by placement           |
-+---------------------+-----------------------------+------------------------------------+
-| top-place           | flow/top/detail_place.tcl   | repair, legal placement, reports   |
-+---------------------+-----------------------------+------------------------------------+
-| top-budgets         | flow/top/budgets.tcl        | slice port budgets (section 6)     |
-+---------------------+-----------------------------+------------------------------------+
-| top-picture         | scripts/layout_picture.tcl  | PNG of the placed top              |
-+---------------------+-----------------------------+------------------------------------+
-| top-cts             | flow/top/cts.tcl            | clock trees, alignment, repair     |
-+---------------------+-----------------------------+------------------------------------+
-| top-groute          | flow/top/groute.tcl         | global route, congestion map,      |
-|                     |                             | repair, route gate                 |
-+---------------------+-----------------------------+------------------------------------+
-| top-route           | flow/top/route.tcl          | detailed route, antennas, repair   |
-|                     |                             | on extracted wires                 |
-+---------------------+-----------------------------+------------------------------------+
-| top-final           | flow/top/final.tcl          | fillers, rule check, final DEF,    |
-|                     |                             | netlist, SPEF                      |
-+---------------------+-----------------------------+------------------------------------+
-| top-gds             | scripts/def_to_gds.py       | GDS merged with the slice's        |
-+---------------------+-----------------------------+------------------------------------+
-| top-layout-picture  | scripts/layout_picture.tcl  | runs/rop_top_layout.png            |
-+---------------------+-----------------------------+------------------------------------+
-| top-timing,         | signoff                     | sign-off of the routed top         |
-| top-layout          |                             |                                    |
-+---------------------+-----------------------------+------------------------------------+
+``make handoff`` collects the views below in build/handoff/.
+
++------------------------+-----------+-----------------------------------------------+
+| File                   | Level     | Contents                                      |
++========================+===========+===============================================+
+| rop_slice.gds          | rop_slice | routed layout with the standard cells merged  |
++------------------------+-----------+-----------------------------------------------+
+| rop_slice.lef          | rop_slice | abstract: outline, pins, supply straps,       |
+|                        |           | blockage of M1 to M6 over the whole outline   |
++------------------------+-----------+-----------------------------------------------+
+| rop_slice_SS.lib,      | rop_slice | timing views at SS, TT and FF (section 6)     |
+| rop_slice_TT.lib,      |           |                                               |
+| rop_slice_FF.lib       |           |                                               |
++------------------------+-----------+-----------------------------------------------+
+| rop_slice.v,           | rop_slice | routed netlist with the scan chains, and its  |
+| rop_slice.spef         |           | extracted parasitics                          |
++------------------------+-----------+-----------------------------------------------+
+| rop_top.gds            | rop_top   | routed layout with the slice's GDS merged     |
++------------------------+-----------+-----------------------------------------------+
+| rop_top.v,             | rop_top   | routed netlist with the slices as rop_slice   |
+| rop_top.spef           |           | instances, and the parasitics of the top's    |
+|                        |           | own nets                                      |
++------------------------+-----------+-----------------------------------------------+
+| rop_slice_func.sdc,    | both      | constraints of each level in modes func and   |
+| rop_slice_shift.sdc,   |           | shift                                         |
+| rop_top_func.sdc,      |           |                                               |
+| rop_top_shift.sdc      |           |                                               |
++------------------------+-----------+-----------------------------------------------+
+| MANIFEST.txt           |           | size and SHA-256 of each view, the commit of  |
+|                        |           | the checkout, the top cell of each GDS        |
++------------------------+-----------+-----------------------------------------------+
+
+The target first makes the routed slice and its GDS (make slice-gds), then,
+in a second make, the slice's abstract and the top to its merged GDS (make
+slice-abstract top-gds), because the top's rules read the routed slice as it
+stands and never build it. Each stage runs again only when the content of
+its inputs has changed, so on a built tree the target takes seconds. The
+views are then copied and scripts/handoff_manifest.py writes the manifest.
+The commit is that of ``git describe --always --dirty``, and every GDS is
+read with KLayout. A view that is missing or empty, a GDS that cannot be
+read, and a GDS whose only top cell is not named after its file fail the
+target, and the manifest is then not written. ``make handoff-selftest`` runs
+the manifest on five bad inputs (a missing view, an empty view, a file that
+is no GDS, a GDS with many top cells, and the slice's GDS under the top's
+name) and fails unless each of them fails.
+
+On commit ff81ed2, make handoff in a clean checkout over the built tree of
+runs S7 and T7 collected the 14 views in 15 s, and in 11 s when called
+again. The GDS, LEF, Liberty and constraint files have the SHA-256 sums that
+the T7 sign-off report lists for its inputs, and the netlists and
+parasitics have those that flat timing read.
+
+rop_top.gds holds the slice's layout itself, not a reference to it. Read
+with KLayout, its cell rop_slice has the 191,975 shapes and 255,371
+instances of rop_slice.gds and the same bounding box, and it is placed four
+times R0 and four times MY. The two register-file cells are the only empty
+cells in either GDS.
+
+The constraints of both levels count port delays from the mean clock
+arrival at the port registers (section 8). They take that reference from
+the procedure at_mean_arrival, which they source from the sign-off
+installation (/opt/signoff/sdc.tcl), so a timer without it must set the
+same reference itself.
 
 2 Floorplan
 ===========
@@ -82,52 +97,58 @@ repair also sees the paths that scan_clk times between the two trees.
 2.1 Outline
 -----------
 
-The outline follows from the slice's abstract and the spine's cell area, so
-it moves with the slice outline until that is frozen. The figures below are
-for a slice of 98.928 x 77.76 um.
+The outline of rop_top follows from the slice outline fixed at RTL freeze,
+as listed below.
 
-+----------------------------------+-------------+-----------------------------------------+
-| Quantity                         | Value       | Derivation                              |
-+==================================+=============+=========================================+
-| Slice origin grid in y           | 8.64 um     | common multiple of the 0.27 um row and  |
-|                                  |             | the 0.048 um (M4) and 0.064 um (M6)     |
-|                                  |             | pitches                                 |
-+----------------------------------+-------------+-----------------------------------------+
-| Slice row pitch                  | 86.40 um    | smallest grid multiple over the slice   |
-|                                  |             | height plus 2 um                        |
-+----------------------------------+-------------+-----------------------------------------+
-| Channel between slice rows       | 8.64 um     | row pitch less slice height, at most    |
-|                                  |             | 10 um                                   |
-+----------------------------------+-------------+-----------------------------------------+
-| Port strip at each side edge     | 3.24 um     | rows for the shader-link port buffers   |
-+----------------------------------+-------------+-----------------------------------------+
-| Row halo beside a slice          | 1.08 um     | x, and 4.32 um (half a channel) in y    |
-+----------------------------------+-------------+-----------------------------------------+
-| Spine between the slice columns  | 40.01 um    | 40 um, widened to a whole site width    |
-+----------------------------------+-------------+-----------------------------------------+
-| North strip                      | 25.92 um    | 1572 um2 of u_steer, u_scheduler and    |
-|                                  |             | u_config at 40 %, plus half a channel,  |
-|                                  |             | rounded up to the grid, and at least    |
-|                                  |             | two grid steps                          |
-+----------------------------------+-------------+-----------------------------------------+
-| South strip                      | 25.92 um    | 1990 um2 of u_gather, as above          |
-+----------------------------------+-------------+-----------------------------------------+
-| Outline                          | 246.510 x   | 2 (3.24 + 1.08 + 98.928) + 40 wide,     |
-|                                  | 388.800 um  | 25.92 + 3 x 86.40 + 77.76 + 25.92 high  |
-+----------------------------------+-------------+-----------------------------------------+
++----------------------------------+--------------------+-----------------------------------------+
+| Quantity                         | Value              | Derivation                              |
++==================================+====================+=========================================+
+| Slice outline                    | 98.928 x 77.760 um | fixed at RTL freeze                     |
++----------------------------------+--------------------+-----------------------------------------+
+| Slice origin grid in y           | 8.64 um            | common multiple of the 0.27 um row and  |
+|                                  |                    | the 0.048 um (M4) and 0.064 um (M6)     |
+|                                  |                    | track pitches                           |
++----------------------------------+--------------------+-----------------------------------------+
+| Slice row pitch                  | 86.40 um           | smallest grid multiple over the slice   |
+|                                  |                    | height plus 2 um                        |
++----------------------------------+--------------------+-----------------------------------------+
+| Channel between slice rows       | 8.64 um            | row pitch less slice height, at most    |
+|                                  |                    | 10 um                                   |
++----------------------------------+--------------------+-----------------------------------------+
+| Port strip at each side edge     | 3.24 um            | rows for the shader-link port buffers   |
++----------------------------------+--------------------+-----------------------------------------+
+| Halo around a slice              | 1.08 um in x,      | no rows in the channels                 |
+|                                  | 4.32 um in y       |                                         |
++----------------------------------+--------------------+-----------------------------------------+
+| Spine between the slice columns  | 40.014 um          | 40 um on the 0.054 um site grid         |
++----------------------------------+--------------------+-----------------------------------------+
+| North and south strips           | 25.92 um each      | spine end units at 40% and half a       |
+|                                  |                    | channel, on the grid                    |
++----------------------------------+--------------------+-----------------------------------------+
+| Outline                          | 246.510 x          | 2 x (3.24 + 1.08 + 98.928) + 40.014     |
+|                                  | 388.800 um         | wide, 25.92 + 3 x 86.40 + 77.76 + 25.92 |
+|                                  |                    | high                                    |
++----------------------------------+--------------------+-----------------------------------------+
 
 The core equals the die, so rows start at the origin and every slice origin
-on the 8.64 um grid is also on the row grid and the M4 and M6 tracks.
+on the 8.64 um grid is also on the row grid and the M4 and M6 tracks. The
+spine's units are placed by region: u_steer, u_scheduler and u_config in the
+north strip, u_row_r in the spine beside slice row r, and u_gather in the
+south strip.
 
 2.2 Slice instances
 -------------------
 
-The slice master is drawn as a west slice, with its shader link on its west
-edge and every other port on its east (spine) edge. West instances are placed
-R0 and east instances MY. Mirroring about the y axis keeps every pin's y, so
-the spine-edge pins of both columns meet the same horizontal tracks. The
-instances are found by their master, and their origins are checked against
-the 8.64 um grid when they are placed.
+The slice master is drawn as a west slice. Its shader link leaves by its
+west (outer) edge and every other pin by its east (spine) edge. West
+instances are placed R0 and east instances MY, the mirror about the y axis,
+which keeps every pin's y. With each origin on the 8.64 um grid in y, a pin
+on a horizontal M4 or M6 track of the master stays on a track in every copy,
+and the spine-edge pins of the two columns face each other on the same
+tracks. A slice placed anywhere else must keep both rules. Slice s sits in
+row r = {s[2], s[0]} counted from the north, on the west side for s[1] = 0
+and on the east side for s[1] = 1, as the table below gives. Origins are the
+lower-left corners of the placed outlines in the final DEF.
 
 +------------+-----+------+-------------+----------------------+
 | Instance   | Row | Side | Orientation | Origin (um)          |
@@ -149,485 +170,462 @@ the 8.64 um grid when they are placed.
 | u_slice_7  | 3   | east | MY          | (143.262, 25.920)    |
 +------------+-----+------+-------------+----------------------+
 
-The rows in the channels are removed by the row halo, so the channels stay
-plain. The rows of the side strips are shorter than the tap pitch and get a
-tap at each end.
-
-2.3 Regions
------------
-
-Each spine unit is placed by region. Synthesis keeps every module as a group
-and names each cell of the flat netlist under the path of its unit, so that a
-unit's cells are found by name (u_gather.*). The placer closes a region to
-every cell outside its group, so a lane of 8 um down the middle of the spine
-and a band of 2.16 um along the north and south edges are left out of all
-regions. The lane takes the clock trunk and repair buffers, and the bands
-take the port buffers. A buffer that a later repair puts inside a region joins that
-region's group before legalization, and one outside every region leaves its
-group, so that legalization moves cells only locally.
-
-+-----------+----------------------------------+-------------------------------------+
-| Region    | Cells                            | Area                                |
-+===========+==================================+=====================================+
-| north     | u_steer, u_scheduler, u_config   | north strip, full width, less the   |
-|           |                                  | edge band                           |
-+-----------+----------------------------------+-------------------------------------+
-| row_0 to  | u_row_0 to u_row_3               | spine beside slice row r, from half |
-| row_3     |                                  | a channel above to half a channel   |
-|           |                                  | below, less the lane                |
-+-----------+----------------------------------+-------------------------------------+
-| south     | u_gather                         | south strip, full width, less the   |
-|           |                                  | edge band                           |
-+-----------+----------------------------------+-------------------------------------+
-
 3 Pins
 ======
 
-Every port is placed by script. North and south pins alternate between M5
-and M7, and side pins take the layer of the slice pin that they face. In the
-table, W is the outline width and m = W / 2.
+3.1 rop_top
+-----------
 
-+----------------------------------+-------+--------+--------------------------------+
-| Ports                            | Count | Edge   | Place                          |
-+==================================+=======+========+================================+
-| scan_in, scan_out of slices      | 32    | north  | 4 um to m - 80 um              |
-| 0, 1, 4, 5                       |       |        |                                |
-+----------------------------------+-------+--------+--------------------------------+
-| rast_*                           | 134   | north  | m - 76 um to m - 8 um          |
-+----------------------------------+-------+--------+--------------------------------+
-| clk, ring_clk, scan_clk, rst_n,  | 23    | north  | m - 6 um to m + 6 um           |
-| ring_rst_n, test_mode, scan_en,  |       |        |                                |
-| scan chains 32 to 39             |       |        |                                |
-+----------------------------------+-------+--------+--------------------------------+
-| tile_*                           | 24    | north  | m + 8 um to m + 24 um          |
-+----------------------------------+-------+--------+--------------------------------+
-| ring_in, ring_out                | 88    | north  | m + 26 um to m + 76 um         |
-+----------------------------------+-------+--------+--------------------------------+
-| scan_in, scan_out of slices      | 32    | north  | m + 80 um to W - 4 um          |
-| 2, 3, 6, 7                       |       |        |                                |
-+----------------------------------+-------+--------+--------------------------------+
-| l2_data[255:0]                   | 256   | south  | 4 um to m - 10 um, in bit      |
-|                                  |       |        | order                          |
-+----------------------------------+-------+--------+--------------------------------+
-| l2_valid, l2_ready, l2_addr      | 28    | south  | m - 10 um to m + 10 um         |
-+----------------------------------+-------+--------+--------------------------------+
-| l2_data[511:256]                 | 256   | south  | m + 10 um to W - 4 um          |
-+----------------------------------+-------+--------+--------------------------------+
-| sh0, sh1, sh4, sh5 links         | 712   | west   | y of the slice's outer pin     |
-+----------------------------------+-------+--------+--------------------------------+
-| sh2, sh3, sh6, sh7 links         | 712   | east   | y of the slice's outer pin     |
-+----------------------------------+-------+--------+--------------------------------+
+Every port is placed by flow/top/pins.tcl. North and south ports are spread
+evenly over their span in the order given, alternating between M5 and M7,
+each on its nearest track. A side port takes the layer and the y of the
+slice pin that it faces. The spans below are pin centres in the final DEF of
+run T7, with x from the west edge.
 
-4 Power grid
-============
++----------------------------------+-------+-------+------------------+---------------------------------+
+| Ports                            | Count | Edge  | Span (um)        | Order, west to east             |
++==================================+=======+=======+==================+=================================+
+| scan_in, scan_out of chains 0 to | 32    | north | x 4.620 to       | chain order, scan_in (M5) and   |
+| 7 and 16 to 23 (slices 0, 1, 4,  |       |       | 42.640           | scan_out (M7) of each chain     |
+| 5)                               |       |       |                  | side by side                    |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| rast_*                           | 134   | north | x 47.532 to      | rast_last, rast_ready,          |
+|                                  |       |       | 115.024          | rast_record[0] to [127],        |
+|                                  |       |       |                  | rast_valid[0] to [3]            |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| clk, ring_clk, scan_clk, rst_n,  | 23    | north | x 117.516 to     | as listed, then scan_in and     |
+| ring_rst_n, test_mode, scan_en,  |       |       | 128.988          | scan_out of chains 32 to 39     |
+| chains 32 to 39                  |       |       |                  | side by side                    |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| tile_*                           | 24    | north | x 131.580 to     | tile_clear[0], [1], tile_ready, |
+|                                  |       |       | 146.896          | tile_valid, tile_x[0] to [9],   |
+|                                  |       |       |                  | tile_y[0] to [9]                |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| ring_in, ring_out                | 88    | north | x 149.532 to     | ring_in[0] to [43], then        |
+|                                  |       |       | 198.992          | ring_out[0] to [43]             |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| scan_in, scan_out of chains 8 to | 32    | north | x 203.868 to     | as for slices 0, 1, 4, 5        |
+| 15 and 24 to 31 (slices 2, 3, 6, |       |       | 241.872          |                                 |
+| 7)                               |       |       |                  |                                 |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| l2_data[255:0]                   | 256   | south | x 4.236 to       | bit order from [0]              |
+|                                  |       |       | 113.040          |                                 |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| l2_addr, l2_ready, l2_valid      | 28    | south | x 113.628 to     | l2_addr[0] to [25], l2_ready,   |
+|                                  |       |       | 132.880          | l2_valid                        |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| l2_data[511:256]                 | 256   | south | x 133.452 to     | bit order from [256]            |
+|                                  |       |       | 242.320          |                                 |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| sh0, sh1, sh4, sh5 links         | 712   | west  | y of the slice   | M4 and M6, as the slice pins    |
+|                                  |       |       | pin              | (section 3.2)                   |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| sh2, sh3, sh6, sh7 links         | 712   | east  | y of the slice   | M4 and M6, as the slice pins    |
+|                                  |       |       | pin              | (section 3.2)                   |
++----------------------------------+-------+-------+------------------+---------------------------------+
+| VDD, VSS                         | 2     | M9    | every M9 strap   | section 4                       |
++----------------------------------+-------+-------+------------------+---------------------------------+
 
-The spine and strip rows have the slice's own grid: rails on M1 and M2 and
-straps on M5 and M6. M7 straps run over the whole die and join the top's M6
-straps and the slices' M6 supply pins, and an M8 and M9 mesh carries the
-current from the bumps. The M9 straps are the supply pins of the top.
+The y of a shader-link port is the slice origin in y plus the pin's y in the
+abstract. The links of slice row 0 span y 301.452 to 346.956 um, those of
+row 1 span 215.052 to 260.556 um, those of row 2 span 128.652 to 174.156 um
+and those of row 3 span 42.252 to 87.756 um.
 
-+-------+------------+----------+---------+--------+----------------------------+
-| Layer | Direction  | Width    | Pitch   | Offset | Joins                      |
-+=======+============+==========+=========+========+============================+
-| M1    | horizontal | 0.018 um | 0.54 um | 0      | cell rails                 |
-+-------+------------+----------+---------+--------+----------------------------+
-| M2    | horizontal | 0.018 um | 0.54 um | 0      | M1                         |
-+-------+------------+----------+---------+--------+----------------------------+
-| M5    | vertical   | 0.12 um  | 5.4 um  | 0.3 um | M2                         |
-+-------+------------+----------+---------+--------+----------------------------+
-| M6    | horizontal | 0.288 um | 5.4 um  | 0.513  | M5                         |
-+-------+------------+----------+---------+--------+----------------------------+
-| M7    | vertical   | 0.544 um | 10.8 um | 2.7 um | M6 of the top and slices,  |
-|       |            |          |         |        | cut pitch 0.078 um         |
-+-------+------------+----------+---------+--------+----------------------------+
-| M8    | horizontal | 1.6 um   | 21.6 um | 5.4 um | M7                         |
-+-------+------------+----------+---------+--------+----------------------------+
-| M9    | vertical   | 1.6 um   | 21.6 um | 5.4 um | M8, cut pitch 0.114 um     |
-+-------+------------+----------+---------+--------+----------------------------+
+3.2 Slice abstract
+------------------
 
-The vias from M6 to M7 and from M8 to M9 are given cut pitches, because the
-generated arrays break the cut spacing rules of V6 and V8. The platform gives
-M8 and M9 no resistance, so the grid stage sets 8.4e-3 and 8.9e-3 ohm per
-square on them before any analysis.
+The slice's pins are placed by flow/slice/pins.tcl on horizontal M4 and M6
+tracks only, so that the MY copy keeps them on track. The placer orders
+them along each edge by the logic behind them, so the groups interleave.
+The table below gives each group's edge, layers and span in y in the
+abstract of run S7, with the origin at the lower-left corner of the R0
+master, and each span runs between the edges of the pin shapes. A signal
+pin reaches 0.084 um (M4) or 0.069 um (M6) in from the edge.
 
-Each rail has a bump on every other M9 strap of its own, every 43.2 um in y
-from 21.6 um. VDD and VSS bumps stand on alternate strap pairs, so each rail's
-bumps form a grid of 43.2 x 43.2 um. A 16 um pad feeds its strap at three
-points, 6 um apart, which the grid stage writes to build/rop_top/pdn/
-sources.toml as the supply sources of the drop analysis.
++---------------------------------+-------+-------+-------------+-------------------+
+| Pins                            | Count | Edge  | Layers      | Span in y (um)    |
++=================================+=======+=======+=============+===================+
+| scan_in[3:0]                    | 4     | spine | M4, M6      | 2.176 to 2.336    |
++---------------------------------+-------+-------+-------------+-------------------+
+| flush_data_valid,               | 129   | spine | M4, M6      | 11.808 to 32.088  |
+| flush_data[127:0]               |       |       |             |                   |
++---------------------------------+-------+-------+-------------+-------------------+
+| ring_in[43:0], ring_out[43:0]   | 88    | spine | M4, M6      | 35.712 to 52.344  |
++---------------------------------+-------+-------+-------------+-------------------+
+| scan_out[3:0]                   | 4     | spine | M4, M6      | 36.096 to 52.920  |
++---------------------------------+-------+-------+-------------+-------------------+
+| disp_valid, disp_record[31:0]   | 33    | spine | M4, M6      | 37.632 to 53.112  |
++---------------------------------+-------+-------+-------------+-------------------+
+| clk                             | 1     | spine | M4          | 40.320            |
++---------------------------------+-------+-------+-------------+-------------------+
+| ring_rst_n, ring_clk            | 2     | spine | M4          | 44.832, 45.024    |
++---------------------------------+-------+-------+-------------+-------------------+
+| scan_en                         | 1     | spine | M4          | 51.552            |
++---------------------------------+-------+-------+-------------+-------------------+
+| rst_n                           | 1     | spine | M6          | 53.760            |
++---------------------------------+-------+-------+-------------+-------------------+
+| disp_credit, done_valid,        | 13    | spine | M4, M6      | 56.640 to 60.600  |
+| done_slot[1:0], done_copy,      |       |       |             |                   |
+| flush_valid, flush_slot[1:0],   |       |       |             |                   |
+| flush_index[4:0]                |       |       |             |                   |
++---------------------------------+-------+-------+-------------+-------------------+
+| sh_rsp_data[127:0]              | 128   | outer | M4, M6      | 16.320 to 59.736  |
++---------------------------------+-------+-------+-------------+-------------------+
+| sh_req_valid, sh_req_ready,     | 41    | outer | M4, M6      | 35.520 to 50.136  |
+| sh_req_index[6:0],              |       |       |             |                   |
+| sh_req_record[31:0]             |       |       |             |                   |
++---------------------------------+-------+-------+-------------+-------------------+
+| sh_rsp_valid, sh_rsp_ready,     | 9     | outer | M4, M6      | 55.488 to 61.848  |
+| sh_rsp_index[6:0]               |       |       |             |                   |
++---------------------------------+-------+-------+-------------+-------------------+
+| VDD, VSS                        | 2     | all   | M6 straps,  | section 4         |
+|                                 |       |       | M1 and M2   |                   |
+|                                 |       |       | rails       |                   |
++---------------------------------+-------+-------+-------------+-------------------+
 
-+------+----------------------------------------+-----------------------------+
-| Rail | Bump x (um)                            | Bump y (um)                 |
-+======+========================================+=============================+
-| VDD  | 8.6, 51.8, 95.0, 138.2, 181.4, 224.6   | 21.6 + 43.2 k, k = 0 to 8   |
-+------+----------------------------------------+-----------------------------+
-| VSS  | 27.0, 70.2, 113.4, 156.6, 199.8, 243.0 | 21.6 + 43.2 k, k = 0 to 8   |
-+------+----------------------------------------+-----------------------------+
+The spine edge is x = 98.928 um in the master, and the outer edge x = 0. In
+an MY copy the spine edge is the copy's west edge.
+
+4 Supply grid
+=============
+
+4.1 Straps
+----------
+
+The slice has its own rails on M1 and M2 and straps on M5 and M6, and its
+supply pins are 15 M6 straps a rail across its full width, 0.288 um wide
+every 5.4 um (VSS from y = 0.513 um, VDD from y = 0.897 um). The top gives
+its spine and strip rows the same grid and adds M7, M8 and M9 as listed
+below, from flow/top/pdn.tcl. The M7 straps run over the slices too and
+join their M6 straps, and the M9 straps are the supply pins of rop_top.
+
++-------+------------+----------+---------+-------------+----------------------------+
+| Layer | Direction  | Width    | Pitch   | First strap | Joins                      |
++=======+============+==========+=========+=============+============================+
+| M1,   | horizontal | 0.018 um | 0.54 um | 0           | cell rails                 |
+| M2    |            |          |         |             |                            |
++-------+------------+----------+---------+-------------+----------------------------+
+| M5    | vertical   | 0.12 um  | 5.4 um  | 0.3 um      | M2                         |
++-------+------------+----------+---------+-------------+----------------------------+
+| M6    | horizontal | 0.288 um | 5.4 um  | 0.513 um    | M5                         |
++-------+------------+----------+---------+-------------+----------------------------+
+| M7    | vertical   | 0.544 um | 10.8 um | 2.7 um      | M6 of the top and of the   |
+|       |            |          |         |             | slices                     |
++-------+------------+----------+---------+-------------+----------------------------+
+| M8    | horizontal | 2.0 um   | 10.8 um | 5.4 um      | M7                         |
++-------+------------+----------+---------+-------------+----------------------------+
+| M9    | vertical   | 2.0 um   | 10.8 um | 5.4 um      | M8                         |
++-------+------------+----------+---------+-------------+----------------------------+
+
+Each rail has one strap per pitch on M8 and M9. VSS straps are centred at
+5.4 + 10.8k um and VDD straps at 9.0 + 10.8k um, in y on M8 and in x on M9.
+Over the slices the M7 straps follow each slice's own origin. The platform
+gives M8 and M9 no resistance, so the grid stage sets 8.4e-3 and 8.9e-3 ohm
+per square on them before any analysis.
+
+4.2 Feed points
+---------------
+
+The top's mesh must be fed from above at its M9 straps. The IR figures of
+this design assume the bump pattern below, which is a modeled assumption
+and not a package or bump map of the chip. Each rail has a bump on every
+fourth M9 strap of its own, 43.2 um apart in x, and every 43.2 um in y from
+y = 21.6 um, with VDD and VSS bumps on alternate strap pairs. A 16 um pad is
+taken to touch its strap at three points 6 um apart, so each rail has 54
+bumps and 162 feed points.
+
++------+----------------------------------------+---------------------------+
+| Rail | Bump x (um)                            | Bump y (um)               |
++======+========================================+===========================+
+| VDD  | 9.0, 52.2, 95.4, 138.6, 181.8, 225.0   | 21.6 + 43.2k, k = 0 to 8  |
++------+----------------------------------------+---------------------------+
+| VSS  | 27.0, 70.2, 113.4, 156.6, 199.8, 243.0 | 21.6 + 43.2k, k = 0 to 8  |
++------+----------------------------------------+---------------------------+
+
+The grid stage writes the feed points, and make top-power-sources copies
+them into signoff/rop_top_power.toml, which the sign-off IR analysis reads
+as its ideal sources. The drops that result are given in the document
+rop_top placed contexts and flat results, section 3. The first sign-off of
+the top, fed along every M9 strap instead, read 1.85%, and the same grid fed
+at the points above read 3.2% until the M8 and M9 straps were widened to
+2 um (Whole sign-off runs of slice and top, section 2.4). A chip that feeds
+the mesh more sparsely than this pattern, or through a different package,
+must repeat the analysis with its own feed points.
 
 5 Scan chains
 =============
 
-Chains 0 to 31 pass through the slices, four a slice, and chains 32 to 39
-through the spine. The scan stage swaps every spine flop for its scan twin
-after the floorplan, with SE on scan_en. After global placement the stitch
-stage orders the spine's scan flops in a serpentine of 8.64 um bands from
-north to south and cuts them into chains 32 to 38 of even length. The flops
-are first grouped by the cell that drives their clock pin (one of 76 clock
-gates or the root mux), and the serpentine runs within each group. Chain
-neighbours then share a branch of the clock tree, and the hold check between
-them pays no skew between the branches of different gates. Ordered by place
-alone, the gather unit's chains crossed between the entries' gates at almost
-every step, and 4,158 shift paths missed hold at FF after the tree, against
-587 with the grouping.
+The block has 40 chains of 28,944 flops in all. Chains 0 to 31 pass
+through the slices and chains 32 to 39 through the spine, each from
+scan_in[k] to scan_out[k] of rop_top. Every chain end at a port has a port
+buffer of its own, kept through repair. The lengths below are those of
+runs S7 and T7, which checks-scan-slice and checks-scan-top shifted with
+their recorded lengths and inversion.
 
-The ring_clk flops form chain 39 alone, so that no chain crosses between the
-two clock trees. No chain ends on the first stage of a synchronizer. Each
-chain end at a port gets its own buffer, kept through repair, and the scan
-outputs of the slices drive scan_out[0] to scan_out[31] through such
-buffers.
++-----------------+-------------------+-----------------+-----------------------------------------+
+| Chains          | Flops             | Clock           | Order from scan_in                      |
++=================+===================+=================+=========================================+
+| 4s, slice s     | 905               | ring_clk, then  | 425 ring_clk flops of the slice's ring  |
+|                 |                   | clk             | node and shadows, a lock-up latch on    |
+|                 |                   |                 | ring_clk (scan_lockup_0), 480 clk flops |
++-----------------+-------------------+-----------------+-----------------------------------------+
+| 4s + 1          | 905               | clk             | by placement inside the slice           |
++-----------------+-------------------+-----------------+-----------------------------------------+
+| 4s + 2, 4s + 3  | 904 each          | clk             | by placement inside the slice           |
++-----------------+-------------------+-----------------+-----------------------------------------+
+| 32 to 37        | 1452 each         | clk             | a serpentine of 8.64 um bands from      |
+|                 |                   |                 | north to south, grouped by the clock    |
+|                 |                   |                 | gate that drives each flop              |
++-----------------+-------------------+-----------------+-----------------------------------------+
+| 38              | 1448              | clk             | as chains 32 to 37                      |
++-----------------+-------------------+-----------------+-----------------------------------------+
+| 39              | 188               | ring_clk        | the spine's ring_clk flops alone        |
++-----------------+-------------------+-----------------+-----------------------------------------+
 
-The table below gives the spine's chains of the run in section 8.
-
-+---------+-------+---------------------------------------------+
-| Chains  | Flops | Clock                                       |
-+=========+=======+=============================================+
-| 32 - 37 | 1452  | clk                                         |
-+---------+-------+---------------------------------------------+
-| 38      | 1448  | clk                                         |
-+---------+-------+---------------------------------------------+
-| 39      | 188   | ring_clk                                    |
-+---------+-------+---------------------------------------------+
+Every scan flop (SDFH) passes the chain on from its QN output, and the
+lock-up latch adds no inversion, so a chain of odd length delivers the
+inverse of the bit that was shifted in. Chains 4s and 4s + 1 deliver it
+inverted and every other chain true. No chain crosses between the clk and
+ring_clk trees except chain 0 of each slice, through its lock-up latch, and
+no chain ends on the first stage of a synchronizer. The slice's chain order
+is listed in build/rop_slice/place/scan_chains.txt. In mode shift scan_clk
+drives both trees, so the longest chain loads in 1452 cycles of 10 ns.
 
 6 Slice abstract
 ================
 
-The slice's LEF and Liberty views are written by make slice-abstract from
-the routed slice (build/rop_slice/final/) once it exists, and from the placed
-slice before. A view of the placed slice has no clock tree, so its clock pin
-carries the load of every clock pin inside (1.3 pF) and gives no insertion
-delay, and a tree at the top cannot be built against it. Each corner is written in
-a session of its own, because with several corners loaded the fast view takes
-the slow clock-to-output and hides hold misses at the top. The constraints
-are the slice's functional ones without set_driving_cell, because the clock
-port's driving cell would be counted into every arc. scan_en is left free, so
-the views keep the shift paths.
+The LEF and the three Liberty views are written by make slice-abstract from
+the routed slice (build/rop_slice/final/), one corner to a session, because
+with several corners loaded the fast view takes the slow clock-to-output and
+hides hold misses at the top. The standard cells take the kit's view of the
+corner. The register files have only a typical view, which serves every
+corner, so every figure that passes through them is an estimate. The
+constraints are the slice's functional ones without set_driving_cell, and
+scan_en is left free, so the views keep the shift paths.
 
-The top derates each slice instance by 5 % as a cell, so the views are
-written without derates. The register files inside keep 5 % of their own,
-which with the top's derate gives the 10 % that their typical-only view
-needs. The LEF blocks every layer that the slice uses over its whole area.
+The views are written without derates, because the top derates each slice
+instance by 5% as a cell. The register files keep 5% of their own inside
+the view, which with the top's derate gives the 10% that a typical-only view
+needs. A user of the views must derate the slice instance as the top does.
 
-Each session also writes the mean clock arrival at the slice's registers,
-counted from its clock pins, to rop_slice_CORNER.latency. The view gives the
-insertion delay of the latest register, and the top's tree uses the mean to
-align the slices (section 7.2).
+The Liberty insertion delay of a clock pin is that of the latest register
+inside (150 to 181 ps for clk at SS, by input slew). Each session also
+writes the mean clock arrival at the slice's registers, counted from the
+clock pin, to rop_slice_CORNER.latency in build/rop_slice/abstract/, as
+listed below for run S7. Port budgets count from that mean (section 7.2).
 
-7 Clock trees
-=============
++----------+----------+----------+----------+
+| Clock    | SS       | TT       | FF       |
++==========+==========+==========+==========+
+| clk      | 126.0 ps | 93.3 ps  | 75.0 ps  |
++----------+----------+----------+----------+
+| ring_clk | 101.8 ps | 74.6 ps  | 59.6 ps  |
++----------+----------+----------+----------+
 
-7.1 Structure
--------------
+7 Clocks, resets and modes
+==========================
 
-clk and ring_clk each enter at the north edge and pass their root mux,
-u_clk_mux and u_ring_clk_mux (rop_clock_mux). test_mode selects scan_clk in
-both, so in the shift mode scan_clk drives both trees. Synthesis flattens
-each mux into one gate (OA222x2), which the tree stage finds by its ports,
-renames to its RTL instance and keeps as it is. scan_clk enters through a
-port buffer of its own, placed by the global placement stage, because the
-port buffering passes over inputs under case analysis.
+7.1 Clocks
+----------
 
-The tree builder takes the spine's flops, the clock gates and the eight
-slices' clk and ring_clk pins as sinks. A slice pin is a sink with the
-insertion delay of the slice's view. The settings are those of the slice's
-own tree, as listed below.
+The three clocks are asynchronous to each other. clk and ring_clk each enter
+at the north edge and pass their root mux, u_clk_mux and u_ring_clk_mux,
+where test_mode selects scan_clk, so in mode shift scan_clk drives both
+trees. The trees take the spine's flops, the clock gates and the eight
+slices' clk and ring_clk pins as sinks, each slice pin with the insertion
+delay of the slice's view. The table below gives the mean arrival at the
+top's port registers in the T7 sign-off run, which is the reference of the
+top's port budgets.
 
-+-------------------------------+-----------------------------------------+
-| Setting                       | Value                                   |
-+===============================+=========================================+
-| Tree cells                    | BUFx6f and BUFx12f, LVT; BUFx12f root   |
-+-------------------------------+-----------------------------------------+
-| Leaf cluster                  | 24 sinks, 20 um across                  |
-+-------------------------------+-----------------------------------------+
-| Slew aim at sinks             | 60 ps at SS                             |
-+-------------------------------+-----------------------------------------+
-| Skew limit of the builder     | 30 ps                                   |
-+-------------------------------+-----------------------------------------+
-| Estimated clock wire          | M5                                      |
-+-------------------------------+-----------------------------------------+
-| Trunk nets                    | M6 and M7                               |
-+-------------------------------+-----------------------------------------+
-| Leaf nets                     | M4 and M5                               |
-+-------------------------------+-----------------------------------------+
-
-Trunk nets, which drive only tree buffers, run on M6 and M7, because their
-resistance is about 60 % of that of M5 and the trunk runs some 390 um from
-the north pins to the south strip. Leaf nets keep to M4 and M5, so that the
-via stacks down to 10,000 clock pins stop low. Leaves hold most of the clock
-wire, so clock wires are estimated on M5. Without the split the router put
-9 mm of clock wire on M3. Routed from one tree, the top had 22 ps of setup
-slack at SS before repair without the split, against 45 ps with it.
++----------+---------+-------------+------------------+-------------------+
+| Clock    | Period  | Uncertainty | Mean arrival, SS | Mean arrival, FF  |
+|          |         | setup, hold |                  |                   |
++==========+=========+=============+==================+===================+
+| clk      | 1.176 ns| 35, 10 ps   | 509.7 ps         | 313.7 ps          |
++----------+---------+-------------+------------------+-------------------+
+| ring_clk | 10 ns   | 35, 10 ps   | 501.4 ps         | 298.0 ps          |
++----------+---------+-------------+------------------+-------------------+
+| scan_clk | 10 ns   | 35, 10 ps   | 517.5 ps (shift) | 317.6 ps (shift)  |
++----------+---------+-------------+------------------+-------------------+
 
 7.2 Alignment
 -------------
 
 Port budgets at both levels count from the mean clock arrival at the
-registers. The builder balances a slice's clock pin against the latest
-register inside, so the slices' registers came out some 40 ps ahead of the
-spine's on average. After the tree, one or two BUFx4f in front of each slice
-clock pin bring the slice's mean arrival (pin arrival plus the mean latency
-inside, section 6) to within half a buffer (9 ps) of the spine's mean at SS.
+registers. The tree builder balances a slice's clock pin against the latest
+register inside, which leaves the slice's registers some 40 ps ahead of the
+spine's on average. The clock tree stage therefore puts BUFx4f buffers in
+front of each slice clock pin until the slice's mean arrival (pin arrival
+plus the mean of section 6) is within half a buffer of the spine's at SS,
+and behind u_ring_clk_mux until the shallower ring_clk tree has the mean
+arrival of the clk tree, so that shift paths between the two trees hold.
+In run T7 that took one to three buffers at each slice's clk pin and one at
+each ring_clk pin, which left every slice within 7.7 ps of the spine's
+mean on estimated wires, and six behind u_ring_clk_mux, which left the
+ring_clk tree 5.0 ps ahead. On the build of runs S7 and T7,
+checks-port-clock measured 44.1 ps of skew between slice and spine port
+registers (worst at u_slice_0), 52.9 ps among the top's own port registers
+and 10.2 ps inside the slice, against 60 ps. A slice placed in another
+context needs the same alignment to keep its budgets.
 
-The ring_clk tree has 188 flops and is far shallower than the clk tree. In
-the shift mode, paths between the two trees (the handshakes into their
-synchronizers and the ring ports) are timed for hold against scan_clk, and
-the first routed top missed hold there by up to 131 ps at SS. A chain of
-BUFx4f behind u_ring_clk_mux brings the ring_clk tree's mean arrival to that
-of the clk tree at SS.
+7.3 Resets
+----------
 
-7.3 Constraints and repair
---------------------------
+rst_n and ring_rst_n are asynchronous, active low, and independent. Each is
+synchronized in its own domain by two registers, held for 8 more cycles, and
+then passed through the spine's row stages as a synchronous reset, so it
+reaches slice row r through r + 1 register stages after the north units.
+The RTL uses synchronous resets only, so each domain's clock must run while
+its reset is asserted. At power-up both are asserted with their clocks
+running. The testbench then releases rst_n after 30 clk cycles and
+ring_rst_n after 14 ring_clk cycles, which is the power-up order that has
+been simulated. Either reset can later be asserted alone, in mid-traffic.
 
-After the tree the stage sets clock_tree_built and reads both modes'
-constraints again, so that the port delays count from the mean arrival of
-the built tree. Setup and hold are then repaired at SS and FF in both modes,
-with the margins below, and the placement is legalized.
+A reset of clk assumes that the rasterizer, the tile list, the shader cores
+and the L2 port are reset with it. A ring reset that arrives while a commit
+is waiting for the clk side is held until the commit is acknowledged. While
+a domain is in reset its ports refuse transfers (rast_ready, tile_ready and
+l2_valid low, no credit, ring words dropped), so the chip can wait on them
+instead of counting cycles. The exact effects are given in the Damghan ROP
+interface specification, section 2.
 
-+-------------------+---------------+---------------+
-| Stage             | Setup margin  | Hold margin   |
-+===================+===============+===============+
-| Clock tree        | 10 ps         | 5 ps          |
-+-------------------+---------------+---------------+
-| Global route      | 5 ps          | 5 ps          |
-+-------------------+---------------+---------------+
-| Detailed route    | 3 ps          | 3 ps          |
-+-------------------+---------------+---------------+
-
-Flops stay LVT, as clock buffers do, and repair may move logic to RVT or
-SLVT. The first run let placement repair move 87 % of the flops to RVT.
-
-8 Routing
-=========
-
-8.1 Global route
-----------------
-
-Global routing runs on M2 to M7 with 20 % of each layer's capacity held
-back. The stage fails on any overflow left, and detailed routing starts only
-from a global route whose setup slack at SS is no worse than -20 ps. The
-route's guides give a congestion map of the south end, where the 540 L2 pins
-leave on M5 and M7 (build/rop_top/groute/south_map.rpt). It splits the lower
-34.56 um of the die into bins of 12.33 x 4.32 um and gives the share of the
-tracks taken on the busiest horizontal and vertical layer. The supply straps
-are not taken off the tracks in this map.
-
-8.2 Detailed route
-------------------
-
-Signals and clocks are routed on M2 to M7, with M1 for pin access only, and
-M8 and M9 carry only the supply mesh. The technology LEF has no antenna
-rules, so the antenna check runs for the record and any finding stops the
-stage. Setup and hold are then repaired on fully extracted wires, rerouted
-and extracted again.
-
-The final stage fills the rows with plain fillers (FILLER and FILLERxp5 of
-each threshold flavour), which have nothing but the rails and leave the
-wires as they are, and checks the routing rules again. It writes
-build/rop_top/final/rop_top.{def,v,odb,spef}.
-
-8.3 GDS and picture
--------------------
-
-scripts/def_to_gds.py streams the final DEF through KLayout with the
-platform's layer map and puts the cells' own layouts in place of their LEF
-views, kept as instances: the standard cells of the three flavours and the
-slice's GDS (build/rop_slice/final/rop_slice.gds). The register files inside
-the slice have no GDS and stay empty cells there. Without the slice's GDS
-the slice stays an empty cell. runs/rop_top_layout.png is drawn from the
-final DEF by OpenROAD.
-
-9 Slice port budgets
-====================
-
-9.1 Placed top
---------------
-
-The budgets below were measured on the placed top (make top-budgets) at the
-slow corner, with estimated wires and ideal clocks, as the worst of the eight
-slice contexts. An input figure is the latest arrival at the slice pin, and
-an output figure is the time that the top needs after the slice pin, setup
-and uncertainty included. Both count from the clock edge, as the slice's
-set_input_delay and set_output_delay do. The least figure is the earliest
-arrival for an input, and the negated early requirement for an output.
-
-+------------+----------+---------+---------+---------------------------------+
-| Group      | Clock    | Least   | Worst   | Worst pin                       |
-+============+==========+=========+=========+=================================+
-| shader in  | clk      | 34 ps   | 519 ps  | u_slice_7/sh_req_ready          |
-+------------+----------+---------+---------+---------------------------------+
-| shader out | clk      | 19 ps   | 510 ps  | u_slice_7/sh_req_index[3]       |
-+------------+----------+---------+---------+---------------------------------+
-| spine in   | clk      | 114 ps  | 327 ps  | u_slice_0/rst_n                 |
-+------------+----------+---------+---------+---------------------------------+
-| spine out  | clk      | 10 ps   | 564 ps  | u_slice_3/flush_data_valid      |
-+------------+----------+---------+---------+---------------------------------+
-| ring in    | ring_clk | 114 ps  | 906 ps  | u_slice_5/ring_rst_n            |
-+------------+----------+---------+---------+---------------------------------+
-| ring out   | ring_clk | 101 ps  | 474 ps  | u_slice_7/ring_out[43]          |
-+------------+----------+---------+---------+---------------------------------+
-
-The shader ports take the top's 470 ps and the edge buffer with its wire.
-The buffers of the shader links are kept at BUFx4_ASAP7_75t_L through repair,
-and with the input's own driver they add 49 ps at SS, so the slice's shader
-budget is 520 ps. The spine edge fits within half the clk period (588 ps) on
-both sides, the outputs with 24 ps to spare, and the ring ports within half
-the ring_clk period.
-
-9.2 Routed top
---------------
-
-make top-routed-budgets measures the same groups on the routed top with
-extracted wires and built trees, at SS. Each figure counts from the slice's
-own mean clock arrival, which is its pin arrival plus the mean latency
-inside (section 6), as the slice's constraints count. The table below gives
-the run of section 10.
-
-+------------+----------+----------+---------+---------------------------------+
-| Group      | Clock    | Least    | Worst   | Worst pin                       |
-+============+==========+==========+=========+=================================+
-| shader in  | clk      | -31 ps   | 640 ps  | u_slice_1/sh_rsp_data[57]       |
-+------------+----------+----------+---------+---------------------------------+
-| shader out | clk      | 29 ps    | 531 ps  | u_slice_1/sh_req_record[12]     |
-+------------+----------+----------+---------+---------------------------------+
-| spine in   | clk      | 28 ps    | 318 ps  | u_slice_5/disp_record[19]       |
-+------------+----------+----------+---------+---------------------------------+
-| spine out  | clk      | 3 ps     | 505 ps  | u_slice_7/flush_data_valid      |
-+------------+----------+----------+---------+---------------------------------+
-| ring in    | ring_clk | 66 ps    | 1066 ps | u_slice_7/ring_rst_n            |
-+------------+----------+----------+---------+---------------------------------+
-| ring out   | ring_clk | 117 ps   | 676 ps  | u_slice_7/ring_out[29]          |
-+------------+----------+----------+---------+---------------------------------+
-
-The shader inputs arrive up to 640 ps after the slice's mean, because the
-slice's view asks for up to 36 ps of hold at its shader inputs at FF (the
-write data of the shaded-quad register files). Repair meets that at the top
-with up to three buffers behind the port buffer, which cost 110 ps at SS.
-Without them an input arrives 470 ps plus 41 ps of port buffer and wire
-after the edge. The shader outputs need 531 ps after the slice pin. A slice
-shader budget of 520 ps for inputs and 530 ps for outputs therefore fits the
-top, if the slice meets the hold of its shader inputs itself, with an early
-input delay of -30 ps. The spine and ring edges stay within half their
-periods.
-
-The scan ports are not budgeted here. The top times them against clk for
-hold only, and the shift mode times them against scan_clk.
-
-10 Results
-==========
-
-10.1 Flow
----------
-
-The results below are from one make top-final, make top-gds and make
-top-layout-picture on the RTL, the routed slice and its views as they stood
-when these notes were written. Slacks are the flow's own, at SS and FF, in
-the functional (func) and shift modes. Up to the clock tree the wires are
-estimated from the placement, at global route from the routes, and from
-detailed route on they are extracted. Synthesis gave 23,895 cells, 8 of them
-slices, with 10,348 registers.
-
-+----------------------+---------+---------+---------+---------+--------+
-| Stage                | Setup   | TNS     | Hold    | Hold    | Hold   |
-|                      | SS func | SS func | SS func | FF func | FF     |
-|                      |         |         |         |         | shift  |
-+======================+=========+=========+=========+=========+========+
-| Placement (ideal)    | +99 ps  | 0       | +24 ps  | -       | -      |
-+----------------------+---------+---------+---------+---------+--------+
-| Tree, before repair  | +32 ps  | 0       | -51 ps  | -37 ps  | -81 ps |
-+----------------------+---------+---------+---------+---------+--------+
-| Tree, repaired       | +6 ps   | 0       | +23 ps  | +6 ps   | +6 ps  |
-+----------------------+---------+---------+---------+---------+--------+
-| Global route         | +24 ps  | 0       | +10 ps  | -13 ps  | -13 ps |
-+----------------------+---------+---------+---------+---------+--------+
-| Global route,        | +18 ps  | 0       | +24 ps  | +7 ps   | +7 ps  |
-| repaired             |         |         |         |         |        |
-+----------------------+---------+---------+---------+---------+--------+
-| Detailed route       | +19 ps  | 0       | +24 ps  | +2 ps   | +2 ps  |
-+----------------------+---------+---------+---------+---------+--------+
-| Final, extracted     | +19 ps  | 0       | +24 ps  | +5 ps   | +5 ps  |
-+----------------------+---------+---------+---------+---------+--------+
-
-Setup at FF keeps 150 ps or more, and the shift mode 3.8 ns. The worst setup
-path is the one from l2_ready into the L2 output registers. Further figures
-of the run are listed below.
-
-+-------------------------------------+------------------------------------+
-| Figure                              | Value                              |
-+=====================================+====================================+
-| Outline                             | 246.510 x 388.800 um               |
-+-------------------------------------+------------------------------------+
-| Cell area with slices               | 69,111 um2, 72 % of the core       |
-+-------------------------------------+------------------------------------+
-| Clock tree                          | 1,047 buffers on clk and ring_clk, |
-|                                     | 6 ring_clk delay buffers, 24 slice |
-|                                     | pin buffers                        |
-+-------------------------------------+------------------------------------+
-| Hold buffers                        | 3,527 at the tree, 1,590 at global |
-|                                     | route, 1,747 at detailed route     |
-+-------------------------------------+------------------------------------+
-| Global route overflow               | 0, tightest area 102 % at the      |
-|                                     | north pins, (177.8, 386.5) um      |
-+-------------------------------------+------------------------------------+
-| South end, busiest bin              | 67 % of the M3 tracks              |
-+-------------------------------------+------------------------------------+
-| Router violations                   | 0 after detailed route and after   |
-|                                     | the fillers                        |
-+-------------------------------------+------------------------------------+
-| Antenna violations                  | 0 (no rules in the technology LEF) |
-+-------------------------------------+------------------------------------+
-| Clock wire                          | M4 12.0 mm, M5 14.0 mm, M6 6.8 mm, |
-|                                     | M7 5.4 mm, M2 and M3 0.3 mm        |
-+-------------------------------------+------------------------------------+
-| Threshold mix of placed cells       | LVT 31.3 %, RVT 63.3 %, SLVT 5.3 % |
-+-------------------------------------+------------------------------------+
-
-The run times of the stages, at 4 threads on a shared machine, are listed
-below.
-
-+--------------+---------+
-| Stage        | Time    |
-+==============+=========+
-| synthesis    | 9 s     |
-+--------------+---------+
-| floorplan to | 32 s    |
-| stitch       |         |
-+--------------+---------+
-| place        | 12 s    |
-+--------------+---------+
-| clock tree   | 134 s   |
-+--------------+---------+
-| global route | 99 s    |
-+--------------+---------+
-| route        | 149 s   |
-+--------------+---------+
-| final        | 29 s    |
-+--------------+---------+
-| GDS          | 75 s    |
-+--------------+---------+
-
-The south-end map of the global route (section 8.1) is reproduced below, in
-percent of the tracks on the busiest horizontal and vertical layer, the L2
-pins in the lowest row.
-
-.. code-block:: text
-
-   y (um)  x bins of 12.33 um from the west edge
-   17.28   50/67 44/48 45/45 51/52 48/46 51/49 55/52 59/50 57/53 49/57 ...
-   12.96   47/55 51/56 45/50 50/63 48/61 56/61 58/60 59/61 53/61 50/55 ...
-    8.64   44/55 46/56 52/57 47/57 52/62 58/63 58/59 61/59 61/63 60/61 ...
-    4.32   37/53 45/58 48/64 48/62 50/64 60/67 61/62 63/64 59/64 57/60 ...
-    0.00   27/20 43/27 56/35 53/35 62/39 63/44 63/43 62/40 55/43 33/27 ...
-
-10.2 Sign-off
+7.4 Mode pins
 -------------
 
-SIGNOFF_PLACEHOLDER
+The block has two modes, set by the pins below.
+
++-------+-----------+---------+---------------+---------------------------------+
+| Mode  | test_mode | scan_en | scan_clk      | clk, ring_clk                   |
++=======+===========+=========+===============+=================================+
+| func  | 0         | 0       | held low      | running, each on its own tree   |
++-------+-----------+---------+---------------+---------------------------------+
+| shift | 1         | 1       | 100 MHz       | ignored, the root muxes select  |
+|       |           |         |               | scan_clk                        |
++-------+-----------+---------+---------------+---------------------------------+
+
+The slice has no test_mode pin. Its clk and ring_clk pins carry scan_clk in
+mode shift, and every clock gate takes scan_en as its test enable. The
+functional constraints hold scan_clk at 0 by case analysis, so a chip that
+lets scan_clk toggle in mode func leaves the timed case.
+
+8 Port budgets
+==============
+
+The port budgets of rop_top are the specification's. The constraints set
+them as below, counted from the mean clock arrival at the top's port
+registers (section 7.1). Every minimum delay is 0 ps.
+
++------------------------------------+-------+----------+-------------------+
+| Ports                              | Mode  | Clock    | Input and output  |
+|                                    |       |          | delay             |
++====================================+=======+==========+===================+
+| l2_*                               | func  | clk      | 765 ps            |
++------------------------------------+-------+----------+-------------------+
+| rast_*, tile_*                     | func  | clk      | 590 ps            |
++------------------------------------+-------+----------+-------------------+
+| sh<s>_*                            | func  | clk      | 470 ps            |
++------------------------------------+-------+----------+-------------------+
+| ring_in, ring_out                  | func  | ring_clk | 5000 ps           |
++------------------------------------+-------+----------+-------------------+
+| every port but the resets          | shift | scan_clk | 5000 ps           |
++------------------------------------+-------+----------+-------------------+
+
+rst_n and ring_rst_n enter synchronizers and are bounded to one period of
+their own clock without hold. The scan ports carry no data in mode func and
+are bounded to one clk period there. l2_ready and every sh<s>_req_ready
+drive the load enable of their output register directly, so these inputs
+have the least room inside (design review D1).
+
+The slice's own budgets, which it closes against in all eight placed
+contexts, are given in the document rop_slice port budgets, section 2, and
+set by the slice's constraints. The per-context figures of the routed top
+and of flat timing are given in the document rop_top placed contexts and
+flat results. Neither is repeated here.
+
+9 Results at hand-off
+=====================
+
+The sign-off figures of the two levels are listed below, from runs S7 and
+T7 (commit a899ae3), whose views are the ones handed off. A figure that
+passes through a register file rests on its typical-only view and is an
+estimate. The top's hold is one, because the slice's views carry the
+register files' hold at the shader inputs. Power is one too, because the
+register files' power is only what their view and the 1.0 mW a macro of the
+slice's sign-off limits give.
+
++---------------------------------------+-----------------------+------------+-----------+
+| Figure                                | Value                 | Limit      | Estimate  |
++=======================================+=======================+============+===========+
+| rop_slice setup, func SS              | +84.8 ps              | >= 0       | yes       |
++---------------------------------------+-----------------------+------------+-----------+
+| rop_slice hold, worst mode, FF        | +8.2 ps               | >= 0       | yes       |
++---------------------------------------+-----------------------+------------+-----------+
+| rop_top setup, func SS                | +1.2 ps               | >= 0       | no        |
++---------------------------------------+-----------------------+------------+-----------+
+| rop_top hold, worst mode, FF          | +6.2 ps               | >= 0       | yes       |
++---------------------------------------+-----------------------+------------+-----------+
+| Power at SS, workload                 | 33.2 mW a slice,      | none       | yes       |
+|                                       | 275.0 mW in all       |            |           |
++---------------------------------------+-----------------------+------------+-----------+
+
+The top's setup margin lies on the rasterizer and L2 port paths, the worst
+being l2_ready into the L2 output registers. Flat timing of both levels in
+all eight contexts, the flush latency of each slice, and the static IR drop
+of each level with their sum are given in the document rop_top placed
+contexts and flat results, sections 2 and 3. On the build of runs S7 and T7
+flat timing passed at SS and FF in both modes, and the summed drop stayed
+within 3% on both rails. Those IR figures rest on the feed points of
+section 4.2.
+
+10 Known limits
+===============
+
+The limits below are known at hand-off.
+
++----------------------------------+-------------------------------------------------------+
+| Limit                            | Effect                                                |
++==================================+=======================================================+
+| Not signed off                   | The slice's mutant score is 25 of 30 (83%) against    |
+|                                  | 85%, so its sign-off is OPEN, and the top's levels    |
+|                                  | check is open with it. The top's record check failed  |
+|                                  | in run T7 for want of its row in runs/signoff.csv,    |
+|                                  | which has since been written but not yet compared by  |
+|                                  | a whole run.                                          |
++----------------------------------+-------------------------------------------------------+
+| Register files                   | The kit's register files have a typical timing view   |
+|                                  | only and no layout. They are empty cells in both GDS, |
+|                                  | which DRC and LVS take as black boxes, and the        |
+|                                  | figures through them are estimates.                   |
++----------------------------------+-------------------------------------------------------+
+| Bump pattern                     | The IR drop rests on the modeled feed points of       |
+|                                  | section 4.2.                                          |
++----------------------------------+-------------------------------------------------------+
+| Top setup margin                 | +1.2 ps at sign-off and +0.8 ps in flat timing of the |
+|                                  | same build. A chip clock that reaches the block later |
+|                                  | than the budgets assume eats it first on the L2 and   |
+|                                  | rasterizer ports.                                     |
++----------------------------------+-------------------------------------------------------+
+| Duplicated cell shapes           | In rop_top.gds every LVT standard cell that the slice |
+|                                  | also uses holds each of its shapes twice, because the |
+|                                  | merge reads the kit's LVT layout and the slice's GDS  |
+|                                  | into one library. The shapes coincide, so the merged  |
+|                                  | geometry is that of one copy, but the file is larger  |
+|                                  | and a reader may warn about duplicate shapes.         |
++----------------------------------+-------------------------------------------------------+
+| No SYMMETRY in the LEF           | The abstract states no SYMMETRY, although the top     |
+|                                  | places four copies MY. A placer that holds LEF        |
+|                                  | symmetry needs SYMMETRY Y added.                      |
++----------------------------------+-------------------------------------------------------+
+| Capture mode                     | Capture (test_mode = 1, scan_en = 0) is not one of    |
+|                                  | the two timed modes.                                  |
++----------------------------------+-------------------------------------------------------+
+| Antennas                         | The technology LEF has no antenna rules, so no        |
+|                                  | antenna check applies at either level.                |
++----------------------------------+-------------------------------------------------------+
+| DRC coverage of the top          | Sign-off DRC judged 195 of the top's 975 windows, as  |
+|                                  | the command draws them.                               |
++----------------------------------+-------------------------------------------------------+
+| Views not handed off             | The DEFs, the slice's scan chain list and the         |
+|                                  | latency files stay in build/ and are not copied by    |
+|                                  | make handoff.                                         |
++----------------------------------+-------------------------------------------------------+
