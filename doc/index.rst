@@ -28,6 +28,9 @@ specification is binding for ports, records, registers and ordering rules.
 +---------------------+-------------------------------------------+----------------------------------------+
 | slice_budgets.rst   | rop_slice port budgets                    | input and output delays of the slice   |
 +---------------------+-------------------------------------------+----------------------------------------+
+| contexts.rst        | rop_top placed contexts and flat results  | slice contexts, flat timing, flush     |
+|                     |                                           | latency, static IR drop                |
++---------------------+-------------------------------------------+----------------------------------------+
 | verification.rst    | Damghan ROP verification                  | testbench, reference model, runs       |
 +---------------------+-------------------------------------------+----------------------------------------+
 | checks.rst          | Damghan ROP own checks                    | four-state, scan shift and layout      |
