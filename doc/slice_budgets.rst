@@ -18,6 +18,10 @@ register nearest to it. The slice must close against its budgets in every
 one of its eight placed contexts, and the top must fit its own side of each
 path within them.
 
+The budgets of the spine edge allow 60 ps of clock skew between the slice's
+port registers and the row registers of the spine that face them. The same
+60 ps bound the skew among the clk port registers within each level.
+
 2 Budgets
 =========
 
