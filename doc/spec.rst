@@ -51,8 +51,9 @@ repeat. The Damghan ROP interface specification gives the ports, records,
 registers, reset behaviour and ordering rules, and it is binding for
 verification. The Damghan ROP slice microarchitecture and the Damghan ROP
 spine microarchitecture give the units, pipelines and sizes of each level.
-The Damghan ROP integration notes give the floorplan, pins, supply grid,
-scan chains and slice port budgets as built.
+The Damghan ROP integration notes give the floorplan, pins, supply grid
+and scan chains as built, and rop_slice port budgets gives the measured slice
+port budgets.
 
 2 Main quantities
 =================
