@@ -50,9 +50,14 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
+    # A cell that an earlier file already holds is skipped, since the
+    # reader would otherwise add its shapes a second time (the slice's GDS
+    # carries the kit cells that it uses).
     cells = db.Layout()
+    reading = db.LoadLayoutOptions()
+    reading.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        cells.read(path)
+        cells.read(path, reading)
 
     macros = lef_macros(args.lef)
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
