@@ -13,8 +13,9 @@ rop_top_tb is a self-checking testbench of rop_top. It holds one instance of
 the design, dut, with no parameter override, and drives every interface from
 outside: the rasterizer and tile list, eight shader cores, the L2 write port
 and the ring. It never looks inside the design. The slice is tested where it
-stands, as u_slice_0 to u_slice_7 of dut, so it has no bench of its own.
-Everything the bench checks comes from the Damghan ROP interface
+stands, as u_slice_0 to u_slice_7 of dut, and on its own by the slice
+testbench rop_slice_tb (section 9), with traffic that the spine never sends.
+Everything the benches check comes from the Damghan ROP interface
 specification.
 
 clk runs at the period given by the plusarg period_ns (1.176 ns by default),
@@ -53,10 +54,23 @@ The bench is built from the files below.
 +----------------------------+--------------------------------------------------+
 | tb/bench.f                 | file list for the simulators                     |
 +----------------------------+--------------------------------------------------+
+| tb/rop_slice_tb.sv         | rop_slice_tb: the slice testbench (section 9)    |
++----------------------------+--------------------------------------------------+
+| macros/fakeregfile_*.sv    | register-file models with their access rules     |
++----------------------------+--------------------------------------------------+
 
 The clock gate model stands in for the kit cell that rop_clock_gate
 instantiates. It is found through bench.f only. The sign-off command brings
 its own cell models and must not be given it.
+
+The register-file models are the ones that the sign-off configurations name
+for the macros, so they serve both benches, on the RTL and on the netlists.
+Each raises $error when a word is read in the cycle in which it is written or
+in two consecutive cycles (interface specification, section 6.7). Both
+enables of every macro are low while rst_n is low at the slice, so the rules
+start after 8 consecutive edges with both enables low. The state before the
+first reset is arbitrary, and every reset of a slice lasts at least 9 cycles
+in rop_top and 16 at the start of rop_slice_tb.
 
 2 Reference model
 =================
@@ -96,6 +110,15 @@ between the bounds. Each line then keeps only the versions that it matches,
 and a line that matches none fails. A tile therefore passes only when all
 its 64 lines match one configuration, and the lower bound makes the switch
 monotonic.
+
+For the slice testbench the package also holds rop_ref_slice, the tile
+buffer of one slice. It takes slice records in dispatch order, which is the
+order in which they retire, with the active copies that the last copy marker
+loaded. It blends each quad into its word as section 6.3 of the interface
+specification gives it, and returns and clears the written bits of a word at
+each flush read. Every slot's clear value is 0 from a reset of clk until its
+first begin marker, and a begin marker changes only the clear value
+(interface specification, section 6.4).
 
 3 Checks
 ========
@@ -179,6 +202,10 @@ no check failed.
 | Watchdog: no beat or line for 20,000 cycles  |                         |
 | while tiles are outstanding, or a run longer |                         |
 | than 200 us                                  |                         |
++----------------------------------------------+-------------------------+
+| No register-file word read in the cycle in   | section 6.7             |
+| which it is written, or in two consecutive   |                         |
+| cycles (register-file models)                |                         |
 +----------------------------------------------+-------------------------+
 
 4 Runs
@@ -394,6 +421,13 @@ after eight consecutive cycles of reset (rop_check_arm), because the state
 before the first reset is arbitrary and a register that powers up high can
 look like a short reset.
 
+The register-file access rules of section 1 were added later. With them the
+twelve runs passed in the sign-off's bench check of rop_top and of rop_slice
+on commit 72b1aee, and in the slice's gate-level check on commit 465da54, 96
+runs on the synthesized and the final netlist from three random starts and
+from all ones. The top's gate-level and mutation checks were not run again
+with the rules.
+
 To see that the checks fire, faults were put one at a time into copies of
 the RTL, and the runs named below failed on each.
 
@@ -443,9 +477,9 @@ between tiles.
 ==================
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more
-in control logic at each level, and the bench must catch 26 and 14 of them.
-rop_slice has no bench of its own, so its check puts the mutant into every
-slice of dut and runs the same twelve runs.
+in control logic at each level, and the benches must catch 26 and 14 of them.
+The slice's check puts the mutant into every slice of dut for the twelve runs
+of rop_top_tb, and into dut of rop_slice_tb for its eight runs.
 
 7.1 rop_top
 -----------
@@ -514,111 +548,78 @@ hold times, which static timing covers.
 7.2 rop_slice
 -------------
 
-Before the register walk of +test=reset_ring and the marker backlog of
-+test=empty_tiles were added, the slice's check caught 24 of the 30 mutants
-drawn over all modules and 17 of the 20 in control logic. It left the nine
-survivors below. With the additions, the same draw caught 25 and 17.
+The runs of the slice's check named here drew the same 30 and 20 mutants as
+the last whole sign-off run, because the RTL has not changed. With rop_top_tb
+alone the check caught 24 of the 30 and 17 of the 20. The register walk of +test=reset_ring and the
+marker backlog of +test=empty_tiles raised that to 25 and 17, and the survivors
+are listed below. None of them changed a port of any slice in the top's runs,
+because rop_top never drives a slice in the way that shows them.
 
-+-----+---------------------------------------------+------------------------------+
-| No  | Mutant                                      | Now                          |
-+=====+=============================================+==============================+
-| 0   | one bit of the shadow blend states stuck at | reset_ring, BLEND 1 of slice |
-|     | 1 in the ring read-back multiplexer         | 0 reads bit 12 set           |
-+-----+---------------------------------------------+------------------------------+
-| 6   | read enable of u_tile_ram_1 stuck at 1      | not observable               |
-+-----+---------------------------------------------+------------------------------+
-| 9   | write coverage of pixel 1 of each beat      | not observable               |
-|     | stuck at 1                                  |                              |
-+-----+---------------------------------------------+------------------------------+
-| 15  | u_shaded_ram_1 read in beat 1 as well as in | not observable               |
-|     | beat 0                                      |                              |
-+-----+---------------------------------------------+------------------------------+
-| 25  | write_beat inverted in cycles without a     | not observable               |
-|     | valid product                               |                              |
-+-----+---------------------------------------------+------------------------------+
-| 26  | bit 21 of the reset value of the clear      | not observable               |
-|     | value of slot 1 inverted                    |                              |
-+-----+---------------------------------------------+------------------------------+
-| 101 | write_addr loaded in cycles without a valid | not observable               |
-|     | product                                     |                              |
-+-----+---------------------------------------------+------------------------------+
-| 102 | room in the marker FIFO stuck at 1          | not observable               |
-+-----+---------------------------------------------+------------------------------+
-| 105 | product_valid without its reset             | not observable               |
-+-----+---------------------------------------------+------------------------------+
+The register-file access rules (section 1) and the slice testbench (section 9)
+were then added. The check was run on commit 72b1aee with the extra bench of
+section 9 (signoff run signoff/rop_slice.toml --only mutants, 118 s). It caught
+29 of the 30 mutants and 19 of the 20 in control logic, none of them proved
+equivalent. rop_top_tb alone caught 27 and 17 in that run, because the access
+rules catch survivors 6 and 15 in every one of its runs. The table gives each
+survivor of the earlier runs and the runs that catch it now.
 
-Survivor 0 passed because no earlier read of the affected register found
-that bit clear. The walk now gives every bit of every shadow register both
-values and reads each register back.
++-----+---------------------------------------------+------------------------------------+
+| No  | Mutant                                      | Caught by                          |
++=====+=============================================+====================================+
+| 6   | read enable of u_tile_ram_1 stuck at 1      | every run of both benches: word    |
+|     |                                             | 127 read in two consecutive cycles |
++-----+---------------------------------------------+------------------------------------+
+| 9   | write coverage of pixel 1 of each beat      | flush and reset_ring of            |
+|     | stuck at 1                                  | rop_slice_tb: a slot begun again   |
+|     |                                             | before its flush shows the old     |
+|     |                                             | clear value in an uncovered pixel  |
++-----+---------------------------------------------+------------------------------------+
+| 15  | u_shaded_ram_1 read in beat 1 as well as in | every run of both benches: a word  |
+|     | beat 0                                      | read in two consecutive cycles     |
++-----+---------------------------------------------+------------------------------------+
+| 25  | write_beat inverted in cycles without a     | survives                           |
+|     | valid product                               |                                    |
++-----+---------------------------------------------+------------------------------------+
+| 26  | bit 21 of the reset value of the clear      | flush, reset_pulse, reset_clk and  |
+|     | value of slot 1 inverted                    | the three random runs of           |
+|     |                                             | rop_slice_tb: a flush of slot 1    |
+|     |                                             | before its first begin marker      |
+|     |                                             | reads 0x00200000 in every pixel    |
++-----+---------------------------------------------+------------------------------------+
+| 101 | write_addr loaded in cycles without a valid | survives                           |
+|     | product                                     |                                    |
++-----+---------------------------------------------+------------------------------------+
+| 102 | room in the marker FIFO stuck at 1          | markers of rop_slice_tb: 15        |
+|     |                                             | credits behind a held quad with 9  |
+|     |                                             | markers, where 8 are due           |
++-----+---------------------------------------------+------------------------------------+
+| 105 | product_valid without its reset             | reset_pulse of rop_slice_tb: a     |
+|     |                                             | word written by a quad lost in a   |
+|     |                                             | reset of one cycle                 |
++-----+---------------------------------------------+------------------------------------+
 
-The other eight never change a port of any slice in these runs. Every run was
-repeated with each of them and without a mutant, with all outputs of the
-eight slices and their ring words recorded at every change, and the records
-were identical. A copy of the bench with counters on the RTL, not kept in the
-project, shows that the condition of each mutant arises and that nothing
-that feeds an output uses what it changes. The counts below are summed over
-the eight slices and the twelve runs.
+The runs named in the table are those that failed when each mutant was put
+into a copy of the check's own mutated design, built with the final benches
+in the simulator and selected by the plusarg signoff_mutant. The check itself
+records only the first run that failed.
 
-+----------+---------------------------------------+---------+----------------------------------+------+
-| Survivor | Condition                             | Count   | Use of the change                | Uses |
-+==========+=======================================+=========+==================================+======+
-| 6        | rst_n high and no read of             | 800,536 | data of such a cycle taken by    | 0    |
-|          | u_tile_ram_1                          |         | the hold register or the flush   |      |
-|          |                                       |         | output                           |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 15       | hold register in beat 1               | 86,552  | beat 1 source data without a     | 0    |
-|          |                                       |         | read in the cycle before         |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 25, 101  | no valid product                      | 773,160 | write in the cycle after one     | 0    |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 105      | reset with the destination stage      | 8       | reset of one cycle at a slice    | 0    |
-|          | valid                                 |         |                                  |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 9        | write of a beat whose pixel 1 is      | 56,946  | written value that differs from  | 0    |
-|          | uncovered                             |         | the value that the pixel shows   |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 26       | use of the clear value of slot 1      | 35,518  | use before a begin marker of     | 0    |
-|          |                                       |         | slot 1 since reset               |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
-| 102      | marker FIFO of slice 0 full, in       | 475     | marker waiting at the ingress    | 0    |
-|          | +test=empty_tiles                     |         | head while it is full            |      |
-+----------+---------------------------------------+---------+----------------------------------+------+
+Survivors 25 and 101 change write-back registers that are only used in a
+cycle that follows a valid product, in which they load as designed. Until
+then they change only the mask and address pins of an idle u_tile_ram_0 and
+u_tile_ram_1, with both enables low. The design itself changes the write
+data, mask and address of an idle tile-buffer macro, because one write-back
+register drives both macros and a beat writes only one of them. A rule that
+the write pins of an idle macro hold still would therefore fail without a
+mutant, and no port shows these two.
 
-The reasons are these.
-
-* Survivors 6 and 15 add macro reads. The tile buffer uses the data of
-  u_tile_ram_1 only in the cycle after a blend or flush read, and the shaded
-  source of beat 1 only in the cycle after beat 0 has read it. The design
-  makes those reads itself, so the extra ones are never used.
-* Survivors 25 and 101 change write-back registers that are only used in a
-  cycle that follows a valid product, in which they load as designed. Until
-  then they change only the write pins of an idle macro.
-* Survivor 105 lets product_valid stay high for the first cycle of a reset,
-  while the write stage is held in reset. It could write only after a reset
-  of one cycle, but every reset reaches a slice stretched by 8 cycles
-  (interface specification, section 2), and the shortest seen at a slice
-  lasted 9.
-* Survivor 9 also writes pixels 1 and 3 when they are uncovered. An
-  uncovered pixel keeps its destination, which the pipeline forwards as for
-  a covered one, so the write stores the value that the pixel already shows
-  and sets its written bit. A flush then returns the stored clear value in
-  place of the slot's clear value, which is the same, and clears the bit
-  before the slot's next begin marker.
-* Survivor 26 changes the reset value of a slot's clear value, which every
-  tile replaces at its begin marker before any quad or flush read of the slot
-  (interface specification, section 6.4).
-* Survivor 102 would let a ninth marker overwrite the 8-entry marker FIFO.
-  Four slots bound the markers behind one unanswered quad to eight: the end
-  marker of its tile, one copy marker, because the next commit waits for
-  this slice's copy, and a begin and an end marker for each of the three
-  other slots. +test=empty_tiles builds exactly that backlog.
-
-With the inputs of a slice free, each of the eight does reach a port, for
-example through a flush read of a slot that no begin marker opened, a reset
-of one cycle or a ninth marker. The check therefore can neither prove them
-equivalent nor set them aside, while rop_top never drives a slice that way.
-With this draw the slice's check stays at 25 of the 30 mutants over all
-modules, one short of its 26, and passes in control logic with 17 of 20.
+Survivor 105 needed a reset of exactly one cycle at the slice, which rop_top
+never gives, because every reset reaches a slice stretched by 8 cycles
+(interface specification, section 2). Survivors 26 and 9 needed a slot that
+no begin marker has opened or one that is begun again before its flush, and
+survivor 102 a ninth marker behind an unanswered quad. The spine sends none of
+these, since four slots bound the markers behind one quad to eight: the end
+marker of its tile, one copy marker, and a begin and an end marker for each
+of the three other slots.
 
 8 Readings of the specification
 ===============================
@@ -658,3 +659,200 @@ specification leaves them open.
 * A commit that is pending when rst_n alone falls is not tried, because the
   specification does not say whether a commit that clk has already
   acknowledged is carried out again.
+
+9 Slice testbench
+=================
+
+rop_slice_tb holds one rop_slice as dut and drives it at its own ports, as
+sections 2 and 6 to 9 of the interface specification allow, with traffic
+that the spine never sends. It never looks inside the design. It is named in
+the slice's sign-off configuration as an extra bench, so its runs count for
+the slice's coverage and mutants but not at a release, where rop_top_tb
+alone binds. It is built from tb/rop_slice_tb.sv with the reference model,
+the stimulus package for random configurations, and rop_shader_model as the
+core, which shades as slice 0.
+
+clk runs at the period given by period_ns and ring_clk at 10 ns, and scan_en
+is held low. Both resets are asserted at time zero, rst_n for 16 cycles and
+ring_rst_n for 10 ring cycles, and nothing is judged before then. The
+drivers keep to the slice's interface.
+
+* Records are sent one a cycle at most, each with one of the 16 credits. A
+  record offered while rst_n is low is not taken and is offered again, so
+  every reset run offers one in the first cycle high.
+* Flush reads go only into cycles c0 + 2k + 1 and only to a slot whose end
+  marker has been reported, or to one that holds no quad.
+* The core answers in 1 to 3 cycles, or in up to 40 with random ready
+  patterns, and can hold every answer. It is reset with rst_n and also
+  in the cycle after each cycle of rst_n low (interface specification,
+  section 6.6).
+* A ring word is sent every ring cycle. Idle words carry random bits.
+  Shadow writes settle before a copy marker is sent, and none follows until
+  its report.
+
+9.1 Checks
+----------
+
+Every run makes the checks below. A failure prints a line that starts with
+BENCH FAIL and raises $error, and the last line of a run is BENCH PASS only
+when no check failed.
+
++----------------------------------------------+-------------------------+
+| Check                                        | Interface specification |
++==============================================+=========================+
+| Every request in dispatch order, with the    | sections 4.2, 6.2       |
+| record unchanged and the entry in allocation |                         |
+| order, from 0 after each reset of clk        |                         |
++----------------------------------------------+-------------------------+
+| No credit beyond 16, and behind a held quad  | sections 6.1, 6.2       |
+| exactly 8 credits and no report for 9 or     |                         |
+| more markers                                 |                         |
++----------------------------------------------+-------------------------+
+| flush_data_valid exactly 3 cycles after each | section 6.4             |
+| flush read and never otherwise, and          |                         |
+| flush_data against rop_ref_slice             |                         |
++----------------------------------------------+-------------------------+
+| Reports in marker order, with the slot of    | section 6.5             |
+| each end marker and done_copy for each copy  |                         |
+| marker, none missing or extra                |                         |
++----------------------------------------------+-------------------------+
+| ring_out in every ring cycle: hop 15 and the | sections 8.1, 8.2, 6.6  |
+| register's value for a word taken, hop less  |                         |
+| 1 for a word passed, against a mirror of the |                         |
+| shadow registers; 0 around a ring reset      |                         |
++----------------------------------------------+-------------------------+
+| sh_req_valid, disp_credit, done_valid and    | section 6.6             |
+| flush_data_valid low from L + 2 to H;        |                         |
+| sh_rsp_ready low from L + 1 to H and high    |                         |
+| from H + 1; no unknown control output        |                         |
++----------------------------------------------+-------------------------+
+| Request held while sh_req_ready is low; no   | sections 1, 6.2         |
+| request for an index still outstanding       | (rop_shader_model)      |
++----------------------------------------------+-------------------------+
+| Register-file access rules                   | section 6.7             |
++----------------------------------------------+-------------------------+
+| Watchdog: no record, request, answer or      |                         |
+| report for 5,000 cycles while work is        |                         |
+| outstanding, or a run longer than 100 us     |                         |
++----------------------------------------------+-------------------------+
+
+9.2 Runs
+--------
+
+The runs are listed below.
+
++----------------------------+-----------------------------------------------+
+| Run                        | Stimulus                                      |
++============================+===============================================+
+| +test=flush                | flush reads of all four slots after reset;    |
+|                            | quads into slot 1 before its first begin      |
+|                            | marker, with states that read the             |
+|                            | destination; two flush reads of every word of |
+|                            | slot 2 back to back; slot 0 begun again       |
+|                            | before its flush; four rounds of tiles in all |
+|                            | slots                                         |
++----------------------------+-----------------------------------------------+
+| +test=markers              | the core holds the only quad while 9, 11 and  |
+|                            | 13 markers of every kind and six quads queue  |
+|                            | behind it                                     |
++----------------------------+-----------------------------------------------+
+| +test=reset_pulse          | eight resets of one cycle while quads stream, |
+|                            | each 7 cycles later than the one before, a    |
+|                            | tile offered from the first cycle high, then  |
+|                            | a flush of every word                         |
++----------------------------+-----------------------------------------------+
+| +test=reset_clk            | rst_n alone for 4, 10 and 16 cycles while     |
+|                            | quads stream and ring words pass; shadows     |
+|                            | read back, tiles blended with the reset       |
+|                            | states and then with a copy of the kept       |
+|                            | shadows                                       |
++----------------------------+-----------------------------------------------+
+| +test=reset_ring           | ring_rst_n alone for 2 to 4 ring cycles while |
+|                            | quads stream and ring words of every kind     |
+|                            | pass, a write and a read in the first ring    |
+|                            | cycles high; shadows read back, a tile        |
+|                            | blended with the kept active copies           |
++----------------------------+-----------------------------------------------+
+| +test=random +seed=3, 4, 5 | 16 rounds of a commit, tiles of random size   |
+|                            | and coverage in all slots, ring words, random |
+|                            | gaps and core latencies, in about half of the |
+|                            | rounds a reset of clk or of the ring in       |
+|                            | mid-traffic, then a flush of every word       |
++----------------------------+-----------------------------------------------+
+
+9.3 Results
+-----------
+
+The eight runs pass on the RTL in the sign-off's build of the extra bench,
+for coverage and for mutants (commit 72b1aee). The table gives what each run
+carried and its CPU time in that build. Together they take about 0.3 s,
+against 5 to 7 s for the twelve runs of rop_top_tb.
+
++----------------------------+---------+----------+--------+------------+-------+--------+
+| Run                        | Records | Requests | Flush  | Ring words | Resets| CPU s  |
+|                            |         |          | reads  | returned   | of clk|        |
++============================+=========+==========+========+============+=======+========+
+| +test=flush                | 573     | 533      | 800    | 12         | 0     | 0.02   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=markers              | 55      | 21       | 384    | 12         | 0     | 0.02   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=reset_pulse          | 565     | 485      | 1024   | 12         | 8     | 0.03   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=reset_clk            | 316     | 273      | 480    | 99         | 3     | 0.02   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=reset_ring           | 394     | 360      | 384    | 96         | 0     | 0.02   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=random +seed=3       | 1448    | 1276     | 2048   | 345        | 2     | 0.08   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=random +seed=4       | 1259    | 1066     | 2048   | 346        | 4     | 0.05   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+| +test=random +seed=5       | 1450    | 1256     | 2048   | 347        | 5     | 0.06   |
++----------------------------+---------+----------+--------+------------+-------+--------+
+
+The sign-off's gate-level check runs rop_top_tb only. The eight runs of
+rop_slice_tb were therefore also built by hand on the two netlists that the
+gate-level check of commit 465da54 had flattened (synthesized and final),
+with its cell and register-file models, and run from all ones and from three
+random starts each. All 64 runs passed.
+
+To see that the checks fire, faults were put one at a time into copies of
+the RTL outside the project, and the runs named below failed on each. In the
+last fault the slice's own collision assertion was taken out as well, so that
+only the register-file model could report it.
+
++------------------------------------------+----------------------------+--------------------------------------+
+| Fault                                    | Runs that failed           | First report                         |
++==========================================+============================+======================================+
+| sh_rsp_ready tied high                   | all eight                  | sh_rsp_ready high 16 cycles after    |
+|                                          |                            | rst_n fell                           |
++------------------------------------------+----------------------------+--------------------------------------+
+| hop of a passed ring word not decremented| reset_clk, random          | ring_out with hop 9 where 8 is due   |
++------------------------------------------+----------------------------+--------------------------------------+
+| credit returned when a record arrives,   | markers, random (the       | 15 credits behind a held quad with 9 |
+| not when it leaves the ingress FIFO      | ingress FIFO overflows)    | markers                              |
++------------------------------------------+----------------------------+--------------------------------------+
+| done_slot taken from the clear index     | all eight                  | done report of slot 0, slot 1 due    |
++------------------------------------------+----------------------------+--------------------------------------+
+| flush read leaves the written bits set   | flush, markers,            | second flush read of a word returns  |
+|                                          | reset_ring, random         | the stored pixels                    |
++------------------------------------------+----------------------------+--------------------------------------+
+| slot bits of sh_req_record cleared       | all eight                  | request record with slot 0, slot 1   |
+|                                          |                            | due                                  |
++------------------------------------------+----------------------------+--------------------------------------+
+| blend read of a word that is written in  | all eight                  | u_tile_ram_0: word read and written  |
+| the same cycle not dropped               |                            | in one cycle                         |
++------------------------------------------+----------------------------+--------------------------------------+
+
+9.4 Readings
+------------
+
+The slice testbench reads the points below in the way given, where the
+interface specification leaves them open.
+
+* The slot of a copy marker's report is not compared. The specification
+  gives it none.
+* flush_data is compared only while flush_data_valid is high, and the payload
+  of an idle ring word is not compared.
+* The core takes the first cycle of rst_n high after a reset of one cycle as
+  a reset cycle, as section 6.6 of the specification asks, so the request
+  that the slice may still show in it is not taken.
