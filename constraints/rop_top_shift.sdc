@@ -30,7 +30,6 @@ if {[info exists free_scan_en]} {
 # drivers, loads and derates
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 set clock_tree_built 1
+set bound_scan_ends 1
 source [file dirname [info script]]/setup.tcl
 
 if {[info exists ::env(STAGE_HOOK)]} {

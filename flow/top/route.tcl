@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set both_corners 1
 set clock_tree_built 1
+set bound_scan_ends 1
 source [file dirname [info script]]/setup.tcl
 
 if {[info exists ::env(STAGE_HOOK)]} {
@@ -61,7 +62,7 @@ extract_parasitics {*}$extraction -for_timing
 # that sign-off chooses.
 read_constraints
 report_slack routed
-repair_routed_timing -rounds 3 -setup_margin 3 -hold_margin 3 -extract_args $extraction \
+repair_routed_timing -rounds 3 -setup_margin 3 -hold_margin 8 -extract_args $extraction \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $result/drc.rpt]
 report_slack repaired
 

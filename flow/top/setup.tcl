@@ -76,6 +76,7 @@ proc read_mode {arguments} {
 
 proc read_constraints {} {
   set ::free_scan_en 1
+  set ::port_guard {60 10}
   if {[info exists ::both_corners]} {
     read_mode [list -mode func $::env(STAGE_SDC)]
     read_mode [list -mode shift $::env(STAGE_SHIFT_SDC)]
