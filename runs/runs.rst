@@ -61,9 +61,24 @@ typical-only timing views and are estimates.
 |     |           | constraints read again after      |            |        |       |       |    |       |        | levels, 2.4, 2.5 and  |
 |     |           | extraction, clean build           |            |        |       |       |    |       |        | 3                     |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T8  | rop_top   | port guard 60/20 in the flow, no  | timing     | +51.0  | 0     | \-    | 0  | 0     | \-     | top ports, 3          |
+|     |           | input load                        |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T9  | rop_top   | scan ends bounded from placement  | groute cut | \-     | \-    | \-    | 2  | \-    | \-     | top ports, 3          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T10 | rop_top   | scan ends bounded from global     | timing     | +61.7  | 0     | -0.6  | 0  | 0     | \-     | top ports, 3          |
+|     |           | route                             |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T11 | rop_top   | hold guard 10                     | timing     | +50.6  | 0     | +2.3  | 0  | 0     | \-     | top ports, 3          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T12 | rop_top   | post-route hold margin 8 ps       | timing     | +52.6  | 0     | +4.6  | 0  | 0     | \-     | top ports, 3          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
-table, and their rows are taken from their records. S6 and T6 ran on commit
+table, and their rows are taken from their records. T8 to T12 rebuilt the
+top on the routed slice of S7 and were judged by sign-off's timing checks
+alone (stage timing), so their slacks are sign-off's, and T9 stopped in
+global routing with 2 gcell edges short of tracks. S6 and T6 ran on commit
 24b85f0, and S7 and T7 on commit a899ae3, each with ``make signoff`` from an
 empty build folder. The areas of T6 and T7 are sign-off's cell and macro
 area (7296 and 7417 um2 of cells, 61541 um2 of slices) without taps.
