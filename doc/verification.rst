@@ -422,11 +422,11 @@ before the first reset is arbitrary and a register that powers up high can
 look like a short reset.
 
 The register-file access rules of section 1 were added later. With them the
-twelve runs passed in the sign-off's bench check of rop_top and of rop_slice
-on commit 72b1aee, and in the slice's gate-level check on commit 465da54, 96
-runs on the synthesized and the final netlist from three random starts and
-from all ones. The top's gate-level and mutation checks were not run again
-with the rules.
+twelve runs passed in the sign-off's bench check of rop_top on commit 72b1aee
+and of rop_slice on commit d570ae3, and in the slice's gate-level check on
+commit 465da54, 96 runs on the synthesized and the final netlist from three
+random starts and from all ones. The top's gate-level and mutation checks
+were not run again with the rules.
 
 To see that the checks fire, faults were put one at a time into copies of
 the RTL, and the runs named below failed on each.
@@ -556,8 +556,8 @@ are listed below. None of them changed a port of any slice in the top's runs,
 because rop_top never drives a slice in the way that shows them.
 
 The register-file access rules (section 1) and the slice testbench (section 9)
-were then added. The check was run on commit 72b1aee with the extra bench of
-section 9 (signoff run signoff/rop_slice.toml --only mutants, 118 s). It caught
+were then added. The check was run on commit d570ae3 with the extra bench of
+section 9 (signoff run signoff/rop_slice.toml --only mutants, 108 s). It caught
 29 of the 30 mutants and 19 of the 20 in control logic, none of them proved
 equivalent. rop_top_tb alone caught 27 and 17 in that run, because the access
 rules catch survivors 6 and 15 in every one of its runs. The table gives each
@@ -690,6 +690,16 @@ drivers keep to the slice's interface.
   Shadow writes settle before a copy marker is sent, and none follows until
   its report.
 
+Each run is one simulation from the project's root, chosen by the plusargs
+test and seed as in section 5. With Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -y rtl -y macros -y tb +libext+.sv \
+     rtl/rop_pkg.sv tb/rop_ref_model.sv tb/rop_stimulus.sv tb/rop_shader_model.sv tb/rop_slice_tb.sv \
+     --top-module rop_slice_tb -Mdir build/tb/slice_obj
+   build/tb/slice_obj/Vrop_slice_tb +test=markers +period_ns=1.176
+
 9.1 Checks
 ----------
 
@@ -784,17 +794,20 @@ The runs are listed below.
 -----------
 
 The eight runs pass on the RTL in the sign-off's build of the extra bench,
-for coverage and for mutants (commit 72b1aee). The table gives what each run
-carried and its CPU time in that build. Together they take about 0.3 s,
-against 5 to 7 s for the twelve runs of rop_top_tb.
+for coverage and for mutants (commit d570ae3, and the commit after it changes
+only a comment). With them and the twelve runs of rop_top_tb, the slice's
+coverage check reaches 100% of lines and branches, as rop_top_tb does alone.
+The table gives what each run carried and its CPU time in the coverage
+build. Together they take about 0.3 s, against 5 to 7 s for the twelve runs
+of rop_top_tb.
 
 +----------------------------+---------+----------+--------+------------+-------+--------+
 | Run                        | Records | Requests | Flush  | Ring words | Resets| CPU s  |
 |                            |         |          | reads  | returned   | of clk|        |
 +============================+=========+==========+========+============+=======+========+
-| +test=flush                | 573     | 533      | 800    | 12         | 0     | 0.02   |
+| +test=flush                | 573     | 533      | 800    | 12         | 0     | 0.04   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
-| +test=markers              | 55      | 21       | 384    | 12         | 0     | 0.02   |
+| +test=markers              | 55      | 21       | 384    | 12         | 0     | 0.01   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
 | +test=reset_pulse          | 565     | 485      | 1024   | 12         | 8     | 0.03   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
@@ -802,18 +815,20 @@ against 5 to 7 s for the twelve runs of rop_top_tb.
 +----------------------------+---------+----------+--------+------------+-------+--------+
 | +test=reset_ring           | 394     | 360      | 384    | 96         | 0     | 0.02   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
-| +test=random +seed=3       | 1448    | 1276     | 2048   | 345        | 2     | 0.08   |
+| +test=random +seed=3       | 1448    | 1276     | 2048   | 345        | 2     | 0.07   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
-| +test=random +seed=4       | 1259    | 1066     | 2048   | 346        | 4     | 0.05   |
+| +test=random +seed=4       | 1259    | 1066     | 2048   | 346        | 4     | 0.08   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
-| +test=random +seed=5       | 1450    | 1256     | 2048   | 347        | 5     | 0.06   |
+| +test=random +seed=5       | 1450    | 1256     | 2048   | 347        | 5     | 0.08   |
 +----------------------------+---------+----------+--------+------------+-------+--------+
 
 The sign-off's gate-level check runs rop_top_tb only. The eight runs of
-rop_slice_tb were therefore also built by hand on the two netlists that the
-gate-level check of commit 465da54 had flattened (synthesized and final),
-with its cell and register-file models, and run from all ones and from three
-random starts each. All 64 runs passed.
+rop_slice_tb (commit 598f027) were therefore also built by hand on the two
+netlists that the gate-level check of commit 465da54 had flattened
+(synthesized and final), with its cell and register-file models, and run
+from all ones and from three random starts each. All 64 runs passed. The eight runs also pass on the RTL in
+the four-state simulator (seed 1), and so does the four-state check of
+rop_top with the access rules in the register-file models.
 
 To see that the checks fire, faults were put one at a time into copies of
 the RTL outside the project, and the runs named below failed on each. In the
