@@ -34,17 +34,17 @@ rop_top,bench_flush_latency_slice_5,9
 rop_top,bench_flush_latency_slice_6,9
 rop_top,bench_flush_latency_slice_7,9
 rop_top,bench_pixels_per_cycle,16
-rop_top,cell_area_um2,7416.86
+rop_top,cell_area_um2,7438.03
 rop_top,core_area_um2,95843.1
 rop_top,die_area_um2,95843.1
 rop_top,excepted_endpoints,162
 rop_top,exceptions,17
 rop_top,flush_latency_spread,0
-rop_top,hold_slack_ns,0.006235
+rop_top,hold_slack_ns,0.004623
 rop_top,max_delays_ns,11.176
 rop_top,period_ns,1.176
 rop_top,power_mw,275.027
-rop_top,setup_slack_ns,0.001186
-rop_top,synth_cells,23860
+rop_top,setup_slack_ns,0.052608
+rop_top,synth_cells,23856
 rop_top,timed_endpoints,47098
-rop_top,wire_length_um,579562
+rop_top,wire_length_um,582179
