@@ -469,7 +469,8 @@ access, and a register file gives no defined data for a word that is read
 while it is written. Its read data stays at its output until the next read.
 The slice keeps to the rules below at the pins of all five register files
 (u_dispatch_ram, u_shaded_ram_0, u_shaded_ram_1, u_tile_ram_0 and
-u_tile_ram_1).
+u_tile_ram_1) in functional operation. While scan_en is high the enables
+carry chain data, and the register files take whatever accesses result.
 
 +------------------------------------------+--------------------------------------+
 | Rule                                     | Reason                               |

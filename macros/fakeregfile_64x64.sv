@@ -35,10 +35,13 @@ module fakeregfile_64x64 (
   end
 
 `ifndef SYNTHESIS
+`ifndef SCAN_SHIFT
   // access rules
-  // The pins are arbitrary until the design's reset has acted, and the design
-  // holds both enables low while it is in reset. The rules therefore start
-  // after 8 consecutive edges with both enables known low.
+  // The rules hold in functional operation. In scan shift the enables carry
+  // chain data, so the scan shift check defines SCAN_SHIFT. The pins are
+  // arbitrary until the design's reset has acted, and the design holds both
+  // enables low while it is in reset. The rules therefore start after 8
+  // consecutive edges with both enables known low.
   logic [3:0] idle_edges = '0;
   logic       armed      = 1'b0;
   logic       last_read  = 1'b0;
@@ -67,6 +70,7 @@ module fakeregfile_64x64 (
     last_read <= (ren_in === 1'b1);
     last_addr <= raddr_in;
   end
+`endif
 `endif
 
 endmodule
