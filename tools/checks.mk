@@ -64,7 +64,7 @@ checks_scan = mkdir -p $(dir $(CHECKS_CELL_WRAPPERS)) $(dir $(4)) && \
   $(CHECKS_PYTHON) scripts/kit_cell_wrappers.py $(CHECKS_CELL_WRAPPERS) $(or $(CHECKS_CELL_MODELS),no_cell_models) && \
   $(CHECKS_PYTHON) scripts/scan_order_check.py $(1) $(CHECKS_CHAINS) $(4) && \
   plan=$$($(CHECKS_PYTHON) scripts/scan_chain_plan.py $(3)) && \
-  $(POPPY_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_CELL_WRAPPERS) $(CHECKS_MACRO_MODELS) $(2) \
+  $(POPPY_NETLIST) -D SCAN_SHIFT $(CHECKS_CELL_MODELS) $(CHECKS_CELL_WRAPPERS) $(CHECKS_MACRO_MODELS) $(2) \
     tb/rop_scan_checker.sv tb/rop_$(1)_scan_tb.sv $(4) --top rop_$(1)_scan_tb $$plan
 
 # $(call checks_port_clock,database,SDC,SPEF,libraries,skipped ports,slice log)
