@@ -20,9 +20,10 @@ on M2 to M7 and carries its supply mesh on M8 and M9, whose M9 straps are its
 supply pins.
 
 The layout figures in these notes are read from the final DEF, the abstract
-and the sign-off reports of runs S7 and T7 of the runs table (commit
-a899ae3), which built the views that are handed off. The design is not yet
-signed off (section 10).
+and the sign-off reports of runs S9 and T14 of the runs table (commit
+b6f171b), which built the views that are handed off. The whole sign-off run
+that made them gave SIGNOFF PASS at both levels, and flat timing and every
+one of the project's own checks passed, so the design is signed off.
 
 1.1 Hand-off views
 ------------------
@@ -73,16 +74,19 @@ the manifest on five bad inputs (a missing view, an empty view, a file that
 is no GDS, a GDS with many top cells, and the slice's GDS under the top's
 name) and fails unless each of them fails.
 
-On commit ff81ed2, make handoff in a clean checkout over the built tree of
-runs S7 and T7 collected the 14 views in 15 s, and in 11 s when called
-again. The GDS, LEF, Liberty and constraint files have the SHA-256 sums that
-the T7 sign-off report lists for its inputs, and the netlists and
-parasitics have those that flat timing read.
+On commit b6f171b, make handoff in a clean checkout over a copy of the built
+tree of runs S9 and T14 rebuilt nothing and collected the 14 views in 13 s,
+and in 10 s when called again. The GDS, LEF, Liberty and constraint files
+have the SHA-256 sums that the sign-off reports of S9 and T14 list for
+their inputs, and the netlists and parasitics have those that flat timing
+read.
 
 rop_top.gds holds the slice's layout itself, not a reference to it. Read
 with KLayout, its cell rop_slice has the 191,975 shapes and 255,371
 instances of rop_slice.gds and the same bounding box, and it is placed four
-times R0 and four times MY. The two register-file cells are the only empty
+times R0 and four times MY. Each of the 98 standard cells that both files
+hold has the same number of shapes in each, so the merge adds no second
+copy of a cell's layout. The two register-file cells are the only empty
 cells in either GDS.
 
 The constraints of both levels count port delays from the mean clock
@@ -180,7 +184,7 @@ Every port is placed by flow/top/pins.tcl. North and south ports are spread
 evenly over their span in the order given, alternating between M5 and M7,
 each on its nearest track. A side port takes the layer and the y of the
 slice pin that it faces. The spans below are pin centres in the final DEF of
-run T7, with x from the west edge.
+run T14, with x from the west edge.
 
 +----------------------------------+-------+-------+------------------+---------------------------------+
 | Ports                            | Count | Edge  | Span (um)        | Order, west to east             |
@@ -238,7 +242,7 @@ The slice's pins are placed by flow/slice/pins.tcl on horizontal M4 and M6
 tracks only, so that the MY copy keeps them on track. The placer orders
 them along each edge by the logic behind them, so the groups interleave.
 The table below gives each group's edge, layers and span in y in the
-abstract of run S7, with the origin at the lower-left corner of the R0
+abstract of run S9, with the origin at the lower-left corner of the R0
 master, and each span runs between the edges of the pin shapes. A signal
 pin reaches 0.084 um (M4) or 0.069 um (M6) in from the edge.
 
@@ -359,7 +363,7 @@ The block has 40 chains of 28,944 flops in all. Chains 0 to 31 pass
 through the slices and chains 32 to 39 through the spine, each from
 scan_in[k] to scan_out[k] of rop_top. Every chain end at a port has a port
 buffer of its own, kept through repair. The lengths below are those of
-runs S7 and T7, which checks-scan-slice and checks-scan-top shifted with
+runs S9 and T14, which checks-scan-slice and checks-scan-top shifted with
 their recorded lengths and inversion.
 
 +-----------------+-------------------+-----------------+-----------------------------------------+
@@ -412,7 +416,7 @@ The Liberty insertion delay of a clock pin is that of the latest register
 inside (150 to 181 ps for clk at SS, by input slew). Each session also
 writes the mean clock arrival at the slice's registers, counted from the
 clock pin, to rop_slice_CORNER.latency in build/rop_slice/abstract/, as
-listed below for run S7. Port budgets count from that mean (section 7.2).
+listed below for run S9. Port budgets count from that mean (section 7.2).
 
 +----------+----------+----------+----------+
 | Clock    | SS       | TT       | FF       |
@@ -434,18 +438,18 @@ where test_mode selects scan_clk, so in mode shift scan_clk drives both
 trees. The trees take the spine's flops, the clock gates and the eight
 slices' clk and ring_clk pins as sinks, each slice pin with the insertion
 delay of the slice's view. The table below gives the mean arrival at the
-top's port registers in the T7 sign-off run, which is the reference of the
+top's port registers in the T14 sign-off run, which is the reference of the
 top's port budgets.
 
 +----------+---------+-------------+------------------+-------------------+
 | Clock    | Period  | Uncertainty | Mean arrival, SS | Mean arrival, FF  |
 |          |         | setup, hold |                  |                   |
 +==========+=========+=============+==================+===================+
-| clk      | 1.176 ns| 35, 10 ps   | 509.7 ps         | 313.7 ps          |
+| clk      | 1.176 ns| 35, 10 ps   | 510.3 ps         | 315.7 ps          |
 +----------+---------+-------------+------------------+-------------------+
-| ring_clk | 10 ns   | 35, 10 ps   | 501.4 ps         | 298.0 ps          |
+| ring_clk | 10 ns   | 35, 10 ps   | 479.1 ps         | 291.1 ps          |
 +----------+---------+-------------+------------------+-------------------+
-| scan_clk | 10 ns   | 35, 10 ps   | 517.5 ps (shift) | 317.6 ps (shift)  |
+| scan_clk | 10 ns   | 35, 10 ps   | 518.9 ps (shift) | 320.3 ps (shift)  |
 +----------+---------+-------------+------------------+-------------------+
 
 7.2 Alignment
@@ -459,12 +463,12 @@ front of each slice clock pin until the slice's mean arrival (pin arrival
 plus the mean of section 6) is within half a buffer of the spine's at SS,
 and behind u_ring_clk_mux until the shallower ring_clk tree has the mean
 arrival of the clk tree, so that shift paths between the two trees hold.
-In run T7 that took one to three buffers at each slice's clk pin and one at
-each ring_clk pin, which left every slice within 7.7 ps of the spine's
+In run T14 that took one to three buffers at each slice's clk pin and one at
+each ring_clk pin, which left every slice within 8.0 ps of the spine's
 mean on estimated wires, and six behind u_ring_clk_mux, which left the
-ring_clk tree 5.0 ps ahead. On the build of runs S7 and T7,
-checks-port-clock measured 44.1 ps of skew between slice and spine port
-registers (worst at u_slice_0), 52.9 ps among the top's own port registers
+ring_clk tree 6.4 ps ahead. On the build of runs S9 and T14,
+checks-port-clock measured 45.9 ps of skew between slice and spine port
+registers (worst at u_slice_1), 35.8 ps among the top's own port registers
 and 10.2 ps inside the slice, against 60 ps. A slice placed in another
 context needs the same alignment to keep its budgets.
 
@@ -545,8 +549,8 @@ flat results. Neither is repeated here.
 9 Results at hand-off
 =====================
 
-The sign-off figures of the two levels are listed below, from runs S7 and
-T7 (commit a899ae3), whose views are the ones handed off. A figure that
+The sign-off figures of the two levels are listed below, from runs S9 and
+T14 (commit b6f171b), whose views are the ones handed off. A figure that
 passes through a register file rests on its typical-only view and is an
 estimate. The top's hold is one, because the slice's views carry the
 register files' hold at the shader inputs. Power is one too, because the
@@ -560,22 +564,25 @@ slice's sign-off limits give.
 +---------------------------------------+-----------------------+------------+-----------+
 | rop_slice hold, worst mode, FF        | +8.2 ps               | >= 0       | yes       |
 +---------------------------------------+-----------------------+------------+-----------+
-| rop_top setup, func SS                | +1.2 ps               | >= 0       | no        |
+| rop_top setup, func SS                | +52.6 ps              | >= 0       | no        |
 +---------------------------------------+-----------------------+------------+-----------+
-| rop_top hold, worst mode, FF          | +6.2 ps               | >= 0       | yes       |
+| rop_top hold, worst mode, FF          | +4.6 ps               | >= 0       | yes       |
 +---------------------------------------+-----------------------+------------+-----------+
 | Power at SS, workload                 | 33.2 mW a slice,      | none       | yes       |
 |                                       | 275.0 mW in all       |            |           |
 +---------------------------------------+-----------------------+------------+-----------+
 
-The top's setup margin lies on the rasterizer and L2 port paths, the worst
-being l2_ready into the L2 output registers. Flat timing of both levels in
-all eight contexts, the flush latency of each slice, and the static IR drop
-of each level with their sum are given in the document rop_top placed
-contexts and flat results, sections 2 and 3. On the build of runs S7 and T7
-flat timing passed at SS and FF in both modes, and the summed drop stayed
-within 3% on both rails. Those IR figures rest on the feed points of
-section 4.2.
+The top's setup margin lies on the paths from l2_ready into the L2 output
+registers, which are the five worst paths of the clk group at SS. Its hold
+margin lies on l2_ready too, in mode shift at FF. The cause of these
+figures and the flow's port guard are given in the run record rop_top port
+paths, setup margin, sections 2 and 4. Flat timing of both levels in all
+eight contexts, the flush latency of each slice, and the static IR drop of
+each level with their sum are given in the document rop_top placed contexts
+and flat results, sections 2 and 3. On the build of runs S9 and T14 flat
+timing passed at SS and FF in both modes, with +51.2 ps of setup and
++2.9 ps of hold on the top's own paths, and the summed drop stayed within
+3% on both rails. Those IR figures rest on the feed points of section 4.2.
 
 10 Known limits
 ===============
@@ -585,13 +592,6 @@ The limits below are known at hand-off.
 +----------------------------------+-------------------------------------------------------+
 | Limit                            | Effect                                                |
 +==================================+=======================================================+
-| Not signed off                   | The slice's mutant score is 25 of 30 (83%) against    |
-|                                  | 85%, so its sign-off is OPEN, and the top's levels    |
-|                                  | check is open with it. The top's record check failed  |
-|                                  | in run T7 for want of its row in runs/signoff.csv,    |
-|                                  | which has since been written but not yet compared by  |
-|                                  | a whole run.                                          |
-+----------------------------------+-------------------------------------------------------+
 | Register files                   | The kit's register files have a typical timing view   |
 |                                  | only and no layout. They are empty cells in both GDS, |
 |                                  | which DRC and LVS take as black boxes, and the        |
@@ -600,17 +600,17 @@ The limits below are known at hand-off.
 | Bump pattern                     | The IR drop rests on the modeled feed points of       |
 |                                  | section 4.2.                                          |
 +----------------------------------+-------------------------------------------------------+
-| Top setup margin                 | +1.2 ps at sign-off and +0.8 ps in flat timing of the |
+| Top port margins                 | On l2_ready, +52.6 ps of setup and +4.6 ps of hold at |
+|                                  | sign-off, and +51.2 and +2.9 ps in flat timing of the |
 |                                  | same build. A chip clock that reaches the block later |
-|                                  | than the budgets assume eats it first on the L2 and   |
-|                                  | rasterizer ports.                                     |
+|                                  | than the budgets assume eats the setup margin first   |
+|                                  | on the L2 port.                                       |
 +----------------------------------+-------------------------------------------------------+
-| Duplicated cell shapes           | In rop_top.gds every LVT standard cell that the slice |
-|                                  | also uses holds each of its shapes twice, because the |
-|                                  | merge reads the kit's LVT layout and the slice's GDS  |
-|                                  | into one library. The shapes coincide, so the merged  |
-|                                  | geometry is that of one copy, but the file is larger  |
-|                                  | and a reader may warn about duplicate shapes.         |
+| Slice port budgets               | In flat timing the top's side of sh_req_ready exceeds |
+|                                  | the slice's 500 ps budget in every context, by 28 to  |
+|                                  | 37 ps, and that of flush_data_valid exceeds 588 ps in |
+|                                  | u_slice_6 by 0.9 ps. Both paths meet setup by 200 ps  |
+|                                  | or more (rop_slice port budgets, section 5).          |
 +----------------------------------+-------------------------------------------------------+
 | No SYMMETRY in the LEF           | The abstract states no SYMMETRY, although the top     |
 |                                  | places four copies MY. A placer that holds LEF        |
