@@ -73,15 +73,31 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T12 | rop_top   | post-route hold margin 8 ps       | timing     | +52.6  | 0     | +4.6  | 0  | 0     | \-     | top ports, 3          |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S8  | rop_slice | clean build after the slice       | sign-off   | +84.8  | 0     | +8.2  | 0  | 0     | 4293   | sign-off of both      |
+|     |           | bench and the port repair         |            |        |       |       |    |       |        | levels, 4             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T13 | rop_top   | clean build after the port        | sign-off   | +52.6  | 0     | +4.6  | 0  | 0     | 68979  | sign-off of both      |
+|     |           | repair                            |            |        |       |       |    |       |        | levels, 4             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S9  | rop_slice | register-file rules held to       | sign-off   | +84.8  | 0     | +8.2  | 0  | 0     | 4293   | sign-off of both      |
+|     |           | functional operation, clean       |            |        |       |       |    |       |        | levels, 5             |
+|     |           | build                             |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T14 | rop_top   | register-file rules held to       | sign-off   | +52.6  | 0     | +4.6  | 0  | 0     | 68979  | sign-off of both      |
+|     |           | functional operation, clean       |            |        |       |       |    |       |        | levels, 5             |
+|     |           | build                             |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
 top on the routed slice of S7 and were judged by sign-off's timing checks
 alone (stage timing), so their slacks are sign-off's, and T9 stopped in
 global routing with 2 gcell edges short of tracks. S6 and T6 ran on commit
-24b85f0, and S7 and T7 on commit a899ae3, each with ``make signoff`` from an
-empty build folder. The areas of T6 and T7 are sign-off's cell and macro
-area (7296 and 7417 um2 of cells, 61541 um2 of slices) without taps.
+24b85f0, S7 and T7 on commit a899ae3, S8 and T13 on commit 72bfa97, and S9
+and T14 on commit b6f171b, each with ``make signoff`` from an empty build
+folder. The areas of T6, T7, T13 and T14 are sign-off's cell and
+macro area (7296, 7417, 7438 and 7438 um2 of cells, 61541 um2 of slices)
+without taps.
 
 2 Sizes
 =======

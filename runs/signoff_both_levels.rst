@@ -166,3 +166,116 @@ record then ran with --record on the same build, which wrote
 runs/signoff.csv, and the slice's record row left the pending list. The
 slice's mutant score is the one miss left. drc ran on 195 of the top's 975
 windows, as the command draws them.
+
+4 Clean run after the port repair
+=================================
+
+``make signoff`` ran from an empty build folder on commit 72bfa97 (runs S8
+and T13). It held the slice bench and the register-file access rules, the
+top's port guard and scan bound (top port paths record, section 2), and the
+top's row of runs/signoff.csv, recorded from the same top build. Both
+levels passed sign-off, with the top's record compared for the first time,
+and flat timing passed. One own check failed.
+
+::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat SS: every context meets setup and hold in both modes
+    PASS flat FF: every context meets setup and hold in both modes
+    === checks failed: scan-top
+
+The scan shift simulation of the top flushed all 40 chains without a wrong
+bit, but the simulator ended with errors from the register-file models:
+
+::
+
+    ERROR: macros/fakeregfile_128x64.sv:61: rop_top_scan_tb.dut.u_slice_1.u_shaded_ram_1.u_macro:
+           word 56 read and written in one cycle
+    ERROR: macros/fakeregfile_64x64.sv:64: rop_top_scan_tb.dut.u_slice_6.u_dispatch_ram.u_macro:
+           word 21 read in two consecutive cycles
+
+While scan_en is high, the register-file enables and addresses come from
+flops that carry chain data, so the access rules of the interface
+specification (section 6.7), which hold in functional operation, do not
+apply. The rules are now left out where the scan shift simulations define
+SCAN_SHIFT, and the interface specification says that they hold in
+functional operation. Sign-off's runs do not define it, so its bench,
+gatesim and mutant runs keep the rules. With the change, both scan shift
+checks passed on the build of this run, and checks-selftest still showed
+every check failing on its bad input.
+
+``signoff run signoff/rop_slice.toml --release`` on the same build gave
+SIGNOFF PASS rop_slice, 29 passed. The slice's extra bench does not count
+at a release, and the top testbench alone caught 27 of 30 mutants over all
+modules (90%) and 17 of 20 in control logic (85%) with the access rules in
+the models.
+
+The figures of runs S8 and T13 are given below.
+
++--------------------------------+-----------+-----------+
+| Figure                         | rop_slice | rop_top   |
++================================+===========+===========+
+| setup slack, func SS           | +84.8 ps  | +52.6 ps  |
++--------------------------------+-----------+-----------+
+| hold slack, worst mode, FF     | +8.2 ps   | +4.6 ps   |
++--------------------------------+-----------+-----------+
+| flat setup, SS, worst context  | +77.7 ps  | +51.2 ps  |
++--------------------------------+-----------+-----------+
+| flat hold, FF, worst context   | +9.6 ps   | +2.9 ps   |
++--------------------------------+-----------+-----------+
+| IR drop, worst rail            | 0.39%     | 2.03%     |
++--------------------------------+-----------+-----------+
+| IR drop, slice plus top        | \-        | 2.40%     |
++--------------------------------+-----------+-----------+
+| power at SS                    | 33.2 mW   | 275.0 mW  |
++--------------------------------+-----------+-----------+
+| mutants caught, all / control  | 97% / 95% | 97% / 100%|
++--------------------------------+-----------+-----------+
+| lines and branches covered     | 100%      | 100%      |
++--------------------------------+-----------+-----------+
+| router violations, judged DRC  | 0, 0      | 0, 0      |
++--------------------------------+-----------+-----------+
+
+5 Signed-off run
+================
+
+``make signoff`` ran from an empty build folder, in a fresh clone, on
+commit b6f171b (runs S9 and T14), with the access rules held to functional
+operation. Every step passed.
+
+::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat SS: every context meets setup and hold in both modes
+    PASS flat FF: every context meets setup and hold in both modes
+    === checks failed: none
+    signoff: exit 0
+
+The record check compared both levels with runs/signoff.csv and passed, the
+top's row for the first time. Every figure of section 4 repeated exactly.
+The top's DEF and the slice's LEF were byte for byte those of runs S8 and
+T13, and the GDS files differed only in their headers.
+
+The release bars were then run on the same build:
+
+::
+
+    signoff run signoff/rop_slice.toml --release
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/rop_top.toml --release
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At the slice's release, mutants are judged by the top testbench alone,
+which caught 27 of 30 over all modules (90%) and 17 of 20 in control logic
+(85%). ``make handoff`` on a copy of this build collected the 14 views in
+13 s without rebuilding any, and their checksums equalled the inputs of
+sign-off and flat timing.
+
+The notes below stand beside the passes. Setup is closed with margin at
+both levels, and hold is the thin side at the top: +4.6 ps at sign-off
+(l2_ready in the shift mode at FF) and +2.9 ps flat. drc judged 195 of the
+top's 975 windows and 36 of the slice's 80, as the command draws them, and
+left out 166,340 and 21,376 markers of rules that stock blocks break too.
+Figures that touch the register files rest on their typical-only views.
