@@ -17,27 +17,20 @@ in tools/README.rst.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit 752f287) and
-both outlines are fixed. Both levels are at full size (8 slices, 40
-register files, BLEND_PIXELS = 2) and have been rebuilt from an empty build
-folder to GDS by `make signoff` on commit a899ae3, which gave:
+Both levels are **signed off**. One `make signoff` from an empty build
+folder on commit b6f171b (runs S9 and T14) rebuilt both levels to GDS and
+gave
 
-    SIGNOFF OPEN rop_slice (not signed off): 27 passed; open: mutants, record
-    SIGNOFF FAIL rop_top (not signed off): 28 passed; failed: record; open: levels
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat SS: every context meets setup and hold in both modes
+    PASS flat FF: every context meets setup and hold in both modes
+    === checks failed: none
 
-runs/signoff.csv was then recorded from the same build (signoff --record at
-both levels), and the slice's record row left signoff/pending. A whole slice
-run after that gave
-
-    SIGNOFF OPEN rop_slice (not signed off): 28 passed; open: mutants
-
-with its record check passing, and the top's levels item is open only
-because the slice is. The top's record has been written but not yet
-compared by a later run. The one miss left is the slice's mutant score (25
-of 30, against 26), whose five survivors change no slice port under the
-top's traffic (verification document, section 7.2).
-
-The outlines fixed at RTL freeze are given below.
+with the top's record row compared for the first time. The release runs
+(`signoff run --release`) on the same build gave SIGNOFF PASS at both
+levels (29 and 30 passed). signoff/pending is empty. The RTL is frozen (commit 752f287)
+and both outlines are fixed, as below.
 
 | Level | Die | Area | Derivation |
 |---|---|---|---|
@@ -45,41 +38,58 @@ The outlines fixed at RTL freeze are given below.
 | rop_top | 246.510 x 388.800 um | 95,843.1 um2 | four slice rows at an 86.40 um pitch, 40 um spine, 25.92 um strips |
 
 The table below gives the targets against the figures of that run
-(a899ae3), unless another run is named.
+(b6f171b), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 16 pixels a cycle | 16.000 | bench, workload run |
 | Flush latency, every slice | equal, at most 10 | 9 in all eight | bench and checks-flush-latency |
-| Testbench | 12 runs pass | 12 of 12 at both levels, RTL and both netlists | sign-off bench, gatesim |
+| Testbench | every run passes | top bench 12 of 12 at both levels, RTL and both netlists; slice bench 8 runs | sign-off bench, gatesim, mutants |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage |
-| Mutants, all / control | 85% / 70% | top 97% / 100%, slice 83% / 85% | sign-off mutants |
+| Mutants, all / control | 85% / 70% | slice 97% / 95% (90% / 85% at the release, top bench only), top 97% / 100% | sign-off mutants |
 | Slice cells at synthesis | plan 23,000 | 14,733 | sign-off size |
-| Spine cells at synthesis | plan 16,000 | 23,860 | sign-off size |
+| Spine cells at synthesis | plan 16,000 | 23,856 | sign-off size |
 | Slice setup / hold, SS / FF, extracted | >= 0 | +84.8 ps / +8.2 ps | sign-off slack |
-| Top setup / hold, SS / FF, extracted | >= 0 | +1.2 ps / +6.2 ps | sign-off slack |
-| Flat setup / hold, 8 contexts and top | >= 0 | top +0.8 ps at SS; slices +77.7 ps SS, +9.3 ps hold FF | make flat-timing |
+| Top setup / hold, SS / FF, extracted | >= 0 | +52.6 ps / +4.6 ps | sign-off slack |
+| Flat setup / hold, 8 contexts and top | >= 0 | top +51.2 ps SS, +2.9 ps FF; slices +77.7 ps SS, +9.6 ps FF | make flat-timing |
 | IR drop, slice / top | 0.5% / 2.5% | 0.39% / 2.03% (bumps as sources) | sign-off ir |
 | IR drop, slice plus top, each rail | 3% | VDD 2.36%, VSS 2.40% | checks-ir-drop |
 | Slice utilization | 53% at freeze | 52.9% at synthesis, 55.8% routed | floorplan, checks-utilization |
 | SLVT share | at most 32% | slice 0.0%, top 4.8% | checks-vt-mix |
 | Channels between slices | at most 10 um | 8.64 um | checks-channels |
-| Skew at port registers | 60 ps | slice 10.2 ps, top 52.9 ps, slices against spine 44.1 ps | checks-port-clock |
+| Skew at port registers | 60 ps | slice 10.2 ps, top 35.8 ps, slices against spine 45.9 ps | checks-port-clock |
 | DRC, LVS, routing | clean | pass at both levels | sign-off drc, lvs, routing |
 | Scan chains | every chain flushes | 4 in the slice, 40 in the top | checks-scan-slice, checks-scan-top |
 | Four-state | no unknown control output | 0 unknown events | checks-fourstate |
 | Power at SS, workload | none | slice 33.2 mW, top 275.0 mW | sign-off power |
 
 Figures that touch the register files rest on their typical-only timing
-views and are estimates. The top's setup margin is small: +1.2 ps at
-sign-off and +0.8 ps flat, on the rasterizer and L2 port paths.
+views and are estimates, and the top's IR drop rests on a modeled bump
+pattern (integration notes, section 4).
+
+The top's setup margin is set by l2_ready. It enables the 538 registers of
+the output bank, which lie along the whole south edge under the l2_data
+pins, inside the 411 ps that the L2 budget leaves. A 5% derate on each side
+of a 0.5 ns clock tree takes about 50 ps of that, and hold sets a floor,
+since the budget's minimum is 0 from the mean clock edge. The flow repairs
+port paths with a guard against its own timer's view of the reference edge
+(runs/rop_top_ports.rst). Hold is the thinner margin at the top: +4.6 ps at
+sign-off and +2.9 ps flat.
+
+Measured on the routed design, the top's side of sh_req_ready exceeds the
+slice's 500 ps budget by 28 to 37 ps in every context, through one hold
+buffer, and that of flush_data_valid in u_slice_6 its 588 ps by 0.9 ps.
+Both paths meet setup in flat timing by 200 ps or more (rop_slice port
+budgets, section 5, and integration notes, section 10).
 
 Closed: specification, interface specification and review table; the two
-protocol models (make model, outside CI); the reference model and testbench;
-the full RTL of both levels, now frozen; constraints by mode; both levels
-through scan, clock tree, routing and GDS; a whole sign-off run of both
-levels; flat timing; the own checks; coverage and mutants in CI.
-Open: the slice's mutant score (signoff/pending).
+protocol models (make model, outside CI); the reference model, the top
+testbench and the slice testbench; the full RTL of both levels, frozen;
+constraints by mode; both levels through scan, clock tree, routing and GDS;
+sign-off of both levels from one clean run; flat timing; the own checks;
+the hand-off views (make handoff) and integration notes; coverage and
+mutants in CI.
+Open: nothing in signoff/pending.
 
 ## Own checks
 
@@ -89,17 +99,17 @@ of them failing on a bad input. `make flat-timing` and
 `make top-power-sources-check` holds the committed bump feed points to the
 grid. doc/checks.rst describes each.
 
-| Check | Target | Last figure (a899ae3) |
+| Check | Target | Last figure (b6f171b) |
 |---|---|---|
 | checks-fourstate | no unknown control output after reset | 0 unknown events |
 | checks-scan-slice, checks-scan-top | a pattern through every chain | 4 and 40 chains pass |
 | checks-utilization | 53% (52 to 58%) | 55.8% |
 | checks-vt-mix | SLVT at most 32% | 0.0% and 4.8% |
 | checks-channels | at most 10 um | 8.64 um |
-| checks-port-clock | skew at most 60 ps | 52.9 ps worst |
+| checks-port-clock | skew at most 60 ps | 45.9 ps worst |
 | checks-flush-latency | equal, at most 10 | 9 in all eight |
 | checks-ir-drop | 3% a rail | 2.40% worst |
-| flat-timing | no negative slack | +0.8 ps worst |
+| flat-timing | no negative slack | +2.9 ps worst (hold, FF) |
 
 ## Use
 
@@ -111,6 +121,7 @@ grid. doc/checks.rst describes each.
                      # and the own checks
     make model       # the protocol models (rumur)
     make checks      # the own checks; checks-selftest runs each on a bad input
+    make handoff     # the hand-off views and their manifest in build/handoff
 
 Each stage also has its own target (slice-synth to slice-gds, top-synth to
 top-gds).
