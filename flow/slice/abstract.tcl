@@ -78,6 +78,18 @@ if {$routed} {
 write_timing_model -library_name rop_slice_${corner} $out/rop_slice_${corner}.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/rop_slice.lef
+
+  # The top places the west slices R0 and the east slices MY, so the macro
+  # states mirroring about the y axis alone.
+  set lef [open $out/rop_slice.lef]
+  set text [read $lef]
+  close $lef
+  if {![regsub -line {^(\s*)(SIZE [^;]*;)$} $text "\\1\\2\n\\1SYMMETRY Y ;" text]} {
+    error "no SIZE statement in $out/rop_slice.lef"
+  }
+  set lef [open $out/rop_slice.lef w]
+  puts -nonewline $lef $text
+  close $lef
 }
 
 # mean clock arrival at the slice's registers
