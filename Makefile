@@ -59,19 +59,36 @@ signoff-top:
 # emptied first, so that a failed hand-off leaves no manifest behind.
 PYTHON_EXE      ?= python3
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_VIEWS   := $(addprefix $(BUILD)/rop_slice/final/,rop_slice.gds rop_slice.v rop_slice.spef) \
-                   $(addprefix $(BUILD)/rop_slice/abstract/,rop_slice.lef rop_slice_SS.lib rop_slice_TT.lib rop_slice_FF.lib) \
-                   $(addprefix $(BUILD)/rop_top/final/,rop_top.gds rop_top.v rop_top.spef) \
+HANDOFF_SLICE   := $(BUILD)/rop_slice
+HANDOFF_TOP     := $(BUILD)/rop_top
+HANDOFF_CHAINS  := $(firstword $(wildcard $(HANDOFF_SLICE)/final/scan_chains.txt) $(HANDOFF_SLICE)/place/scan_chains.txt)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_SLICE)/final/,rop_slice.gds rop_slice.def rop_slice.v rop_slice.spef) \
+                   $(addprefix $(HANDOFF_SLICE)/abstract/,rop_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rop_slice_$(corner).lib)) \
+                   $(addprefix $(HANDOFF_TOP)/final/,rop_top.gds rop_top.def rop_top.v rop_top.spef) \
                    $(addprefix constraints/,rop_slice_func.sdc rop_slice_shift.sdc rop_top_func.sdc rop_top_shift.sdc)
+HANDOFF_MADE    := rop_slice_scan_chains.txt rop_slice.scandef rop_top_scan_chains.txt rop_top.scandef \
+                   rop_slice_clock_insertion.txt
+HANDOFF_NAMES   := $(notdir $(HANDOFF_VIEWS)) $(HANDOFF_MADE)
 
+# A view that is not there is left for the manifest, which fails on every
+# required view that it does not find, so that one run lists all misses.
 handoff:
 	$(MAKE) --no-print-directory slice-gds
 	$(MAKE) --no-print-directory slice-abstract top-gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do if [ -e $$view ]; then cp $$view $(HANDOFF)/; fi; done
-	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST.txt $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_VIEWS)))
+	$(PYTHON_EXE) scripts/scan_views.py slice $(HANDOFF_CHAINS) $(HANDOFF_SLICE)/final/rop_slice.def \
+	  $(HANDOFF)/rop_slice_scan_chains.txt $(HANDOFF)/rop_slice.scandef
+	$(PYTHON_EXE) scripts/scan_views.py top $(HANDOFF_CHAINS) $(HANDOFF_TOP)/stitch/log $(HANDOFF_TOP)/final/rop_top.def \
+	  $(HANDOFF)/rop_top_scan_chains.txt $(HANDOFF)/rop_top.scandef
+	$(PYTHON_EXE) scripts/clock_insertion_table.py $(HANDOFF)/rop_slice_clock_insertion.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_SLICE)/abstract/rop_slice_$(corner),.lib .latency))
+	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST.txt --require $(HANDOFF_NAMES) \
+	  -- $(HANDOFF)/*
 
-# Each run below must end with exit 1 and a FAIL line, and write no manifest.
+# Each run below must end with exit 1 and a FAIL line, and the manifest runs
+# must write no manifest.
 HANDOFF_CASES   := $(BUILD)/handoff_selftest
 HANDOFF_KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 
@@ -85,19 +102,43 @@ define handoff_expect_miss
 	echo "selftest $(1): failed as it must"
 endef
 
+# $(call handoff_expect_fail,case,command,output)
+define handoff_expect_fail
+	@status=0; $(2) > $(HANDOFF_CASES)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "selftest $(1): exit $$status, expected 1"; tail -n 5 $(HANDOFF_CASES)/$(1).log; exit 1; fi; \
+	if [ -e $(3) ]; then echo "selftest $(1): $(3) written"; exit 1; fi; \
+	grep -h "^FAIL" $(HANDOFF_CASES)/$(1).log || { echo "selftest $(1): exit 1 without a FAIL line"; exit 1; }; \
+	echo "selftest $(1): failed as it must"
+endef
+
+HANDOFF_SS_LIB  := $(HANDOFF_SLICE)/abstract/rop_slice_SS.lib
+
 handoff-selftest:
-	@rm -rf $(HANDOFF_CASES) && mkdir -p $(addprefix $(HANDOFF_CASES)/,missing empty unreadable tops wrong_top)
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(addprefix $(HANDOFF_CASES)/,missing empty unreadable tops wrong_top required scan clock)
 	@test -s $(HANDOFF_KIT_GDS) && test -s $(BUILD)/rop_slice/final/rop_slice.gds
+	@for view in $(HANDOFF_VIEWS) $(HANDOFF_CHAINS); do test -s $$view || { echo "selftest: $$view is not built"; exit 1; }; done
 	@cp constraints/rop_slice_func.sdc $(HANDOFF_CASES)/missing/
 	@: > $(HANDOFF_CASES)/empty/rop_slice.lef
 	@echo "rop_slice layout" > $(HANDOFF_CASES)/unreadable/rop_slice.gds
 	@ln -s $(HANDOFF_KIT_GDS) $(HANDOFF_CASES)/tops/rop_top.gds
 	@ln -s $(abspath $(BUILD)/rop_slice/final/rop_slice.gds) $(HANDOFF_CASES)/wrong_top/rop_top.gds
+	@for view in $(HANDOFF_VIEWS); do ln -s $(CURDIR)/$$view $(HANDOFF_CASES)/required/; done
+	@for name in $(filter-out rop_top.scandef,$(HANDOFF_MADE)); do echo "$$name" > $(HANDOFF_CASES)/required/$$name; done
+	@sed '3s/^  [0-9].*$$/  0 x/' $(HANDOFF_CHAINS) > $(HANDOFF_CASES)/scan/scan_chains.txt
+	@sed 's/max_clock_tree_path/max_clock_path/' $(HANDOFF_SS_LIB) > $(HANDOFF_CASES)/clock/rop_slice_SS.lib
+	@cp $(HANDOFF_SLICE)/abstract/rop_slice_SS.latency $(HANDOFF_CASES)/clock/
 	$(call handoff_expect_miss,missing,$(addprefix $(HANDOFF_CASES)/missing/,rop_slice_func.sdc rop_slice.v))
 	$(call handoff_expect_miss,empty,$(HANDOFF_CASES)/empty/rop_slice.lef)
 	$(call handoff_expect_miss,unreadable,$(HANDOFF_CASES)/unreadable/rop_slice.gds)
 	$(call handoff_expect_miss,tops,$(HANDOFF_CASES)/tops/rop_top.gds)
 	$(call handoff_expect_miss,wrong_top,$(HANDOFF_CASES)/wrong_top/rop_top.gds)
+	$(call handoff_expect_miss,required,--require $(HANDOFF_NAMES) -- $(HANDOFF_CASES)/required/*)
+	$(call handoff_expect_fail,scan_missing,$(PYTHON_EXE) scripts/scan_views.py slice $(HANDOFF_CASES)/scan/none.txt \
+	  $(HANDOFF_SLICE)/final/rop_slice.def $(HANDOFF_CASES)/scan/missing.txt $(HANDOFF_CASES)/scan/missing.scandef,$(HANDOFF_CASES)/scan/missing.txt)
+	$(call handoff_expect_fail,scan_unparsable,$(PYTHON_EXE) scripts/scan_views.py slice $(HANDOFF_CASES)/scan/scan_chains.txt \
+	  $(HANDOFF_SLICE)/final/rop_slice.def $(HANDOFF_CASES)/scan/bad.txt $(HANDOFF_CASES)/scan/bad.scandef,$(HANDOFF_CASES)/scan/bad.txt)
+	$(call handoff_expect_fail,clock,$(PYTHON_EXE) scripts/clock_insertion_table.py $(HANDOFF_CASES)/clock/table.txt \
+	  $(HANDOFF_CASES)/clock/rop_slice_SS.lib $(HANDOFF_CASES)/clock/rop_slice_SS.latency,$(HANDOFF_CASES)/clock/table.txt)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------------
 """Lists each hand-off view with its size and checksum, the commit of the
 checkout, and the top cell of each GDS. A view that is missing or empty, a
-GDS that KLayout cannot read, and a GDS whose one top cell is not named
-after the file are misses: each gets a FAIL line, the manifest is not
-written and the exit code is 1.
+GDS that KLayout cannot read, a GDS whose one top cell is not named after
+the file, and a required view that is not among the views given are
+misses: each gets a FAIL line, the manifest is not written and the exit
+code is 1.
 
-Usage: handoff_manifest.py --out MANIFEST VIEW...
+Usage: handoff_manifest.py --out MANIFEST [--require NAME... --] VIEW...
 """
 
 import argparse
@@ -52,6 +53,7 @@ def gds_top(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--require", nargs="+", default=[], metavar="NAME")
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
 
@@ -63,22 +65,27 @@ def main():
         commit = None
         failures.append(f"FAIL  commit           git describe: {error}")
 
+    given = {os.path.basename(path) for path in args.views}
+    for name in args.require:
+        if name not in given:
+            failures.append(f"FAIL  {name:<28} required view not in the hand-off")
+
     rows = []
     notes = []
     for path in args.views:
         name = os.path.basename(path)
         if not os.path.isfile(path):
-            failures.append(f"FAIL  {name:<18} missing ({path})")
+            failures.append(f"FAIL  {name:<28} missing ({path})")
             continue
         size = os.path.getsize(path)
         if size == 0:
-            failures.append(f"FAIL  {name:<18} empty ({path})")
+            failures.append(f"FAIL  {name:<28} empty ({path})")
             continue
         top = ""
         if name.endswith(".gds"):
             top, empty, reason = gds_top(path)
             if reason:
-                failures.append(f"FAIL  {name:<18} {reason}")
+                failures.append(f"FAIL  {name:<28} {reason}")
                 continue
             if empty:
                 notes.append(f"{name}: cells without layout: {' '.join(empty)}")
@@ -92,9 +99,9 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = ["Damghan ROP hand-off views", "",
              f"Commit   {commit}", f"Written  {written}", "",
-             f"{'File':<20} {'Bytes':>12}  {'SHA-256':<64}  GDS top cell",
-             f"{'-' * 20} {'-' * 12}  {'-' * 64}  {'-' * 12}"]
-    lines += [f"{name:<20} {size:>12}  {digest}  {top}" for name, size, digest, top in rows]
+             f"{'File':<30} {'Bytes':>12}  {'SHA-256':<64}  GDS top cell",
+             f"{'-' * 30} {'-' * 12}  {'-' * 64}  {'-' * 12}"]
+    lines += [f"{name:<30} {size:>12}  {digest}  {top}" for name, size, digest, top in rows]
     if notes:
         lines += [""] + notes
     with open(args.out, "w") as manifest:
