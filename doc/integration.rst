@@ -28,58 +28,150 @@ one of the project's own checks passed, so the design is signed off.
 1.1 Hand-off views
 ------------------
 
-``make handoff`` collects the views below in build/handoff/.
+``make handoff`` collects the views below in build/handoff/, each listed in
+the manifest with its size and SHA-256.
 
-+------------------------+-----------+-----------------------------------------------+
-| File                   | Level     | Contents                                      |
-+========================+===========+===============================================+
-| rop_slice.gds          | rop_slice | routed layout with the standard cells merged  |
-+------------------------+-----------+-----------------------------------------------+
-| rop_slice.lef          | rop_slice | abstract: outline, pins, supply straps,       |
-|                        |           | blockage of M1 to M6 over the whole outline   |
-+------------------------+-----------+-----------------------------------------------+
-| rop_slice_SS.lib,      | rop_slice | timing views at SS, TT and FF (section 6)     |
-| rop_slice_TT.lib,      |           |                                               |
-| rop_slice_FF.lib       |           |                                               |
-+------------------------+-----------+-----------------------------------------------+
-| rop_slice.v,           | rop_slice | routed netlist with the scan chains, and its  |
-| rop_slice.spef         |           | extracted parasitics                          |
-+------------------------+-----------+-----------------------------------------------+
-| rop_top.gds            | rop_top   | routed layout with the slice's GDS merged     |
-+------------------------+-----------+-----------------------------------------------+
-| rop_top.v,             | rop_top   | routed netlist with the slices as rop_slice   |
-| rop_top.spef           |           | instances, and the parasitics of the top's    |
-|                        |           | own nets                                      |
-+------------------------+-----------+-----------------------------------------------+
-| rop_slice_func.sdc,    | both      | constraints of each level in modes func and   |
-| rop_slice_shift.sdc,   |           | shift                                         |
-| rop_top_func.sdc,      |           |                                               |
-| rop_top_shift.sdc      |           |                                               |
-+------------------------+-----------+-----------------------------------------------+
-| MANIFEST.txt           |           | size and SHA-256 of each view, the commit of  |
-|                        |           | the checkout, the top cell of each GDS        |
-+------------------------+-----------+-----------------------------------------------+
++-------------------------------+-----------+------------------------------------------------+
+| File                          | Level     | Contents                                       |
++===============================+===========+================================================+
+| rop_slice.gds                 | rop_slice | routed layout with the standard cells merged   |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice.def                 | rop_slice | routed DEF with placement, wiring and supply   |
+|                               |           | straps                                         |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice.lef                 | rop_slice | abstract: outline, SYMMETRY Y, pins, supply    |
+|                               |           | straps, blockage of M1 to M6 over the whole    |
+|                               |           | outline                                        |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_SS.lib,             | rop_slice | timing views at SS, TT and FF (section 6)      |
+| rop_slice_TT.lib,             |           |                                                |
+| rop_slice_FF.lib              |           |                                                |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_clock_insertion.txt | rop_slice | clock tree path that each timing view assumes  |
+|                               |           | at clk and ring_clk, and the mean clock        |
+|                               |           | arrival at the registers, for each corner      |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice.v,                  | rop_slice | routed netlist with the scan chains, and its   |
+| rop_slice.spef                |           | extracted parasitics                           |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_scan_chains.txt,    | rop_slice | the four scan chains in shift order, as a      |
+| rop_slice.scandef             |           | chain list and as SCANDEF                      |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top.gds                   | rop_top   | routed layout with the slice's GDS merged      |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top.def                   | rop_top   | routed DEF with the slices as placed blocks    |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top.v,                    | rop_top   | routed netlist with the slices as rop_slice    |
+| rop_top.spef                  |           | instances, and the parasitics of the top's own |
+|                               |           | nets                                           |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top_scan_chains.txt,      | rop_top   | the 40 scan chains in shift order, each slice  |
+| rop_top.scandef               |           | chain as one element of its length             |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_func.sdc,           | both      | constraints of each level in modes func and    |
+| rop_slice_shift.sdc,          |           | shift                                          |
+| rop_top_func.sdc,             |           |                                                |
+| rop_top_shift.sdc             |           |                                                |
++-------------------------------+-----------+------------------------------------------------+
+| MANIFEST.txt                  |           | size and SHA-256 of each view, the commit of   |
+|                               |           | the checkout, the top cell of each GDS         |
++-------------------------------+-----------+------------------------------------------------+
+
+The views below are not part of the hand-off.
+
++-------------------------------+-----------------------------------------------------------+
+| View                          | What is handed off instead                                |
++===============================+===========================================================+
+| Netlist for LVS               | The Verilog netlists carry no supply pins, and no SPICE   |
+|                               | or CDL netlist is written.                                |
++-------------------------------+-----------------------------------------------------------+
+| Further timing views          | NLDM views of the slice at the kit's SS, TT and FF        |
+|                               | corners only, without CCS or variation tables. The top    |
+|                               | has no timing view or abstract of its own.                |
++-------------------------------+-----------------------------------------------------------+
+| Parasitic corners and SDF     | One SPEF for each level, extracted with the kit's one set |
+|                               | of RC rules. No SDF is written.                           |
++-------------------------------+-----------------------------------------------------------+
+| Register-file layout          | The two register files are empty cells in both GDS files, |
+|                               | because the kit has no layout for them.                   |
++-------------------------------+-----------------------------------------------------------+
+| Power intent and test data    | No UPF, since the block has one supply pair (VDD, VSS),   |
+|                               | and no test patterns or STIL.                             |
++-------------------------------+-----------------------------------------------------------+
 
 The target first makes the routed slice and its GDS (make slice-gds), then,
 in a second make, the slice's abstract and the top to its merged GDS (make
 slice-abstract top-gds), because the top's rules read the routed slice as it
 stands and never build it. Each stage runs again only when the content of
 its inputs has changed, so on a built tree the target takes seconds. The
-views are then copied and scripts/handoff_manifest.py writes the manifest.
-The commit is that of ``git describe --always --dirty``, and every GDS is
-read with KLayout. A view that is missing or empty, a GDS that cannot be
-read, and a GDS whose only top cell is not named after its file fail the
-target, and the manifest is then not written. ``make handoff-selftest`` runs
-the manifest on five bad inputs (a missing view, an empty view, a file that
-is no GDS, a GDS with many top cells, and the slice's GDS under the top's
-name) and fails unless each of them fails.
+views are then copied, the scan and clock views are written from the build,
+and scripts/handoff_manifest.py writes the manifest. The commit is that of
+``git describe --always --dirty``, and every GDS is read with KLayout. The
+manifest takes the list of required views from the Makefile. A required
+view that is not in the folder, a view that is missing or empty, a GDS that
+cannot be read, and a GDS whose only top cell is not named after its file
+fail the target, and the manifest is then not written. A script that cannot
+write its view stops the target before the manifest.
 
-On commit b6f171b, make handoff in a clean checkout over a copy of the built
-tree of runs S9 and T14 rebuilt nothing and collected the 14 views in 13 s,
-and in 10 s when called again. The GDS, LEF, Liberty and constraint files
-have the SHA-256 sums that the sign-off reports of S9 and T14 list for
-their inputs, and the netlists and parasitics have those that flat timing
-read.
+scripts/scan_views.py writes the chain list and the SCANDEF of each level. A
+chain list gives for each chain its scan input and output ports, its clocks,
+its length in shift cycles and whether its output is inverted, and for each
+element its kind, clock, scan pins, whether it passes the chain on inverted
+and its instance as named in the DEF. For the slice the script takes the
+order from the stitch's chain record
+(build/rop_slice/place/scan_chains.txt), which checks-scan-slice also uses,
+and fails unless a trace of the routed DEF from each scan input finds the
+same elements, inversions and output port. The stitch log of the top gives
+only the length and the last flop of each spine chain, so the top's order is
+traced in its routed DEF and must agree with both. The trace passes through
+buffers and inverters only. In the SCANDEF each chain is ordered and forms a
+partition of its own, and a chain that holds a slice alone is written as
+floating, because an ordered list needs two elements. Each SCANDEF, placed
+into the routed DEF of its level, was read by OpenROAD's DEF reader, which
+found the 4 chains of the slice and the 40 of the top. The script fails on a
+chain record, stitch log or DEF that is missing or cannot be parsed.
+
+scripts/clock_insertion_table.py writes rop_slice_clock_insertion.txt from
+the three timing views and the rop_slice_CORNER.latency files of the same
+sessions (section 6). It fails if a file, a clock pin or either tree path
+attribute is missing. The table below holds its figures for the views of run
+S9, on the rising edge, with the min and max clock tree path at zero input
+slew and the max path at the last slew of the view's table (313 to 316 ps).
+The mean arrival was computed with an ideal edge at the pin.
+
++--------+----------+-----------+-----------+--------------+--------------+
+| Corner | Pin      | Min path  | Max path  | Max path at  | Mean arrival |
+|        |          |           |           | last slew    |              |
++========+==========+===========+===========+==============+==============+
+| SS     | clk      | 115.7 ps  | 150.1 ps  | 180.6 ps     | 126.0 ps     |
++--------+----------+-----------+-----------+--------------+--------------+
+| SS     | ring_clk | 86.2 ps   | 113.2 ps  | 143.4 ps     | 101.8 ps     |
++--------+----------+-----------+-----------+--------------+--------------+
+| TT     | clk      | 84.6 ps   | 111.8 ps  | 131.7 ps     | 93.3 ps      |
++--------+----------+-----------+-----------+--------------+--------------+
+| TT     | ring_clk | 63.7 ps   | 82.2 ps   | 102.4 ps     | 74.6 ps      |
++--------+----------+-----------+-----------+--------------+--------------+
+| FF     | clk      | 67.0 ps   | 91.4 ps   | 104.3 ps     | 75.0 ps      |
++--------+----------+-----------+-----------+--------------+--------------+
+| FF     | ring_clk | 51.0 ps   | 65.3 ps   | 78.6 ps      | 59.6 ps      |
++--------+----------+-----------+-----------+--------------+--------------+
+
+``make handoff-selftest`` runs the manifest on six bad inputs (a missing
+view, an empty view, a file that is no GDS, a GDS with many top cells, the
+slice's GDS under the top's name, and a hand-off without rop_top.scandef),
+the chain script on a missing and on an unparsable chain record, and the
+clock table on a Liberty view without max_clock_tree_path, and fails unless
+each of them exits with 1 and a FAIL line.
+
+On commit 32c569f, make handoff over a copy of the built tree of runs S9 and
+T14 rebuilt nothing and collected the 21 views in 11 s. In that tree the
+slice abstract had been written again with its SYMMETRY statement and the
+top rebuilt from its floorplan, which gave the DEF, netlist and parasitics
+of T14 byte for byte and a GDS that differs from T14's only in the dates of
+its records. The Liberty views, the slice's GDS, the top's DEF and the
+constraints have the SHA-256 sums that the sign-off reports of S9 and T14
+list for their inputs, and the LEF differs from the signed-off one only by
+its SYMMETRY line.
 
 rop_top.gds holds the slice's layout itself, not a reference to it. Read
 with KLayout, its cell rop_slice has the 191,975 shapes and 255,371
