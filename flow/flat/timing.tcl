@@ -340,26 +340,88 @@ close $summary
 # The budgets count a port's outside delay from the mean clock arrival at the
 # slice's registers, through a reference pin that the timer takes late where
 # the outside delay launches at setup and early where it captures, and the
-# reverse at hold. Each context, mode and clock gets the mean early and the
-# mean late arrival of its own registers. The register files are no sinks of
-# the tree and are left out.
+# reverse at hold. The slice's own constraints see that mean from its clock
+# pins, and the top's clock tree up to those pins belongs to the top. So the
+# reference is the mean arrival inside the slice, counted from the slice's
+# clock pin, placed on the arrival at that pin in the sense of the slice's
+# register on the path: late for a capture at hold or a launch at setup,
+# early otherwise. The early and late arrivals at the pin differ by the
+# derates of the top's tree, which thus count on the top's side.
+proc arrival {pin name scene} {
+  tee -quiet -variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    stop "no arrival of $name at [get_full_name $pin] in $scene: [string trim $text]"
+  }
+  list $early $late
+}
+
+# The first cell inside the slice on each clock pin's net.
+proc clock_pin_load {path port} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $path/$port]] {
+    if {[get_property $pin direction] ne "input" || ![string match $path/* [get_full_name $pin]]} continue
+    if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+    return $pin
+  }
+  stop "no cell on clock pin $port of $path"
+}
+
+# In mode func each register hangs on the slice pin of its clock. In mode
+# shift scan_clk enters through both pins, and the register keeps its tree.
+proc clock_trees {} {
+  set trees {}
+  set_mode func
+  foreach port {clk ring_clk} {
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $port]] {
+      dict set trees [get_full_name [get_cells -of_objects $pin]] $port
+    }
+  }
+  return $trees
+}
+
+# Per context, clock and sense, the mean arrival of the slice's registers
+# counted from their clock pin, and per context, scene, pin and sense the
+# arrival at that pin. The register files are no sinks of the tree and are
+# left out.
 proc mean_arrivals {scene} {
   set sums {}
+  foreach path $::slices {
+    foreach port {clk ring_clk} {
+      set load [clock_pin_load $path $port]
+      set name [expr {$scene eq "shift" ? "scan_clk" : $port}]
+      lassign [arrival $load $name $scene] early late
+      dict set sums "$path pin $port early" $early
+      dict set sums "$path pin $port late" $late
+    }
+  }
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
-      set path [lindex [split [get_full_name $pin] /] 0]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set path [lindex [split $cell /] 0]
       if {$path ni $::slices} continue
       if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      tee -quiet -variable text [list report_arrival -scene $scene -digits 6 $pin]
-      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        stop "no arrival of $name at [get_full_name $pin] in $scene: [string trim $text]"
+      if {![dict exists $::trees $cell]} {
+        stop "register $cell of $name hangs on no clock pin of $path"
       }
-      dict lappend sums "$path $name early" $early
-      dict lappend sums "$path $name late" $late
+      set port [dict get $::trees $cell]
+      lassign [arrival $pin $name $scene] early late
+      dict lappend sums "$path $name early" [expr {$early - [dict get $sums "$path pin $port early"]}]
+      dict lappend sums "$path $name late" [expr {$late - [dict get $sums "$path pin $port late"]}]
     }
   }
   dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# The clock pin of the slice's register on a path. A clock gate or a register
+# file at the slice's end counts from the pin of the path's clock, and from
+# clk in mode shift.
+proc register_tree {end direction clock} {
+  set pin  [expr {$direction eq "in" ? [$end endpoint] : [$end startpoint]}]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $::trees $cell]} {
+    return [dict get $::trees $cell]
+  }
+  expr {$clock eq "ring_clk" ? "ring_clk" : "clk"}
 }
 
 # The boundary is the first point inside the instance on the way in, and the
@@ -392,8 +454,9 @@ proc boundary {end path names} {
 set table   [open $result/ports.txt w]
 set columns "%-10s %-6s %-8s %-9s %8s %8s %8s %7s %-9s %7s %-20s %s"
 puts $table "slice ports of rop_top, corner $corner, times in ps"
-puts $table [format $columns context mode group check slack top slice cycle clock mean pin direction]
+puts $table [format $columns context mode group check slack top slice cycle clock reference pin direction]
 set untimed {}
+set trees   [clock_trees]
 foreach scene {func shift} {
   set_mode $scene
   set means [mean_arrivals $scene]
@@ -401,67 +464,75 @@ foreach scene {func shift} {
   file delete $paths
   foreach path $slices {
     foreach group $::env(FLAT_PORT_GROUPS) {
-      set pins  [dict get $port_groups $path $group]
-      set names [lmap pin $pins { get_property $pin name }]
-      foreach side {max min} {
-        set end [worst_end [list [list -through $pins]] $scene $side]
-        if {$end eq ""} {
-          set row [list $path $scene $group [expr {$side eq "max" ? "setup" : "hold"}] untimed - - - - - - -]
+      foreach way {in out} {
+        set pins {}
+        foreach pin [dict get $port_groups $path $group] {
+          if {([get_property $pin direction] eq "input") == ($way eq "in")} { lappend pins $pin }
+        }
+        if {![llength $pins]} continue
+        set names [lmap pin $pins { get_property $pin name }]
+        foreach side {max min} {
+          set end [worst_end [list [list -through $pins]] $scene $side]
+          if {$end eq ""} {
+            set row [list $path $scene $group [expr {$side eq "max" ? "setup" : "hold"}] untimed - - - - - - $way]
+            puts $table [format $columns {*}$row]
+            lappend untimed "$path $scene $group $way $side"
+            continue
+          }
+          lassign [boundary $end $path $names] point port direction
+          set slack   [get_property $end slack]
+          set arrival [get_property $point arrival]
+          set cycle   [sta::time_sta_ui [$end target_clk_time]]
+
+          # launch edge, mean and uncertainty
+          if {[$end is_path_delay]} {
+            set check   max_delay
+            set clock   -
+            set mean    0.0
+            set arrival [expr {$arrival - [sta::time_sta_ui [$end source_clk_latency]]}]
+            set uncertainty 0.0
+          } else {
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$point tag] -> launch_clock launch_edge]} {
+              stop "no launch clock on the path to [get_full_name [$end endpoint]]: [$point tag]"
+            }
+            set clock [expr {$direction eq "in" ? [get_name [$end target_clk]] : $launch_clock}]
+            set late  [expr {($side eq "max") == ($direction eq "in") ? "late" : "early"}]
+            set sense [expr {$late eq "late" ? "early" : "late"}]
+            if {![dict exists $means "$path $clock $late"]} {
+              stop "no $clock register in $path for the mean arrival"
+            }
+            set tree [register_tree $end $direction $clock]
+            set mean [expr {[dict get $means "$path $clock $late"] + [dict get $means "$path pin $tree $sense"]}]
+            set edge [lindex [[get_clocks $launch_clock] waveform] [expr {$launch_edge eq "v"}]]
+            set arrival [expr {$arrival - [sta::time_sta_ui $edge]}]
+            set cycle   [expr {$cycle - [sta::time_sta_ui $edge]}]
+            set sign    [expr {$side eq "max" ? 1 : -1}]
+            set uncertainty [sta::time_sta_ui [expr {$sign * ([$end target_clk_arrival] + [$end check_crpr] - [$end required])
+                                                     - [$end margin]}]]
+          }
+
+          # split at the boundary
+          set launch  [expr {$arrival - $mean}]
+          set capture [expr {$side eq "max" ? $cycle - $launch - $slack : $slack - $launch}]
+          if {$direction eq "in"} {
+            set top   $launch
+            set slice $capture
+          } else {
+            set moved [expr {$side eq "max" ? $uncertainty : -$uncertainty}]
+            set slice [expr {$launch + $moved}]
+            set top   [expr {$capture - $moved}]
+          }
+
+          set row [list $path $scene $group $check [format %.1f $slack] [format %.1f $top] [format %.1f $slice] \
+                     [expr {$side eq "max" ? [format %.0f $cycle] : "-"}] $clock \
+                     [expr {$clock eq "-" ? "-" : [format %.1f $mean]}] $port $direction]
           puts $table [format $columns {*}$row]
-          lappend untimed "$path $scene $group $side"
-          continue
+          set report [open $paths a]
+          puts $report "==== $path $scene $group $check through $port, uncertainty [format %.1f $uncertainty]"
+          close $report
+          tee -quiet -append -file $paths [list sta::report_path_end $end]
         }
-        lassign [boundary $end $path $names] point port direction
-        set slack   [get_property $end slack]
-        set arrival [get_property $point arrival]
-        set cycle   [sta::time_sta_ui [$end target_clk_time]]
-
-        # launch edge, mean and uncertainty
-        if {[$end is_path_delay]} {
-          set check   max_delay
-          set clock   -
-          set mean    0.0
-          set arrival [expr {$arrival - [sta::time_sta_ui [$end source_clk_latency]]}]
-          set uncertainty 0.0
-        } else {
-          set check [expr {$side eq "max" ? "setup" : "hold"}]
-          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$point tag] -> launch_clock launch_edge]} {
-            stop "no launch clock on the path to [get_full_name [$end endpoint]]: [$point tag]"
-          }
-          set clock [expr {$direction eq "in" ? [get_name [$end target_clk]] : $launch_clock}]
-          set late  [expr {($side eq "max") == ($direction eq "in") ? "late" : "early"}]
-          if {![dict exists $means "$path $clock $late"]} {
-            stop "no $clock register in $path for the mean arrival"
-          }
-          set mean [dict get $means "$path $clock $late"]
-          set edge [lindex [[get_clocks $launch_clock] waveform] [expr {$launch_edge eq "v"}]]
-          set arrival [expr {$arrival - [sta::time_sta_ui $edge]}]
-          set cycle   [expr {$cycle - [sta::time_sta_ui $edge]}]
-          set sign    [expr {$side eq "max" ? 1 : -1}]
-          set uncertainty [sta::time_sta_ui [expr {$sign * ([$end target_clk_arrival] + [$end check_crpr] - [$end required])
-                                                   - [$end margin]}]]
-        }
-
-        # split at the boundary
-        set launch  [expr {$arrival - $mean}]
-        set capture [expr {$side eq "max" ? $cycle - $launch - $slack : $slack - $launch}]
-        if {$direction eq "in"} {
-          set top   $launch
-          set slice $capture
-        } else {
-          set moved [expr {$side eq "max" ? $uncertainty : -$uncertainty}]
-          set slice [expr {$launch + $moved}]
-          set top   [expr {$capture - $moved}]
-        }
-
-        set row [list $path $scene $group $check [format %.1f $slack] [format %.1f $top] [format %.1f $slice] \
-                   [expr {$side eq "max" ? [format %.0f $cycle] : "-"}] $clock \
-                   [expr {$clock eq "-" ? "-" : [format %.1f $mean]}] $port $direction]
-        puts $table [format $columns {*}$row]
-        set report [open $paths a]
-        puts $report "==== $path $scene $group $check through $port, uncertainty [format %.1f $uncertainty]"
-        close $report
-        tee -quiet -append -file $paths [list sta::report_path_end $end]
       }
     }
   }
