@@ -135,10 +135,16 @@ checks-flush-latency:
 checks-ir-drop:
 	@$(CHECKS_PYTHON) scripts/check_ir_drop.py $(CHECKS_REPORTS)
 
+# Both sides of every slice port in all eight contexts, from the last flat
+# timing run, against the slice's budgets.
+checks-port-budgets:
+	@$(CHECKS_PYTHON) scripts/context_tables.py --flat $(BUILD)/flat --check ports
+
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
-CHECKS_ALL  := fourstate scan-slice scan-top utilization vt-mix channels port-clock flush-latency ir-drop
+CHECKS_ALL  := fourstate scan-slice scan-top utilization vt-mix channels port-clock flush-latency ir-drop \
+               port-budgets
 CHECKS_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 checks:
@@ -174,6 +180,7 @@ checks-selftest:
 	@$(CHECKS_PYTHON) tests/cases/make_fault_rtl.py unreset $(CHECKS_CASES)/unreset_rtl $(CHECKS_RTL)
 	@$(CHECKS_PYTHON) tests/cases/make_fault_rtl.py stale_read $(CHECKS_CASES)/stale_read_rtl $(CHECKS_RTL)
 	@$(CHECKS_PYTHON) tests/cases/make_cut_scan_netlist.py $(CHECKS_SLICE_V) $(CHECKS_CHAINS) $(CHECKS_CASES)/rop_slice_cut.v
+	@$(CHECKS_PYTHON) tests/cases/make_budget_case.py $(BUILD)/flat $(CHECKS_CASES)/port_budgets_over
 	$(call checks_expect_miss,fourstate_unreset,$(call checks_fourstate,$(call CHECKS_FAULT_RTL,unreset)))
 	$(call checks_expect_miss,fourstate_stale_read,$(call checks_fourstate,$(call CHECKS_FAULT_RTL,stale_read)))
 	$(call checks_expect_miss,scan_slice,$(call checks_scan,slice,$(CHECKS_CASES)/rop_slice_cut.v,slice $(CHECKS_CHAINS),$(CHECKS_CASES)/scan_probes.sv))
@@ -184,6 +191,7 @@ checks-selftest:
 	$(call checks_expect_miss,flush_latency,$(CHECKS_PYTHON) scripts/check_flush_latency.py $(CHECKS_CASES)/flush_latency_unequal.log)
 	$(call checks_expect_miss,ir_drop,$(CHECKS_PYTHON) scripts/check_ir_drop.py $(CHECKS_CASES)/ir_drop_rop_slice.json \
 	  $(CHECKS_CASES)/ir_drop_rop_top.json)
+	$(call checks_expect_miss,port_budgets,$(CHECKS_PYTHON) scripts/context_tables.py --flat $(CHECKS_CASES)/port_budgets_over --check ports)
 	$(call checks_expect_miss,port_clock,$(call checks_port_clock,$(CHECKS_TOP_DB),constraints/rop_top_func.sdc,$(CHECKS_TOP_SPEF),$(CHECKS_LIBS) $(CHECKS_SLICE_LIB),$(CHECKS_TOP_SKIP),$(CHECKS_CASES)/port_clock_late_slice.log))
 
 # ----------------------------------------------------------------------------
