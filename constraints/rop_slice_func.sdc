@@ -41,44 +41,42 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside  [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+set clk_outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------------
-# Shader link
+# Port budgets
 # ----------------------------------------------------------------------------
-set shader_inputs  [get_ports {sh_req_ready sh_rsp_valid sh_rsp_index[*] sh_rsp_data[*]}]
-set shader_outputs [get_ports {sh_req_valid sh_req_index[*] sh_req_record[*] sh_rsp_ready}]
+# Outside delays in ps from the mean clock arrival at the slice's registers,
+# derived from the eight placed contexts. A negative minimum lets the top's
+# side end before that edge, and the slice then holds its port against it.
+# Each row: group, inputs, outputs, clock, input max and min, output max
+# and min.
+set budgets {
+  {shader   {sh_req_ready sh_rsp_valid sh_rsp_index[*] sh_rsp_data[*]}
+            {sh_req_valid sh_req_index[*] sh_req_record[*] sh_rsp_ready} clk      640    -30     750      -20}
+  {dispatch {disp_valid disp_record[*]}   {disp_credit}                      clk      588     -5     588      -40}
+  {flush    {flush_valid flush_slot[*] flush_index[*]}
+            {flush_data_valid flush_data[*]}                                 clk      588     -5     690      -20}
+  {done     {}                            {done_valid done_slot[*] done_copy} clk      588      0     588      -35}
+  {reset    {rst_n}                       {}                                 clk      588      0     588        0}
+  {ring     {ring_rst_n ring_in[*]}       {ring_out[*]}                      ring_clk 5000     0    5000        0}
+}
 
-set_input_delay  {*}$clk_outside -max 500 $shader_inputs
-set_input_delay  {*}$clk_outside -min 0   $shader_inputs
-set_output_delay {*}$clk_outside -max 500 $shader_outputs
-set_output_delay {*}$clk_outside -min 0   $shader_outputs
+foreach budget $budgets {
+  lassign $budget name inputs outputs clock input_max input_min output_max output_min
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay  {*}$outside -max $input_max  [get_ports $inputs]
+    set_input_delay  {*}$outside -min $input_min  [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $output_max [get_ports $outputs]
+    set_output_delay {*}$outside -min $output_min [get_ports $outputs]
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Spine edge: reset, dispatch, flush, done
-# ----------------------------------------------------------------------------
-set spine_inputs  [get_ports {rst_n disp_valid disp_record[*] flush_valid flush_slot[*] flush_index[*]}]
-set spine_outputs [get_ports {disp_credit flush_data_valid flush_data[*] done_valid done_slot[*] done_copy}]
-
-set_input_delay  {*}$clk_outside -max 588 $spine_inputs
-set_input_delay  {*}$clk_outside -min 0   $spine_inputs
-set_output_delay {*}$clk_outside -max 588 $spine_outputs
-set_output_delay {*}$clk_outside -min 0   $spine_outputs
-
-# ----------------------------------------------------------------------------
-# Spine edge: ring
-# ----------------------------------------------------------------------------
-set ring_inputs  [get_ports {ring_rst_n ring_in[*]}]
-set ring_outputs [get_ports {ring_out[*]}]
-
-set_input_delay  {*}$ring_outside -max 5000 $ring_inputs
-set_input_delay  {*}$ring_outside -min 0    $ring_inputs
-set_output_delay {*}$ring_outside -max 5000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0    $ring_outputs
-
-# ----------------------------------------------------------------------------
-# Spine edge: scan
+# Scan ports
 # ----------------------------------------------------------------------------
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -87,6 +85,15 @@ set_input_delay  {*}$clk_outside -max 588 $scan_inputs
 set_input_delay  {*}$clk_outside -min 0   $scan_inputs
 set_output_delay {*}$clk_outside -max 588 $scan_outputs
 set_output_delay {*}$clk_outside -min 0   $scan_outputs
+
+# With scan_en held low every scan flop selects its data input, and scan_en
+# reaches only scan enables. So scan_in is never captured in this mode and
+# scan_out is read only in shift, which times both. The paths within clk are
+# false here. The flow and the timing views leave scan_en free and keep them.
+if {![info exists free_scan_en]} {
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+}
 
 # The first scan chain starts on ring_clk flops, and with scan_en free the
 # flow also reaches the ring_clk flops and clock gates from scan_en. Both

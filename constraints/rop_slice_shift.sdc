@@ -43,12 +43,33 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
 # ----------------------------------------------------------------------------
-# Every port
+# Port budgets
 # ----------------------------------------------------------------------------
-set data_inputs [get_ports -filter "direction == input" {rst_n ring_rst_n scan_en scan_in[*] disp_* flush_* ring_in[*] sh_*}]
-set outputs     [all_outputs]
+# Outside delays in ps from the mean scan_clk arrival at the slice's
+# registers, derived from the eight placed contexts. The top gives its own
+# scan and shader pins half the scan_clk period, so the wire from those pins
+# to the slice's edge comes on top of it. Each row: group, inputs, outputs,
+# input max and min, output max and min.
+set budgets {
+  {shader   {sh_req_ready sh_rsp_valid sh_rsp_index[*] sh_rsp_data[*]}
+            {sh_req_valid sh_req_index[*] sh_req_record[*] sh_rsp_ready} 5180  -25  5270  -25}
+  {dispatch {disp_valid disp_record[*]}   {disp_credit}                      5000   -5  5000  -40}
+  {flush    {flush_valid flush_slot[*] flush_index[*]}
+            {flush_data_valid flush_data[*]}                                 5000   -5  5000  -20}
+  {done     {}                            {done_valid done_slot[*] done_copy} 5000    0  5000  -35}
+  {reset    {rst_n}                       {}                                 5000    0  5000    0}
+  {ring     {ring_rst_n ring_in[*]}       {ring_out[*]}                      5000  -15  5000    0}
+  {scan     {scan_en scan_in[*]}          {scan_out[*]}                      6010    0  5800    0}
+}
 
-set_input_delay  {*}$scan_outside -max 5000 $data_inputs
-set_input_delay  {*}$scan_outside -min 0    $data_inputs
-set_output_delay {*}$scan_outside -max 5000 $outputs
-set_output_delay {*}$scan_outside -min 0    $outputs
+foreach budget $budgets {
+  lassign $budget name inputs outputs input_max input_min output_max output_min
+  if {[llength $inputs]} {
+    set_input_delay  {*}$scan_outside -max $input_max  [get_ports $inputs]
+    set_input_delay  {*}$scan_outside -min $input_min  [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$scan_outside -max $output_max [get_ports $outputs]
+    set_output_delay {*}$scan_outside -min $output_min [get_ports $outputs]
+  }
+}

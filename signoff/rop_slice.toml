@@ -18,19 +18,39 @@ sdc  = ["constraints/rop_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rop_slice_shift.sdc"]
 
-# port budgets, derived from the top in the slice budget notes
+# port budgets, derived from the eight placed contexts in the slice port
+# budget notes; a negative minimum is held by the slice
 [[timing.port]]
 name      = ["sh_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns  = [-0.030, 0.640]
+output_ns = [-0.020, 0.750]
 
 [[timing.port]]
-name      = ["rst_n", "disp_*", "flush_*", "done_*"]
+name      = ["disp_*"]
+modes     = ["func"]
+input_ns  = [-0.005, 0.588]
+output_ns = [-0.040, 0.588]
+
+[[timing.port]]
+name      = ["flush_*"]
+modes     = ["func"]
+input_ns  = [-0.005, 0.588]
+output_ns = [-0.020, 0.690]
+
+[[timing.port]]
+name      = ["done_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [-0.035, 0.588]
+
+[[timing.port]]
+name      = ["rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
+# the scan ports carry no data in this mode: paths within clk are false
 [[timing.port]]
 name       = ["ring_*", "scan_*"]
 modes      = ["func"]
@@ -42,6 +62,42 @@ name       = ["*"]
 modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name      = ["sh_*"]
+modes     = ["shift"]
+input_ns  = [-0.025, 5.180]
+output_ns = [-0.025, 5.270]
+
+[[timing.port]]
+name      = ["disp_*"]
+modes     = ["shift"]
+input_ns  = [-0.005, 5.000]
+output_ns = [-0.040, 5.000]
+
+[[timing.port]]
+name      = ["flush_*"]
+modes     = ["shift"]
+input_ns  = [-0.005, 5.000]
+output_ns = [-0.020, 5.000]
+
+[[timing.port]]
+name      = ["done_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.000]
+output_ns = [-0.035, 5.000]
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["shift"]
+input_ns  = [-0.015, 5.000]
+output_ns = [0.0, 5.000]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.010]
+output_ns = [0.0, 5.800]
 
 [[timing.port]]
 name     = ["*"]
