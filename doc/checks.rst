@@ -55,6 +55,10 @@ root Makefile includes.
 | Static IR drop        | checks-ir-drop       | slice plus top at most 3% on | Damghan ROP specification, section 2.7    |
 |                       |                      | each rail                    |                                           |
 +-----------------------+----------------------+------------------------------+-------------------------------------------+
+| Slice port budgets    | checks-port-budgets  | both sides of every slice    | rop_slice port budgets, sections 1 and 2  |
+|                       |                      | port within its budget in    |                                           |
+|                       |                      | all eight contexts           |                                           |
++-----------------------+----------------------+------------------------------+-------------------------------------------+
 
 ``make checks`` runs all of them and lists those that failed, and
 ``make checks-selftest`` runs each on a bad input that it must fail on
@@ -200,6 +204,21 @@ a report gives no drop for a net, the level's worst net stands in for it.
 When either level has no such report, the check fails and says which one
 is missing.
 
+3.7 Slice port budgets
+----------------------
+
+The check reads the port tables of the last ``make flat-timing`` run
+(build/flat/ports_SS.txt and ports_FF.txt), which split the worst path of
+every slice port group, direction, mode and context at the slice's edge
+(rop_slice port budgets, section 3). It takes each group's maximum and
+minimum outside delay from the port entries of signoff/rop_slice.toml. At
+SS setup the top's side must be at most the maximum and the slice's side at
+most the cycle less the maximum, and at FF hold the top's side must be at
+least the minimum and the slice's side at least the negated minimum, in all
+eight contexts. The scan ports in mode func carry no data and are not
+judged. A table without its verdicts, a missing row or an unparsed line
+ends the check with exit 2.
+
 4 Bad inputs
 ============
 
@@ -232,6 +251,9 @@ are listed below. The generators are kept under tests/cases.
 | Flush latency         | slice 5 at 10 cycles, the others at 9             | make_target_cases.py             |
 +-----------------------+---------------------------------------------------+----------------------------------+
 | Static IR drop        | 0.4% in the slice and 2.8% in the top             | make_target_cases.py             |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Slice port budgets    | flat port tables with the top's side of the first | make_budget_case.py              |
+|                       | shader input row at SS set to 999.9 ps            |                                  |
 +-----------------------+---------------------------------------------------+----------------------------------+
 
 Every check failed on its bad input. The four-state run without the reset

@@ -79,8 +79,10 @@ The findings are listed below.
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+
 | D10 | Top-level shader ports have no  | moderate | A strip of cell rows about 3 um  | signoff run --only timing on     |
 |     | room for port buffers, because  |          | wide with its own taps at each   | rop_top, CI floorplan check      |
-|     | the slice's outer edge is the   |          | side edge; 30 ps more in the     | (planned)                        |
-|     | die edge.                       |          | slice's shader budgets.          |                                  |
+|     | the slice's outer edge is the   |          | side edge; 30 ps more in the     | (planned); checks-port-budgets   |
+|     | die edge.                       |          | slice's shader budgets, later    | (run)                            |
+|     |                                 |          | derived from the eight contexts  |                                  |
+|     |                                 |          | (640 ps in, 750 ps out).         |                                  |
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+
 | R1  | A COMMIT write is taken while a | serious  | Pending is set at once, and the  | messages_traffic, one            |
 |     | shadow write to slice 7 is      |          | request is raised into clk only  | configuration a tile (run);      |

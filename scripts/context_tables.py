@@ -208,9 +208,9 @@ def ports(build, flat, check=False):
                 misses += [f"{group} {direction} {mode} setup in {context}" for context in bad]
                 verdict = f"{8 - len(bad)} of 8"
                 top_share, slice_share = number(high, 0), number(worst["cycle"] - high, 0)
+            sides = ["-", "-"] if free else [number(worst["top"]), number(worst["slice"])]
             rows.append([group, direction, mode, "SS " + worst["check"], worst["context"], worst["pin"],
-                         number(worst["top"]), top_share, number(worst["slice"]), slice_share,
-                         number(worst["slack"]), verdict])
+                         sides[0], top_share, sides[1], slice_share, number(worst["slack"]), verdict])
 
             # FF hold: the top at least the minimum, the slice at least its negative
             timed = [hold[(context, mode, group, direction, "hold")] for context in SLICES]
