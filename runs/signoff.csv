@@ -10,19 +10,19 @@ rop_slice,bench_flush_latency_slice_5,9
 rop_slice,bench_flush_latency_slice_6,9
 rop_slice,bench_flush_latency_slice_7,9
 rop_slice,bench_pixels_per_cycle,16
-rop_slice,cell_area_um2,2880.02
+rop_slice,cell_area_um2,2945.36
 rop_slice,core_area_um2,7692.64
 rop_slice,die_area_um2,7692.64
-rop_slice,excepted_endpoints,676
-rop_slice,exceptions,6
-rop_slice,hold_slack_ns,0.008192
+rop_slice,excepted_endpoints,683
+rop_slice,exceptions,8
+rop_slice,hold_slack_ns,0.008607
 rop_slice,max_delays_ns,1.176
 rop_slice,period_ns,1.176
-rop_slice,power_mw,33.2219
-rop_slice,setup_slack_ns,0.084825
-rop_slice,synth_cells,14733
-rop_slice,timed_endpoints,16166
-rop_slice,wire_length_um,103925
+rop_slice,power_mw,33.2778
+rop_slice,setup_slack_ns,0.076265
+rop_slice,synth_cells,14845
+rop_slice,timed_endpoints,16159
+rop_slice,wire_length_um,104248
 rop_top,bench_flush_latency_max,9
 rop_top,bench_flush_latency_min,9
 rop_top,bench_flush_latency_slice_0,9
@@ -34,17 +34,17 @@ rop_top,bench_flush_latency_slice_5,9
 rop_top,bench_flush_latency_slice_6,9
 rop_top,bench_flush_latency_slice_7,9
 rop_top,bench_pixels_per_cycle,16
-rop_top,cell_area_um2,7438.03
+rop_top,cell_area_um2,7269.4
 rop_top,core_area_um2,95843.1
 rop_top,die_area_um2,95843.1
 rop_top,excepted_endpoints,162
 rop_top,exceptions,17
 rop_top,flush_latency_spread,0
-rop_top,hold_slack_ns,0.004623
+rop_top,hold_slack_ns,0.007311
 rop_top,max_delays_ns,11.176
 rop_top,period_ns,1.176
-rop_top,power_mw,275.027
-rop_top,setup_slack_ns,0.052608
-rop_top,synth_cells,23856
+rop_top,power_mw,275.05
+rop_top,setup_slack_ns,0.088268
+rop_top,synth_cells,23855
 rop_top,timed_endpoints,47098
-rop_top,wire_length_um,582179
+rop_top,wire_length_um,547766
