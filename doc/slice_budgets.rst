@@ -14,9 +14,22 @@ is captured by one, except that sh_req_ready drives the load enable of the
 request register directly. A budget is the outside delay that the slice's
 constraints give a port, counted from the mean clock arrival at the slice's
 registers. The constraints take that mean through a reference pin, the
-register nearest to it. The slice must close against its budgets in every
-one of its eight placed contexts, and the top must fit its own side of each
-path within them.
+register nearest to it, and the slice alone sees it from its own clock pins.
+
+A budget is a contract that each side meets alone. For every port group,
+direction and mode it has a maximum and a minimum:
+
+- The top's side must stay within the maximum at setup and at or above the
+  minimum at hold, in every one of the eight placed contexts.
+- The slice must close its own sign-off with the maximum and the minimum as
+  its outside delays. Its side then fits within the rest of the cycle at
+  setup and is at least the negated minimum at hold.
+
+A negative minimum lets the top's side end before the slice's reference
+edge, and the slice holds the port against it with delay of its own. The
+shader, dispatch, flush, done and ring ports have such minima, because the
+top's clock tree reaches the slice's pins with 30 to 40 ps between its early
+and late arrival at FF, which falls on the top's side of a hold path.
 
 The budgets of the spine edge allow 60 ps of clock skew between the slice's
 port registers and the row registers of the spine that face them. The same
@@ -25,41 +38,168 @@ port registers and the row registers of the spine that face them. The same
 2 Budgets
 =========
 
-The budgets as constraints/rop_slice_func.sdc and
-constraints/rop_slice_shift.sdc state them are listed in Table 1. Every
-input is driven by BUFx4_ASAP7_75t_L, and every output drives 4 fF.
+The budgets are listed in Table 1, as constraints/rop_slice_func.sdc and
+constraints/rop_slice_shift.sdc set them and the port entries of
+signoff/rop_slice.toml hold them. Every input is driven by BUFx4_ASAP7_75t_L,
+and every output drives 4 fF. Times are in ps.
 
-+------------------------------------------+-------+----------+-------------+-----------+
-| Ports                                    | Mode  | Clock    | Max delay   | Min delay |
-+==========================================+=======+==========+=============+===========+
-| sh_*                                     | func  | clk      | 500 ps      | 0 ps      |
-+------------------------------------------+-------+----------+-------------+-----------+
-| rst_n, disp_*, flush_*, done_*           | func  | clk      | 588 ps      | 0 ps      |
-+------------------------------------------+-------+----------+-------------+-----------+
-| scan_en, scan_in, scan_out               | func  | clk      | 588 ps      | 0 ps      |
-+------------------------------------------+-------+----------+-------------+-----------+
-| ring_rst_n, ring_in, ring_out            | func  | ring_clk | 5000 ps     | 0 ps      |
-+------------------------------------------+-------+----------+-------------+-----------+
-| every port but clk and ring_clk          | shift | scan_clk | 5000 ps     | 0 ps      |
-+------------------------------------------+-------+----------+-------------+-----------+
++-----------------------------------+-----+-------+----------+-------+-------+
+| Ports                             | Dir | Mode  | Clock    | Max   | Min   |
++===================================+=====+=======+==========+=======+=======+
+| sh_*                              | in  | func  | clk      | 640   | -30   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| sh_*                              | out | func  | clk      | 750   | -20   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| disp_*                            | in  | func  | clk      | 588   | -5    |
++-----------------------------------+-----+-------+----------+-------+-------+
+| disp_*                            | out | func  | clk      | 588   | -40   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| flush_*                           | in  | func  | clk      | 588   | -5    |
++-----------------------------------+-----+-------+----------+-------+-------+
+| flush_*                           | out | func  | clk      | 690   | -20   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| done_*                            | out | func  | clk      | 588   | -35   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| rst_n                             | in  | func  | clk      | 588   | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| ring_*                            | in  | func  | ring_clk | 5000  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| ring_*                            | out | func  | ring_clk | 5000  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| scan_*                            | both| func  | clk      | none  | none  |
++-----------------------------------+-----+-------+----------+-------+-------+
+| sh_*                              | in  | shift | scan_clk | 5180  | -25   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| sh_*                              | out | shift | scan_clk | 5270  | -25   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| disp_*                            | in  | shift | scan_clk | 5000  | -5    |
++-----------------------------------+-----+-------+----------+-------+-------+
+| disp_*                            | out | shift | scan_clk | 5000  | -40   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| flush_*                           | in  | shift | scan_clk | 5000  | -5    |
++-----------------------------------+-----+-------+----------+-------+-------+
+| flush_*                           | out | shift | scan_clk | 5000  | -20   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| done_*                            | out | shift | scan_clk | 5000  | -35   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| rst_n                             | in  | shift | scan_clk | 5000  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| ring_*                            | in  | shift | scan_clk | 5000  | -15   |
++-----------------------------------+-----+-------+----------+-------+-------+
+| ring_*                            | out | shift | scan_clk | 5000  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| scan_*                            | in  | shift | scan_clk | 6010  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
+| scan_*                            | out | shift | scan_clk | 5800  | 0     |
++-----------------------------------+-----+-------+----------+-------+-------+
 
-The port budgets of the slice's sign-off configuration
-(signoff/rop_slice.toml) are the same. They give 0.500 ns to sh_*, 0.588 ns
-to rst_n, disp_*, flush_* and done_*, half the period to ring_* and scan_*
-in mode func, and half the period to every port in mode shift, each with a
-minimum of 0.
+The scan ports carry no data in mode func. scan_en is held low there, so
+every scan flop selects its data input and scan_in is never captured, and
+scan_out is read only in mode shift. Their paths within clk are false in the
+slice's functional constraints, and the first chain's ring_clk flops are
+bounded from scan_in like a crossing, to one clk period. The input and
+output delays of half the period stay on the scan ports only to keep them
+clocked. The top bounds its scan ports to one clk period without clock
+latency (integration notes, section 8).
 
-The values come from the top. The shader ports face the core across the
-top's outer edge, where the top gives them 470 ps outside its pins. The port
-buffer that sign-off asks for at every switching port and about 3 um of wire
-in the edge strip lie between the top's pin and the slice's outer edge, and
-about 30 ps were allowed for them. The dispatch, flush, done and reset ports
-run register to register through one row stage of the spine (u_row_r), and
-take half the clk period, so that the slice keeps the larger share of the
-cycle, as its context is fixed and the top's is not. The ring ports take
-half the ring_clk period, as at the top. The scan ports carry no data in
-mode func and take half the clk period there, and in mode shift every port
-takes half the scan_clk period.
+The input side is proved. ``make slice-final-equivalence`` compares the
+routed slice netlist with the RTL, which does not read scan_in, with
+scan_en held at 0 and the four scan_in bits among the 231 free inputs; it
+found every output but scan_out and every pin of the register files equal
+(EQUIVALENT, 1,046 points compared, in the build of runs S11 and T16). So
+no value on scan_in reaches a functional output or a register file in mode
+func. The output side is not proved by a run of the project's own: each
+slice's scan_out continues its chain into the top's scan flops, whose scan
+inputs are not selected while scan_en is low, or to the top's scan_out
+pins, and sign-off's comparison of the top's routed netlist with its RTL,
+register by register with scan_en held at 0, passed in runs T14 and T16.
+The top's scan_out pins keep the bound of one clk period.
+
+2.1 Derivation
+--------------
+
+Each budget is derived from the top's side measured by flat timing in the
+eight contexts, on the build of runs S9 and T14 split as section 3 states.
+The maximum is the largest top's side at SS plus 45 ps, rounded up to 10 ps,
+and the minimum is the smallest top's side at FF less 15 ps, rounded down to
+5 ps and never above 0. Where the earlier budget (500 ps for the shader
+ports, 588 ps for the spine edge, half the period for the ring and for mode
+shift) already covers the maximum, it stands.
+
+The margins cover a rebuild of the top after the slice has changed. The
+same inputs rebuild exactly: runs S7 to S9 gave the slice the same figures
+(+84.8 ps of setup, +8.2 ps of hold), and runs T13 and T14 gave the same
+routed top, byte for byte. A rebuild after a change moves a port path by
+the buffers that repair adds or removes. The hold buffer that the top put
+on every sh_req_ready in T14 took 30 to 41 ps at SS, and one hold buffer
+takes 13 to 14 ps at FF (those on sh_rsp_data[40] inside the slice), so the
+margins are one such buffer, 45 ps at SS and 15 ps at FF. The spread across
+the eight contexts is taken whole, since each budget comes from the worst
+context: at SS it is 9 ps on the shader inputs and up to 455 ps on the
+flush outputs, and at FF 9 to 89 ps.
+
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| Ports   | Dir | Mode  | Top's side, max | Max    | Top's side, min | Min    |
++=========+=====+=======+=================+========+=================+========+
+| sh_*    | in  | func  | 591.4           | 640    | -12.2           | -30    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| sh_*    | out | func  | 701.6           | 750    | -3.9            | -20    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| disp_*  | in  | func  | 277.5           | 588    | 14.4            | -5     |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| disp_*  | out | func  | 101.4           | 588    | -22.0           | -40    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| flush_* | in  | func  | 303.7           | 588    | 14.1            | -5     |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| flush_* | out | func  | 642.5           | 690    | -0.1            | -20    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| done_*  | out | func  | 210.3           | 588    | -17.1           | -35    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| rst_n   | in  | func  | 331.4           | 588    | 28.6            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| ring_*  | in  | func  | 761.4           | 5000   | 24.5            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| ring_*  | out | func  | 820.0           | 5000   | 58.7            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| sh_*    | in  | shift | 5134.8          | 5180   | -9.9            | -25    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| sh_*    | out | shift | 5223.3          | 5270   | -8.6            | -25    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| disp_*  | in  | shift | 284.7           | 5000   | 13.4            | -5     |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| disp_*  | out | shift | 98.8            | 5000   | -23.8           | -40    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| flush_* | in  | shift | 310.9           | 5000   | 13.1            | -5     |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| flush_* | out | shift | 639.8           | 5000   | -1.9            | -20    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| done_*  | out | shift | 207.7           | 5000   | -18.9           | -35    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| rst_n   | in  | shift | 338.5           | 5000   | 27.6            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| ring_*  | in  | shift | 754.1           | 5000   | 3.8             | -15    |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| ring_*  | out | shift | 839.7           | 5000   | 72.2            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| scan_*  | in  | shift | 5960.7          | 6010   | 53.6            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+| scan_*  | out | shift | 5747.4          | 5800   | 39.4            | 0      |
++---------+-----+-------+-----------------+--------+-----------------+--------+
+
+The shader ports face the core across the top's outer edge, where the
+specification gives 470 ps outside the top's pins. The earlier budget of
+500 ps added 30 ps for the port buffer and the wire in the edge strip. It
+left out the difference between the early and late arrival of the top's
+clock at the slice's pin, about 55 ps at SS, which the top's side of a
+setup path carries, and the hold buffer that the top's repair placed behind
+the port buffer. In mode shift the top's own constraints give its scan and
+shader pins half the scan_clk period before the wire to the slice begins,
+so those maxima lie above 5000 ps.
+
+The slice keeps the larger share of the cycle wherever it can, as its
+context is fixed and the top's is not. With these budgets its side at setup
+needs at most 460 ps of the 536 ps that the shader inputs leave it, and
+less than 440 ps elsewhere.
 
 3 Measurement
 =============
@@ -67,173 +207,237 @@ takes half the scan_clk period.
 ``make flat-timing`` times rop_top flat with the routed netlists and the
 extracted parasitics of both levels, at SS in one session and at FF in
 another (Damghan ROP own checks, section 6). For every port group of
-Table 1 and every context u_slice_0 to u_slice_7 it takes the worst path
-through the group's slice pins in each mode, at setup and at hold, and
+Table 1, direction and context u_slice_0 to u_slice_7 it takes the worst
+path through the group's slice pins in each mode, at setup and at hold, and
 splits it at the slice's edge. Each corner writes one table,
 build/flat/ports_SS.txt and build/flat/ports_FF.txt, and the paths behind
 its rows in ports_func.rpt and ports_shift.rpt of the corner's folder.
+``make checks-port-budgets`` holds both sides of every row to Table 1.
 
 The split counts the way the slice's constraints count:
 
 - The boundary is the first point of the path inside the instance on the
-  way in, and the last point inside on the way out. The timer keeps no
-  arrival at a hierarchical pin, so the wire that crosses the edge counts
-  on the top's side. The slice's own stretch of it, from its pin to its port
-  buffer, is a few micrometres.
-- Times count from the mean clock arrival at the registers of that slice
-  instance, for the clock of the slice's register on the path (clk or
-  ring_clk in mode func, scan_clk in mode shift). The register files are
-  not counted. The timer takes the reference pin of an outside delay late
-  where the outside delay launches at setup and early where it captures,
-  and the reverse at hold, so the mean late or the mean early arrival is
-  used in the same way.
-- The launch side is read from the path, from its launch edge and the mean
-  to the boundary, and the capture side is the rest. The clock uncertainty
-  (35 ps at setup, 10 ps at hold) counts on the slice's side, as the slice's
-  constraints apply it at every port.
+  way in, and the last point inside on the way out. The wire that crosses
+  the edge counts on the top's side.
+- The reference is the mean clock arrival at the instance's registers,
+  counted from the slice's clock pin through which each register is
+  clocked, placed on the arrival at that pin. The pin's arrival is taken
+  late where the slice's register captures at hold or launches at setup,
+  and early otherwise, as the top's timing of the slice's view takes it.
+  The mean itself is taken early or late as the timer takes the reference
+  pin of an outside delay. The register files are not counted.
+- The launch side runs from the launch edge and the reference to the
+  boundary, and the capture side is the rest. The clock uncertainty (35 ps
+  at setup, 10 ps at hold) counts on the slice's side.
 
-At setup, the top's side, the slice's side and the slack add up to the
-cycle, so the top's side is the outside delay that the top presents and
-is held against the budget, and the slice's side is held against the
-rest of the cycle. At hold, the two sides add up to the slack, and each of
-them must be at least the minimum delay of 0 ps. In mode func the flat run
-bounds the scan ports only by set_max_delay without clock latency, so their
-split counts from the launch edge, and their hold is not timed.
+At setup the top's side, the slice's side and the slack add up to the cycle,
+and at hold the two sides add up to the slack. In mode func flat timing
+bounds the scan ports by the top's set_max_delay without clock latency, so
+those rows count from the launch edge, and hold is not timed there.
+
+3.1 Why the reference is the slice's clock pin
+----------------------------------------------
+
+Until runs S9 and T14 the split counted from the mean arrival of the
+instance's registers over the whole tree, from the top's root. At FF hold it
+then gave the slice's side as negative in several groups (-8.2 ps on
+sh_rsp_data, -65.3 ps on scan_in in mode shift), while the slice's own
+sign-off passed hold at +8.2 ps against minima of 0. The two counted from
+different references. On u_slice_6, sh_rsp_data[40], flat timing at FF gave
+
+::
+
+   276.91  276.91   clock network delay (propagated)
+    11.63  303.41 v u_slice_6/input152/Y (BUFx2_ASAP7_75t_L)
+          348.61   data arrival time
+   321.89  321.89   clock network delay (propagated)
+           10.71   slack (MET)
+
+and the slice timed alone, with the database, libraries, parasitics and
+functional constraints of its sign-off, gave for the same port
+
+::
+
+     1.39   75.88 ^ u_tile_buffer.state[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     0.00   75.88 v input external delay
+    11.25   87.73 v input152/Y (BUFx2_ASAP7_75t_L)
+           138.39   data arrival time
+     1.36   94.80 ^ u_reorder.response_data[40]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+            27.67   slack (MET)
+
+Alone, 18.9 ps lie between the reference register's early arrival and the
+capture register's late one, all in the slice's own tree. In context the
+old split put 37.4 ps there, between the early mean (284.5 ps) and the late
+capture (321.9 ps). The difference is the top's tree: the slice's clk pin
+(clkbuf_0_clk/A) sees the clock at 203.4 ps early and 234.5 ps late, and
+those 31.1 ps fell on the slice's side. Counted from the pin, late for the
+capture, the slice's side of the path is +22.9 ps, within 5 ps of the slice
+alone (the top's port buffer drives input152 with another slew than the
+driving cell of the slice's constraints), and the top's side is -12.2 ps.
+So the slice did close against its minimum in its own terms. The top's side
+was below 0 in every context, between -12.2 and -3.7 ps on the shader
+inputs, and the top's sign-off passed only with the slice's inside margin,
+which its timing view carries. The negative minima of Table 1 state that.
+
+In mode shift the split mixed the slice's two trees: the scan chains that
+start on ring_clk flops take scan_clk through the ring_clk pin, which the
+top's tree reaches 49 ps after the clk pin in u_slice_6 (258.2 against
+208.9 ps early at FF). Counted from the ring_clk pin, the slice's side of
+scan_in is +13.9 to +19.3 ps in that build.
 
 4 Results
 =========
 
-Table 2 gives the binding context of each group: at SS setup the one with
-the largest top's side, and at FF hold the one with the least. The column
-Pin names the slice pin of that path.
+Table 2 gives the binding context of each group, direction and mode: at SS
+setup the one with the largest top's side, and at FF hold the one with the
+least. The column Pin names the slice pin of that path, and Meets counts the
+contexts in which both sides keep to their shares.
 
 ..  Table 2 is generated by scripts/context_tables.py (table ports) from the
 ..  port tables of flat timing.
 
-Table 2 was printed from the build tree of runs S9 and T14 of the runs
-table (commit b6f171b).
+Table 2 was printed from the build tree of runs S11 and T16 (commit
+14c9154, release 1.1).
 
-The figures below come from ``make flat-timing`` at commit b6f171b, run
-2026-12-23 00:26 UTC (PASS flat SS; PASS flat FF), read from ports_SS.txt
-and ports_FF.txt. Times are in ps.
+The figures below come from ``make flat-timing`` at commit 14c9154, run
+2026-12-23 04:25 UTC (PASS flat SS; PASS flat FF), read from ports_SS.txt
+and ports_FF.txt. Times are in ps. Meets counts the contexts in which both
+sides keep to their shares.
 
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| Group   | Mode  | Check        | Context   | Pin              | Top    | Top's share | Slice | Slice's share | Slack  |
-+=========+=======+==============+===========+==================+========+=============+=======+===============+========+
-| sh_*    | func  | SS setup     | u_slice_6 | sh_req_ready     | 537.4  | 500         | 437.3 | 676           | 201.3  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| sh_*    | func  | FF hold      | u_slice_6 | sh_rsp_data[40]  | 18.9   | 0           | -8.2  | 0             | 10.7   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| sh_*    | shift | SS setup     | u_slice_6 | sh_req_ready     | 5064.3 | 5000        | 450.8 | 5000          | 4484.9 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| sh_*    | shift | FF hold      | u_slice_6 | sh_rsp_data[40]  | 18.0   | 0           | -6.6  | 0             | 11.4   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| disp_*  | func  | SS setup     | u_slice_1 | disp_valid       | 222.1  | 588         | 353.2 | 588           | 600.7  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| disp_*  | func  | FF hold      | u_slice_4 | disp_credit      | 9.3    | 0           | 19.6  | 0             | 28.9   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| disp_*  | shift | SS setup     | u_slice_1 | disp_valid       | 213.9  | 5000        | 361.4 | 5000          | 9424.7 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| disp_*  | shift | FF hold      | u_slice_4 | disp_credit      | 17.2   | 0           | 11.8  | 0             | 28.9   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| flush_* | func  | SS setup     | u_slice_6 | flush_data_valid | 588.9  | 588         | 226.7 | 588           | 360.4  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| flush_* | func  | FF hold      | u_slice_7 | flush_data[24]   | 32.0   | 0           | -6.3  | 0             | 25.7   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| flush_* | shift | SS setup     | u_slice_6 | flush_data_valid | 592.7  | 5000        | 222.9 | 5000          | 9184.4 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| flush_* | shift | FF hold      | u_slice_7 | flush_data[24]   | 39.1   | 0           | -13.5 | 0             | 25.7   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| done_*  | func  | SS setup     | u_slice_4 | done_valid       | 155.0  | 588         | 226.4 | 588           | 794.7  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| done_*  | func  | FF hold      | u_slice_6 | done_slot[1]     | 14.0   | 0           | 6.3   | 0             | 20.3   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| done_*  | shift | SS setup     | u_slice_4 | done_valid       | 158.7  | 5000        | 222.6 | 5000          | 9618.7 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| done_*  | shift | FF hold      | u_slice_6 | done_slot[1]     | 21.5   | 0           | -1.2  | 0             | 20.3   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| rst_n   | func  | SS setup     | u_slice_2 | rst_n            | 276.5  | 588         | 481.1 | 588           | 418.4  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| rst_n   | func  | FF hold      | u_slice_1 | rst_n            | 60.0   | 0           | 23.7  | 0             | 83.7   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| rst_n   | shift | SS setup     | u_slice_2 | rst_n            | 269.0  | 5000        | 488.6 | 5000          | 9242.4 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| rst_n   | shift | FF hold      | u_slice_1 | rst_n            | 55.7   | 0           | 28.0  | 0             | 83.7   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| ring_*  | func  | SS setup     | u_slice_7 | ring_out[40]     | 761.8  | 5000        | 245.1 | 5000          | 8993.2 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| ring_*  | func  | FF hold      | u_slice_0 | ring_in[27]      | 57.4   | 0           | 13.0  | 0             | 70.4   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| ring_*  | shift | SS setup     | u_slice_5 | ring_rst_n       | 761.9  | 5000        | 176.9 | 5000          | 9061.2 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| ring_*  | shift | FF hold      | u_slice_4 | ring_out[30]     | 61.1   | 0           | 33.2  | 0             | 94.3   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| scan_*  | func  | SS max_delay | u_slice_7 | scan_in[1]       | 901.2  | 588         | 131.7 | 588           | 143.1  |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| scan_*  | func  | FF hold      | untimed   | -                | -      | -           | -     | -             | -      |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| scan_*  | shift | SS setup     | u_slice_7 | scan_in[1]       | 5889.9 | 5000        | 257.1 | 5000          | 3853.0 |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
-| scan_*  | shift | FF hold      | u_slice_2 | scan_in[0]       | 134.6  | 0           | -65.3 | 0             | 69.4   |
-+---------+-------+--------------+-----------+------------------+--------+-------------+-------+---------------+--------+
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| Group   | Dir | Mode  | Check        | Context   | Pin               | Top    | Top's share | Slice | Slice's share | Slack  | Meets   |
++=========+=====+=======+==============+===========+===================+========+=============+=======+===============+========+=========+
+| sh_*    | in  | func  | SS setup     | u_slice_7 | sh_rsp_valid      | 554.9  | 640         | 459.4 | 536           | 161.7  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | in  | func  | FF hold      | u_slice_0 | sh_rsp_data[98]   | -22.9  | -30         | 45.8  | 30            | 22.9   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | in  | shift | SS setup     | u_slice_7 | sh_rsp_valid      | 5099.6 | 5180        | 455.7 | 4820          | 4444.7 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | in  | shift | FF hold      | u_slice_0 | sh_rsp_data[98]   | -21.5  | -25         | 43.7  | 25            | 22.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | out | func  | SS setup     | u_slice_0 | sh_req_record[29] | 533.0  | 750         | 237.9 | 426           | 405.1  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | out | func  | FF hold      | u_slice_7 | sh_req_record[9]  | 6.1    | -20         | 40.2  | 20            | 46.3   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | out | shift | SS setup     | u_slice_0 | sh_req_record[29] | 5063.6 | 5270        | 241.2 | 4730          | 4695.2 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| sh_*    | out | shift | FF hold      | u_slice_7 | sh_req_record[9]  | 0.6    | -25         | 42.6  | 25            | 43.1   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | in  | func  | SS setup     | u_slice_2 | disp_record[12]   | 405.9  | 588         | 164.6 | 588           | 605.5  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | in  | func  | FF hold      | u_slice_1 | disp_record[1]    | 25.0   | -5          | 40.2  | 5             | 65.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | in  | shift | SS setup     | u_slice_2 | disp_record[12]   | 413.1  | 5000        | 157.4 | 5000          | 9429.5 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | in  | shift | FF hold      | u_slice_1 | disp_record[1]    | 25.0   | -5          | 40.2  | 5             | 65.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | out | func  | SS setup     | u_slice_4 | disp_credit       | 93.0   | 588         | 257.0 | 588           | 826.0  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | out | func  | FF hold      | u_slice_7 | disp_credit       | 6.1    | -40         | 67.7  | 40            | 73.8   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | out | shift | SS setup     | u_slice_4 | disp_credit       | 89.7   | 5000        | 260.3 | 5000          | 9650.0 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| disp_*  | out | shift | FF hold      | u_slice_7 | disp_credit       | 3.8    | -40         | 70.0  | 40            | 73.8   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | in  | func  | SS setup     | u_slice_0 | flush_slot[1]     | 271.9  | 588         | 188.4 | 588           | 715.7  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | in  | func  | FF hold      | u_slice_4 | flush_slot[1]     | 4.4    | -5          | 55.9  | 5             | 60.3   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | in  | shift | SS setup     | u_slice_0 | flush_slot[1]     | 279.1  | 5000        | 181.2 | 5000          | 9539.7 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | in  | shift | FF hold      | u_slice_4 | flush_slot[1]     | 4.4    | -5          | 56.0  | 5             | 60.3   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | out | func  | SS setup     | u_slice_7 | flush_data_valid  | 573.7  | 690         | 190.4 | 486           | 411.9  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | out | func  | FF hold      | u_slice_1 | flush_data[107]   | 2.7    | -20         | 27.9  | 20            | 30.6   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | out | shift | SS setup     | u_slice_7 | flush_data_valid  | 570.4  | 5000        | 193.7 | 5000          | 9235.9 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| flush_* | out | shift | FF hold      | u_slice_1 | flush_data[107]   | 0.3    | -20         | 30.2  | 20            | 30.6   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| done_*  | out | func  | SS setup     | u_slice_4 | done_slot[0]      | 99.5   | 588         | 249.5 | 588           | 826.9  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| done_*  | out | func  | FF hold      | u_slice_7 | done_valid        | 3.7    | -35         | 57.5  | 35            | 61.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| done_*  | out | shift | SS setup     | u_slice_4 | done_slot[0]      | 96.3   | 5000        | 252.8 | 5000          | 9650.9 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| done_*  | out | shift | FF hold      | u_slice_7 | done_valid        | 1.4    | -35         | 59.8  | 35            | 61.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| rst_n   | in  | func  | SS setup     | u_slice_0 | rst_n             | 287.5  | 588         | 399.6 | 588           | 488.9  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| rst_n   | in  | func  | FF hold      | u_slice_7 | rst_n             | 23.1   | 0           | 45.3  | 0             | 68.4   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| rst_n   | in  | shift | SS setup     | u_slice_0 | rst_n             | 294.6  | 5000        | 392.4 | 5000          | 9312.9 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| rst_n   | in  | shift | FF hold      | u_slice_7 | rst_n             | 23.0   | 0           | 45.4  | 0             | 68.4   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | in  | func  | SS setup     | u_slice_7 | ring_rst_n        | 872.3  | 5000        | 214.3 | 5000          | 8913.4 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | in  | func  | FF hold      | u_slice_0 | ring_in[27]       | 38.5   | 0           | 44.4  | 0             | 82.8   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | in  | shift | SS setup     | u_slice_7 | ring_rst_n        | 854.4  | 5000        | 232.2 | 5000          | 8913.4 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | in  | shift | FF hold      | u_slice_0 | ring_in[27]       | 17.6   | -15         | 65.2  | 15            | 82.8   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | out | func  | SS setup     | u_slice_7 | ring_out[22]      | 765.2  | 5000        | 216.6 | 5000          | 9018.2 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | out | func  | FF hold      | u_slice_0 | ring_out[6]       | 44.8   | 0           | 47.4  | 0             | 92.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | out | shift | SS setup     | u_slice_7 | ring_out[22]      | 789.8  | 5000        | 191.9 | 5000          | 9018.2 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| ring_*  | out | shift | FF hold      | u_slice_0 | ring_out[6]       | 62.3   | 0           | 29.8  | 0             | 92.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | in  | func  | SS max_delay | u_slice_5 | scan_in[0]        | -      | -           | -     | -             | 245.5  | no data |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | in  | func  | FF hold      | untimed   | -                 | -      | -           | -     | -             | -      | no data |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | in  | shift | SS setup     | u_slice_5 | scan_in[0]        | 5839.0 | 6010        | 169.6 | 3990          | 3991.3 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | in  | shift | FF hold      | u_slice_2 | scan_in[0]        | 31.1   | 0           | 21.1  | 0             | 52.2   | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | out | func  | SS max_delay | u_slice_7 | scan_out[0]       | -      | -           | -     | -             | 353.4  | no data |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | out | func  | FF hold      | untimed   | -                 | -      | -           | -     | -             | -      | no data |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | out | shift | SS setup     | u_slice_7 | scan_out[0]       | 5644.3 | 5800        | 249.1 | 4200          | 4106.6 | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
+| scan_*  | out | shift | FF hold      | u_slice_2 | scan_out[3]       | 78.0   | 0           | 61.3  | 0             | 139.2  | 8 of 8  |
++---------+-----+-------+--------------+-----------+-------------------+--------+-------------+-------+---------------+--------+---------+
 
-The binding context follows from the placement:
+In the build of release 1.1 every row with a budget keeps both sides within
+their shares in all eight contexts and both modes, and
+``make checks-port-budgets`` passed on it. The scan ports in mode func have
+no budget: flat timing bounds their paths by the top's set_max_delay of one
+clk period, which they meet by 245.5 ps on scan_in and 353.4 ps on
+scan_out, and does not time their hold. The least room is on the shader
+inputs at FF hold, 7.1 ps above the minimum of -30 ps in u_slice_0.
 
-- The ring ports bind in row 3. In mode func the binding path leaves
-  ring_out of u_slice_7, the last node of the ring, which returns its words
-  to u_config in the north strip, and the top's side is 762 ps. ring_rst_n
-  also leaves u_config for every slice, and its top's side grows with the
-  distance to the north edge, from 388 ps in row 1 to 528 ps in row 2 and
-  703 ps in u_slice_5. The scan inputs in mode func grow in the same way
-  from the scan_in pins at the north edge, up to 901 ps in u_slice_7.
-- flush_data_valid binds in the east slice of row 2, u_slice_6, with 589 ps
-  on the top's side. It steers the merge of its quad into the row's 512
-  merge registers, which spread across the spine, through two inverters and
-  eight buffers of a buffer tree in this context. Mirroring puts the pins of
-  both slices of a row on the same tracks, but the row's merge logic is
-  placed once for both, and in every row the east slice's flush outputs
-  need more of the top than the west slice's (366 against 249 ps in row 0,
-  493 against 213 ps in row 1, 589 against 183 ps in row 2 and 542 against
-  185 ps in row 3).
-- The shader inputs bind on sh_req_ready in every context, with 528 to
-  537 ps on the top's side, the most in u_slice_6. Behind the port buffer
-  (about 31 ps at SS) the top's hold repair put one buffer on every
-  sh<s>_req_ready, of 30 ps in six contexts and 41 ps in u_slice_5 and
-  u_slice_7, which the 30 ps allowed for the edge strip does not cover.
-- The top's side of the dispatch, done and reset ports stays below 280 ps
-  in every context, since each meets a row register beside the slice. The
-  reset has the largest slice side of the spine edge, up to 493 ps of its
-  588 ps, because rst_n reaches the read enables of the register files.
+5 Causes in the top
+===================
 
-5 Budgets against the measurement
-=================================
+sh_req_ready. In run T14 the top's hold repair put one buffer on every
+sh<s>_req_ready behind the port buffer, of 30 ps at SS in six contexts and
+41 ps in u_slice_5 and u_slice_7. The slice's hold margin on that pin was
+the least of the shader inputs (+20.2 ps alone, against +27.7 ps on
+sh_rsp_data[40]), and in context the top's tree takes 31 ps of early and
+late difference at the slice's pin, which left the path below the top's
+repair margin of 8 ps. With the minimum of -30 ps the slice repairs that
+margin inside, where the shader inputs have 150 ps of setup to spare. In
+the release build the top's port buffer drives each slice's sh_req_ready
+directly, and the top's netlist holds 7,012 hold buffers, against 8,148 in
+T14.
 
-At SS setup the dispatch, done, reset and ring ports fit their budgets in
-every context, on both sides. The flush ports fit them as well, except
-flush_data_valid of u_slice_6, whose top's side is 0.9 ps over its 588 ps.
-That path still meets setup by 360 ps, because the slice needs 227 ps of its
-588 ps. The scan ports in mode func take more than 588 ps on the top's side
-in five of the eight contexts, up to 901 ps in u_slice_7, but carry no data
-in that mode, and the top bounds them by one clk period without clock
-latency.
-
-The shader ports do not fit. The top's side of sh_req_ready exceeds the
-500 ps budget in every context in this run, by 28 to 37 ps, which is about
-the hold buffer on each of them. The path still meets setup, because the
-slice needs at most 441 ps of its 676 ps. In mode shift the top's side of
-the shader and scan inputs exceeds 5000 ps, because the top's own shift
-constraints give its pins half the scan_clk period before the wire to the
-slice begins. Those paths keep more than 3800 ps of slack.
-
-At FF hold the top's side is positive for every group and context, so the
-minimum budget of 0 ps holds on the top's side. The slice's side is
-negative for several groups, by up to 19 ps on the shader, flush, done and
-ring ports and by up to 69 ps on the scan inputs in mode shift. In context,
-the slice's registers see the variation of the whole clock path from the
-top's root, and the scan chains that start on ring_clk flops see the skew
-between the top's two trees in mode shift. These paths meet hold only with
-the top's side, which the budget of 0 ps does not promise.
-
-The budgets in the constraints and in the sign-off configuration are left
-as Table 1 states them. The shader budget, the flush budget in u_slice_6
-and the minimum delays are the open items that this measurement raises.
+flush_data_valid. In each row the east slice's flush_data_valid selects
+which slice's quad enters the row's merge registers (a 128-bit select), and
+the valid of both slices enables the clock gate of those 512 registers. The
+enable of the clock gate hangs at the far end of the select's buffer tree,
+through two inverters and up to eight buffers in T14. The clock gate sits at
+the root of its branch, about 190 ps ahead of the registers, and its gating
+check takes some 44 ps of setup, so this path leaves the top less of the
+cycle than any other port of the spine edge, and it binds in the east slice
+of every row. The select is in the frozen RTL, and the path meets setup by
+400 ps or more in every context. The maximum of 690 ps takes that path as
+it is built. In run T16 the path from u_slice_7 passes two inverters, six
+buffers and the OR2 ahead of the enable, the clock gate is clocked 215 ps
+ahead of the slice's launching register, and the top's side is 573.7 ps at
+SS against the maximum of 690 ps, with 411.9 ps of slack.
