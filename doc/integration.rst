@@ -19,11 +19,17 @@ slice routes on M1 to M6 and is a block to the top. The top routes signals
 on M2 to M7 and carries its supply mesh on M8 and M9, whose M9 straps are its
 supply pins.
 
-The layout figures in these notes are read from the final DEF, the abstract
-and the sign-off reports of runs S9 and T14 of the runs table (commit
-b6f171b), which built the views that are handed off. The whole sign-off run
-that made them gave SIGNOFF PASS at both levels, and flat timing and every
-one of the project's own checks passed, so the design is signed off.
+The views that are handed off are those of release 1.1, built by runs S11
+and T16 of the runs table (commit 14c9154). The whole sign-off run that made
+them gave SIGNOFF PASS at both levels, and flat timing and every one of the
+project's own checks passed, so the design is signed off. Release 1.1
+changed the slice's port budgets and its inside hold repair, and the top's
+repair on its views, but not the RTL, the outlines, the pins or the supply
+grid. The hand-off, the abstract, the port clock skew, the budgets and the
+results (sections 1.1, 6, 7.2, 8 and 9) give the figures of S11 and T16.
+The other figures of sections 2 to 5 and 7 were read from runs S9 and T14
+(release 1.0, commit b6f171b), whose floorplan, pin, grid and clock tree
+scripts release 1.1 runs unchanged.
 
 1.1 Hand-off views
 ------------------
@@ -135,25 +141,25 @@ scripts/clock_insertion_table.py writes rop_slice_clock_insertion.txt from
 the three timing views and the rop_slice_CORNER.latency files of the same
 sessions (section 6). It fails if a file, a clock pin or either tree path
 attribute is missing. The table below holds its figures for the views of run
-S9, on the rising edge, with the min and max clock tree path at zero input
-slew and the max path at the last slew of the view's table (313 to 316 ps).
+S11, on the rising edge, with the min and max clock tree path at zero input
+slew and the max path at the last slew of the view's table (311 to 316 ps).
 The mean arrival was computed with an ideal edge at the pin.
 
 +--------+----------+-----------+-----------+--------------+--------------+
 | Corner | Pin      | Min path  | Max path  | Max path at  | Mean arrival |
 |        |          |           |           | last slew    |              |
 +========+==========+===========+===========+==============+==============+
-| SS     | clk      | 115.7 ps  | 150.1 ps  | 180.6 ps     | 126.0 ps     |
+| SS     | clk      | 73.5 ps   | 159.4 ps  | 189.6 ps     | 133.5 ps     |
 +--------+----------+-----------+-----------+--------------+--------------+
-| SS     | ring_clk | 86.2 ps   | 113.2 ps  | 143.4 ps     | 101.8 ps     |
+| SS     | ring_clk | 88.8 ps   | 113.9 ps  | 144.0 ps     | 103.4 ps     |
 +--------+----------+-----------+-----------+--------------+--------------+
-| TT     | clk      | 84.6 ps   | 111.8 ps  | 131.7 ps     | 93.3 ps      |
+| TT     | clk      | 55.4 ps   | 119.0 ps  | 138.7 ps     | 99.5 ps      |
 +--------+----------+-----------+-----------+--------------+--------------+
-| TT     | ring_clk | 63.7 ps   | 82.2 ps   | 102.4 ps     | 74.6 ps      |
+| TT     | ring_clk | 65.2 ps   | 83.5 ps   | 103.7 ps     | 75.8 ps      |
 +--------+----------+-----------+-----------+--------------+--------------+
-| FF     | clk      | 67.0 ps   | 91.4 ps   | 104.3 ps     | 75.0 ps      |
+| FF     | clk      | 45.4 ps   | 96.7 ps   | 109.4 ps     | 80.6 ps      |
 +--------+----------+-----------+-----------+--------------+--------------+
-| FF     | ring_clk | 51.0 ps   | 65.3 ps   | 78.6 ps      | 59.6 ps      |
+| FF     | ring_clk | 52.0 ps   | 66.9 ps   | 80.1 ps      | 60.6 ps      |
 +--------+----------+-----------+-----------+--------------+--------------+
 
 ``make handoff-selftest`` runs the manifest on six bad inputs (a missing
@@ -163,20 +169,14 @@ the chain script on a missing and on an unparsable chain record, and the
 clock table on a Liberty view without max_clock_tree_path, and fails unless
 each of them exits with 1 and a FAIL line.
 
-On commit 32c569f, make handoff over a copy of the built tree of runs S9 and
-T14 rebuilt nothing and collected the 21 views in 11 s. In that tree the
-slice abstract had been written again with its SYMMETRY statement and the
-top rebuilt from its floorplan, which gave the DEF, netlist and parasitics
-of T14 byte for byte and a GDS that differs from T14's only in the dates of
-its records. The Liberty views, the slice's GDS, the top's DEF and the
-constraints have the SHA-256 sums that the sign-off reports of S9 and T14
-list for their inputs, and the LEF differs from the signed-off one only by
-its SYMMETRY line.
+On the build of release 1.1 (runs S11 and T16), make handoff rebuilt
+nothing and collected the 21 views, and wrote their manifest (commit
+14c9154, 2026-12-23 04:25 UTC).
 
 rop_top.gds holds the slice's layout itself, not a reference to it. Read
-with KLayout, its cell rop_slice has the 191,975 shapes and 255,371
+with KLayout, its cell rop_slice has the 191,714 shapes and 254,209
 instances of rop_slice.gds and the same bounding box, and it is placed four
-times R0 and four times MY. Each of the 98 standard cells that both files
+times R0 and four times MY. Each of the 99 standard cells that both files
 hold has the same number of shapes in each, so the merge adds no second
 copy of a cell's layout. The two register-file cells are the only empty
 cells in either GDS.
@@ -508,14 +508,14 @@ The Liberty insertion delay of a clock pin is that of the latest register
 inside (150 to 181 ps for clk at SS, by input slew). Each session also
 writes the mean clock arrival at the slice's registers, counted from the
 clock pin, to rop_slice_CORNER.latency in build/rop_slice/abstract/, as
-listed below for run S9. Port budgets count from that mean (section 7.2).
+listed below for run S11. Port budgets count from that mean (section 7.2).
 
 +----------+----------+----------+----------+
 | Clock    | SS       | TT       | FF       |
 +==========+==========+==========+==========+
-| clk      | 126.0 ps | 93.3 ps  | 75.0 ps  |
+| clk      | 133.5 ps | 99.5 ps  | 80.6 ps  |
 +----------+----------+----------+----------+
-| ring_clk | 101.8 ps | 74.6 ps  | 59.6 ps  |
+| ring_clk | 103.4 ps | 75.8 ps  | 60.6 ps  |
 +----------+----------+----------+----------+
 
 7 Clocks, resets and modes
@@ -558,10 +558,11 @@ arrival of the clk tree, so that shift paths between the two trees hold.
 In run T14 that took one to three buffers at each slice's clk pin and one at
 each ring_clk pin, which left every slice within 8.0 ps of the spine's
 mean on estimated wires, and six behind u_ring_clk_mux, which left the
-ring_clk tree 6.4 ps ahead. On the build of runs S9 and T14,
-checks-port-clock measured 45.9 ps of skew between slice and spine port
-registers (worst at u_slice_1), 35.8 ps among the top's own port registers
-and 10.2 ps inside the slice, against 60 ps. A slice placed in another
+ring_clk tree 6.4 ps ahead. On the build of runs S11 and T16,
+checks-port-clock measured 53.0 ps of skew between slice and spine port
+registers (worst at u_slice_0), 22.0 ps among the top's own port registers
+and 11.4 ps inside the slice, against 60 ps (45.9, 35.8 and 10.2 ps in S9
+and T14). A slice placed in another
 context needs the same alignment to keep its budgets.
 
 7.3 Resets
@@ -632,17 +633,26 @@ are bounded to one clk period there. l2_ready and every sh<s>_req_ready
 drive the load enable of their output register directly, so these inputs
 have the least room inside (design review D1).
 
-The slice's own budgets, which it closes against in all eight placed
-contexts, are given in the document rop_slice port budgets, section 2, and
-set by the slice's constraints. The per-context figures of the routed top
-and of flat timing are given in the document rop_top placed contexts and
-flat results. Neither is repeated here.
+The slice's own budgets are given in the document rop_slice port budgets,
+section 2, and set by the slice's constraints. Each has a maximum and a
+minimum, counted from the mean clock arrival inside the slice placed on the
+arrival at the slice's clock pin, and both the slice alone and the top's
+side in each of the eight contexts keep to them (section 4 of that
+document, from the flat timing of S11 and T16). Several minima are
+negative, down to -40 ps: the top's side of those ports may end before the
+slice's reference edge, because the top's clock reaches the slice's pins
+with 30 to 40 ps between its early and late arrival at FF, and the slice
+holds the ports with delay of its own. A top that places the slice anew
+must keep its side within the maxima and at or above the minima, which
+``make checks-port-budgets`` checks on flat timing. The per-context
+figures of the routed top are given in the document rop_top placed
+contexts and flat results.
 
 9 Results at hand-off
 =====================
 
-The sign-off figures of the two levels are listed below, from runs S9 and
-T14 (commit b6f171b), whose views are the ones handed off. A figure that
+The sign-off figures of the two levels are listed below, from runs S11 and
+T16 (commit 14c9154), whose views are the ones handed off. A figure that
 passes through a register file rests on its typical-only view and is an
 estimate. The top's hold is one, because the slice's views carry the
 register files' hold at the shader inputs. Power is one too, because the
@@ -652,29 +662,31 @@ slice's sign-off limits give.
 +---------------------------------------+-----------------------+------------+-----------+
 | Figure                                | Value                 | Limit      | Estimate  |
 +=======================================+=======================+============+===========+
-| rop_slice setup, func SS              | +84.8 ps              | >= 0       | yes       |
+| rop_slice setup, func SS              | +76.3 ps              | >= 0       | yes       |
 +---------------------------------------+-----------------------+------------+-----------+
-| rop_slice hold, worst mode, FF        | +8.2 ps               | >= 0       | yes       |
+| rop_slice hold, worst mode, FF        | +8.6 ps               | >= 0       | yes       |
 +---------------------------------------+-----------------------+------------+-----------+
-| rop_top setup, func SS                | +52.6 ps              | >= 0       | no        |
+| rop_top setup, func SS                | +88.3 ps              | >= 0       | no        |
 +---------------------------------------+-----------------------+------------+-----------+
-| rop_top hold, worst mode, FF          | +4.6 ps               | >= 0       | yes       |
+| rop_top hold, worst mode, FF          | +7.3 ps               | >= 0       | yes       |
 +---------------------------------------+-----------------------+------------+-----------+
-| Power at SS, workload                 | 33.2 mW a slice,      | none       | yes       |
-|                                       | 275.0 mW in all       |            |           |
+| Power at SS, workload                 | 33.3 mW a slice,      | none       | yes       |
+|                                       | 275.1 mW in all       |            |           |
 +---------------------------------------+-----------------------+------------+-----------+
 
-The top's setup margin lies on the paths from l2_ready into the L2 output
-registers, which are the five worst paths of the clk group at SS. Its hold
-margin lies on l2_ready too, in mode shift at FF. The cause of these
-figures and the flow's port guard are given in the run record rop_top port
-paths, setup margin, sections 2 and 4. Flat timing of both levels in all
-eight contexts, the flush latency of each slice, and the static IR drop of
-each level with their sum are given in the document rop_top placed contexts
-and flat results, sections 2 and 3. On the build of runs S9 and T14 flat
-timing passed at SS and FF in both modes, with +51.2 ps of setup and
-+2.9 ps of hold on the top's own paths, and the summed drop stayed within
-3% on both rails. Those IR figures rest on the feed points of section 4.2.
+The top's setup margin lies on the paths from l2_ready into the read and
+write pointers of the L2 output queue (u_gather), the worst paths of the clk
+group at SS. Its hold margin lies on a scan shift hop inside u_gather, from
+one output register's QN to the next one's SI, +7.3 ps at FF in both modes.
+The cause of the l2_ready margin and the flow's port guard are given in the
+run record rop_top port paths, setup margin, sections 2 and 4. Flat timing
+of both levels in all eight contexts, the flush latency of each slice, and
+the static IR drop of each level with their sum are given in the document
+rop_top placed contexts and flat results, sections 2 and 3. On the build of
+runs S11 and T16 flat timing passed at SS and FF in both modes, with +73.8
+ps of setup and +8.1 ps of hold on the top's own paths and +82.2 and +8.6 ps
+inside the slices, and the summed drop stayed within 3% on both rails. Those
+IR figures rest on the feed points of section 4.2.
 
 10 Known limits
 ===============
@@ -692,21 +704,19 @@ The limits below are known at hand-off.
 | Bump pattern                     | The IR drop rests on the modeled feed points of       |
 |                                  | section 4.2.                                          |
 +----------------------------------+-------------------------------------------------------+
-| Top port margins                 | On l2_ready, +52.6 ps of setup and +4.6 ps of hold at |
-|                                  | sign-off, and +51.2 and +2.9 ps in flat timing of the |
-|                                  | same build. A chip clock that reaches the block later |
-|                                  | than the budgets assume eats the setup margin first   |
-|                                  | on the L2 port.                                       |
+| Top port margins                 | On l2_ready, +88.3 ps of setup at sign-off and        |
+|                                  | +73.8 ps in flat timing of the same build. A chip     |
+|                                  | clock that reaches the block later than the budgets   |
+|                                  | assume eats the setup margin first on the L2 port.    |
+|                                  | Hold is +7.3 ps at sign-off and +8.1 ps flat, on scan |
+|                                  | shift hops of the spine.                              |
 +----------------------------------+-------------------------------------------------------+
-| Slice port budgets               | In flat timing the top's side of sh_req_ready exceeds |
-|                                  | the slice's 500 ps budget in every context, by 28 to  |
-|                                  | 37 ps, and that of flush_data_valid exceeds 588 ps in |
-|                                  | u_slice_6 by 0.9 ps. Both paths meet setup by 200 ps  |
-|                                  | or more (rop_slice port budgets, section 5).          |
-+----------------------------------+-------------------------------------------------------+
-| No SYMMETRY in the LEF           | The abstract states no SYMMETRY, although the top     |
-|                                  | places four copies MY. A placer that holds LEF        |
-|                                  | symmetry needs SYMMETRY Y added.                      |
+| Slice port budgets               | The budgets are derived from one build with a margin  |
+|                                  | of one repair buffer (45 ps at SS, 15 ps at FF). In   |
+|                                  | runs S11 and T16 the least room is on the shader      |
+|                                  | inputs at FF hold, where the top's side is -22.9 ps   |
+|                                  | against a minimum of -30 ps (rop_slice port budgets,  |
+|                                  | section 4).                                           |
 +----------------------------------+-------------------------------------------------------+
 | Capture mode                     | Capture (test_mode = 1, scan_en = 0) is not one of    |
 |                                  | the two timed modes.                                  |
@@ -716,8 +726,4 @@ The limits below are known at hand-off.
 +----------------------------------+-------------------------------------------------------+
 | DRC coverage of the top          | Sign-off DRC judged 195 of the top's 975 windows, as  |
 |                                  | the command draws them.                               |
-+----------------------------------+-------------------------------------------------------+
-| Views not handed off             | The DEFs, the slice's scan chain list and the         |
-|                                  | latency files stay in build/ and are not copied by    |
-|                                  | make handoff.                                         |
 +----------------------------------+-------------------------------------------------------+
