@@ -87,6 +87,16 @@ typical-only timing views and are estimates.
 |     |           | functional operation, clean       |            |        |       |       |    |       |        | levels, 5             |
 |     |           | build                             |            |        |       |       |    |       |        |                       |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S10 | rop_slice | port budgets derived from the     | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | slice port budgets, 4 |
+|     |           | eight contexts, clean build       |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T15 | rop_top   | rebuilt on the views of S10,      | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice port budgets, 4 |
+|     |           | clean build                       |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S11 | rop_slice | release 1.1, clean build          | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | slice port budgets, 5 |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T16 | rop_top   | release 1.1, clean build          | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice port budgets, 5 |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -94,17 +104,26 @@ top on the routed slice of S7 and were judged by sign-off's timing checks
 alone (stage timing), so their slacks are sign-off's, and T9 stopped in
 global routing with 2 gcell edges short of tracks. S6 and T6 ran on commit
 24b85f0, S7 and T7 on commit a899ae3, S8 and T13 on commit 72bfa97, and S9
-and T14 on commit b6f171b, each with ``make signoff`` from an empty build
-folder. The areas of T6, T7, T13 and T14 are sign-off's cell and
-macro area (7296, 7417, 7438 and 7438 um2 of cells, 61541 um2 of slices)
-without taps.
+and T14 on commit b6f171b, S10 and T15 on commit ea2e12b, and S11 and T16
+on commit 14c9154, each with ``make signoff`` from an empty build folder in a
+fresh clone. In S10 and T15 only the record check failed, since
+runs/signoff.csv still held the figures of S9 and T14, and with it the
+top's levels check, which needs the slice's pass. The figures of
+runs/signoff.csv were then written by ``signoff run --record`` at both
+levels on a build of commit 3a9f68d, whose design inputs are those of
+ea2e12b and which gave the figures of S10 and T15 again. The areas of T6,
+T7, T13 to T16 are sign-off's cell and macro area (7296, 7417, 7438, 7438,
+7269 and 7269 um2 of cells, 61541 um2 of slices) without taps, and those of
+S10 and S11 the flow's design area with the register files.
 
 2 Sizes
 =======
 
 Cells were counted at synthesis of each level, the slice with its register
 files as macros and the top with the slice as a black box. BLEND_PIXELS is 2,
-since that value comes nearer to the plan's 23,000 cells a slice. The spine
+since that value comes nearer to the plan's 23,000 cells a slice. The slice
+grew by 112 cells from S6 to S11 with the RTL unchanged, since synthesis
+reads the slice's constraints and the port budgets changed. The spine
 is half as large again as the plan's 16,000 cells, and 10,348 of its cells
 are registers.
 
@@ -119,6 +138,9 @@ are registers.
 +---------------------------+-----------+-----------+-----------+-----------------------+
 | rop_slice                 | BP = 2    | 14,738    | 3,618     | slice synthesis of    |
 |                           |           |           |           | run S6                |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_slice                 | BP = 2    | 14,850    | 3,618     | slice synthesis of    |
+|                           |           |           |           | run S11               |
 +---------------------------+-----------+-----------+-----------+-----------------------+
 | rop_top without slices    | BP = 2    | 23,868    | 10,348    | top synthesis of run  |
 |                           |           |           |           | T6                    |
