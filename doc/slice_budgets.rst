@@ -129,7 +129,12 @@ shift) already covers the maximum, it stands.
 The margins cover a rebuild of the top after the slice has changed. The
 same inputs rebuild exactly: runs S7 to S9 gave the slice the same figures
 (+84.8 ps of setup, +8.2 ps of hold), and runs T13 and T14 gave the same
-routed top, byte for byte. A rebuild after a change moves a port path by
+routed top, byte for byte. Runs T7 to T12 each changed the top's flow (the
+port guard, the scan ends, the hold margin), and its sign-off slack moved
+from +1.2 to +61.7 ps at setup and from -0.6 to +6.2 ps at hold
+(runs table). No port table of flat timing was kept from those runs, so
+their spread at the slice's pins is not measured and the margins do not
+rest on it. A rebuild after a change moves a port path by
 the buffers that repair adds or removes. The hold buffer that the top put
 on every sh_req_ready in T14 took 30 to 41 ps at SS, and one hold buffer
 takes 13 to 14 ps at FF (those on sh_rsp_data[40] inside the slice), so the
