@@ -34,7 +34,12 @@ CHECKS_TOP_V        := $(CHECKS_TOP)/final/rop_top.v
 CHECKS_TOP_DB       := $(CHECKS_TOP)/final/rop_top.odb
 CHECKS_TOP_SPEF     := $(CHECKS_TOP)/final/rop_top.spef
 CHECKS_TOP_STITCH   := $(CHECKS_TOP)/stitch/log
-CHECKS_REPORTS      := $(or $(wildcard $(BUILD)/signoff/*/report.json),$(BUILD)/signoff/no_report.json)
+CHECKS_FLAT         ?= $(BUILD)/flat
+
+# The IR drop of each level comes from that level's whole sign-off run, so
+# that one release never adds a drop of the other's.
+CHECKS_IR_LEVELS    ?= rop_slice rop_top
+CHECKS_REPORTS      := $(foreach level,$(CHECKS_IR_LEVELS),$(BUILD)/signoff/$(level)/report.json)
 
 CHECKS_LEFS         := $(foreach vt,L R SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                        $(CHECKS_KIT)/lef/fakeregfile_64x64.lef $(CHECKS_KIT)/lef/fakeregfile_128x64.lef
@@ -44,11 +49,14 @@ CHECKS_CELL_MODELS  := $(wildcard $(CHECKS_KIT)/verilog/stdcell/asap7sc7p5t_*_RV
                        $(wildcard $(CHECKS_KIT)/verilog/stdcell/empty.v)
 CHECKS_CELL_WRAPPERS := $(CHECKS_DIR)/cells/asap7_lvt_slvt.v
 
+CHECKS_DESIGN       ?= designs/rop_top.json
 CHECKS_RTL          := $(shell $(CHECKS_PYTHON) -c 'import json, sys; \
-                         print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rop_top.json)
+                         print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
+CHECKS_TB           ?= tb
+CHECKS_BENCH        ?= -f tb/bench.f
 CHECKS_MACRO_MODELS := macros/fakeregfile_64x64.sv macros/fakeregfile_128x64.sv
-CHECKS_FOURSTATE_TB := tb/ICGx1_ASAP7_75t_L.sv tb/rop_ref_model.sv tb/rop_stimulus.sv tb/rop_shader_model.sv \
-                       tb/rop_l2_sink.sv tb/rop_ring_driver.sv tb/rop_fourstate_tb.sv
+CHECKS_FOURSTATE_TB := $(addprefix $(CHECKS_TB)/,ICGx1_ASAP7_75t_L.sv rop_ref_model.sv rop_stimulus.sv \
+                       rop_shader_model.sv rop_l2_sink.sv rop_ring_driver.sv rop_fourstate_tb.sv)
 
 POPPY_SIM           := poppy sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps --seed $(CHECKS_SEED)
 POPPY_NETLIST       := $(POPPY_SIM) -nospecify
@@ -65,7 +73,7 @@ checks_scan = mkdir -p $(dir $(CHECKS_CELL_WRAPPERS)) $(dir $(4)) && \
   $(CHECKS_PYTHON) scripts/scan_order_check.py $(1) $(CHECKS_CHAINS) $(4) && \
   plan=$$($(CHECKS_PYTHON) scripts/scan_chain_plan.py $(3)) && \
   $(POPPY_NETLIST) -D SCAN_SHIFT $(CHECKS_CELL_MODELS) $(CHECKS_CELL_WRAPPERS) $(CHECKS_MACRO_MODELS) $(2) \
-    tb/rop_scan_checker.sv tb/rop_$(1)_scan_tb.sv $(4) --top rop_$(1)_scan_tb $$plan
+    $(CHECKS_TB)/rop_scan_checker.sv $(CHECKS_TB)/rop_$(1)_scan_tb.sv $(4) --top rop_$(1)_scan_tb $$plan
 
 # $(call checks_port_clock,database,SDC,SPEF,libraries,skipped ports,slice log)
 checks_port_clock = CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_LIBS="$(4)" CHECK_SKIP="$(5)" \
@@ -128,7 +136,7 @@ CHECKS_WORKLOAD_LOG ?=
 
 checks-flush-latency:
 	@mkdir -p $(CHECKS_DIR)/flush_latency
-	@$(if $(CHECKS_WORKLOAD_LOG),,$(POPPY_SIM) -f tb/bench.f --top rop_top_tb +test=workload +seed=$(CHECKS_SEED) \
+	@$(if $(CHECKS_WORKLOAD_LOG),,$(POPPY_SIM) $(CHECKS_BENCH) --top rop_top_tb +test=workload +seed=$(CHECKS_SEED) \
 	  > $(CHECKS_DIR)/flush_latency/workload.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/flush_latency/workload.log; exit 1; })
 	@$(CHECKS_PYTHON) scripts/check_flush_latency.py $(or $(CHECKS_WORKLOAD_LOG),$(CHECKS_DIR)/flush_latency/workload.log)
 
@@ -138,7 +146,7 @@ checks-ir-drop:
 # Both sides of every slice port in all eight contexts, from the last flat
 # timing run, against the slice's budgets.
 checks-port-budgets:
-	@$(CHECKS_PYTHON) scripts/context_tables.py --flat $(BUILD)/flat --check ports
+	@$(CHECKS_PYTHON) scripts/context_tables.py --flat $(CHECKS_FLAT) --check ports
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -180,7 +188,7 @@ checks-selftest:
 	@$(CHECKS_PYTHON) tests/cases/make_fault_rtl.py unreset $(CHECKS_CASES)/unreset_rtl $(CHECKS_RTL)
 	@$(CHECKS_PYTHON) tests/cases/make_fault_rtl.py stale_read $(CHECKS_CASES)/stale_read_rtl $(CHECKS_RTL)
 	@$(CHECKS_PYTHON) tests/cases/make_cut_scan_netlist.py $(CHECKS_SLICE_V) $(CHECKS_CHAINS) $(CHECKS_CASES)/rop_slice_cut.v
-	@$(CHECKS_PYTHON) tests/cases/make_budget_case.py $(BUILD)/flat $(CHECKS_CASES)/port_budgets_over
+	@$(CHECKS_PYTHON) tests/cases/make_budget_case.py $(CHECKS_FLAT) $(CHECKS_CASES)/port_budgets_over
 	$(call checks_expect_miss,fourstate_unreset,$(call checks_fourstate,$(call CHECKS_FAULT_RTL,unreset)))
 	$(call checks_expect_miss,fourstate_stale_read,$(call checks_fourstate,$(call CHECKS_FAULT_RTL,stale_read)))
 	$(call checks_expect_miss,scan_slice,$(call checks_scan,slice,$(CHECKS_CASES)/rop_slice_cut.v,slice $(CHECKS_CHAINS),$(CHECKS_CASES)/scan_probes.sv))

@@ -157,19 +157,19 @@ $(SLICE_PICTURE): $(SLICE_FINAL)/picture.sha256
 # eqcheck refuses paths through links, and build/ is one, so the job runs in
 # the resolved folder with its inputs one folder below. Scan outputs leave
 # both sides, since the chains are stitched after synthesis.
-# $(call equivalence,folder,netlist)
+# $(call equivalence,folder,netlist,RTL files,synthesis folder)
 define equivalence
-$(1)/inputs.sha256: slice-stamps-force $(2) $(SLICE_NETLIST)
-	$$(call content_stamp,$(SLICE_RTL) $(2) $(SLICE_NETLIST) \
+$(1)/inputs.sha256: slice-stamps-force $(2) $(4)/$(SLICE).v
+	$$(call content_stamp,$(3) $(2) $(4)/$(SLICE).v \
 	  tools/eqcheck/$(SLICE).yaml tools/eqcheck/strip_ports.py,$(GATESYN_VERSION) $(EQCHECK_VERSION))
 
 $(1)/passed: $(1)/inputs.sha256
 	@rm -rf $$@ $$(@D)/in && mkdir -p $$(@D)/in
 	@gatesyn ref --top $(SLICE) $(addprefix --lib ,$(SLICE_LIBERTY)) --remove-port scan_out \
-	  --findings $$(@D)/in/findings.txt -o $$(@D)/in/reference.v $(SLICE_RTL) > $$(@D)/reference.log 2>&1 \
+	  --findings $$(@D)/in/findings.txt -o $$(@D)/in/reference.v $(3) > $$(@D)/reference.log 2>&1 \
 	  || { tail -n 20 $$(@D)/reference.log; exit 1; }
 	@$(SLICE_PYTHON) tools/eqcheck/strip_ports.py $(2) $(SLICE) scan_out > $$(@D)/in/$(SLICE).v
-	@cp -r $(SLICE_BUILD)/synth/stages $$(@D)/in/stages
+	@cp -r $(4)/stages $$(@D)/in/stages
 	@sed "s|@LIBERTY@|$(subst $(slice_space),$(slice_comma)$(slice_space),$(patsubst %,'%',$(SLICE_LIBERTY)))|" \
 	  tools/eqcheck/$(SLICE).yaml > $$(@D)/job.yaml
 	@start=$$$$(date +%s); \
@@ -181,8 +181,8 @@ endef
 
 SLICE_EQ       := $(SLICE_BUILD)/equivalence
 SLICE_FINAL_EQ := $(SLICE_BUILD)/final_equivalence
-$(eval $(call equivalence,$(SLICE_EQ),$(SLICE_PLACED_V)))
-$(eval $(call equivalence,$(SLICE_FINAL_EQ),$(SLICE_FINAL)/$(SLICE).v))
+$(eval $(call equivalence,$(SLICE_EQ),$(SLICE_PLACED_V),$(SLICE_RTL),$(SLICE_BUILD)/synth))
+$(eval $(call equivalence,$(SLICE_FINAL_EQ),$(SLICE_FINAL)/$(SLICE).v,$(SLICE_RTL),$(SLICE_BUILD)/synth))
 
 slice-equivalence: $(SLICE_EQ)/passed
 slice-final-equivalence: $(SLICE_FINAL_EQ)/passed

@@ -12,7 +12,7 @@ foreach word $argv {
 foreach key {top out sdc rtl} {
   if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {boxes "" box_libs "" threads 4 unit_names 0} {
+foreach {key default} {boxes "" box_libs "" threads 4 unit_names 0 keep "" parameters ""} {
   if {![info exists option($key)]} { set option($key) $default }
 }
 
@@ -59,6 +59,9 @@ set rtl_options [list -top $top]
 foreach box $option(boxes) {
   lappend rtl_options -blackbox $box
 }
+foreach parameter $option(parameters) {
+  lappend rtl_options -parameter $parameter
+}
 read_rtl {*}$rtl_options {*}$option(rtl)
 
 # ----------------------------------------------------------------------------
@@ -70,6 +73,12 @@ read_rtl {*}$rtl_options {*}$option(rtl)
 # unit's cells by name.
 if {$option(unit_names)} {
   set_keep_hierarchy -all -across
+}
+
+# Modules named in keep= stay whole, so that their output nets keep their
+# names in the flat netlist (the release 1.2 factor select).
+if {$option(keep) ne ""} {
+  set_keep_hierarchy {*}$option(keep)
 }
 
 set free_scan_en 1
@@ -84,7 +93,7 @@ synthesize -effort medium -stages $out/stages
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-if {$option(unit_names)} {
+if {$option(unit_names) || $option(keep) ne ""} {
   write_netlist -flat -paths $out/$top.v
 } else {
   write_netlist $out/$top.v
