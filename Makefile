@@ -6,7 +6,8 @@ SHELL        := /bin/bash
 BUILD        := build
 THREADS      ?= 4
 
-.PHONY: all ci bench mutants model signoff signoff-slice signoff-top handoff handoff-selftest clean
+.PHONY: all ci bench mutants model signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
+        handoff handoff-eco1 handoff-views handoff-selftest clean
 
 all: bench
 
@@ -17,7 +18,39 @@ all: bench
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/flat.mk
+-include tools/top_eco1.mk
 -include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.2 sources
+# ----------------------------------------------------------------------------
+# The ECO's patches apply to a copy of the frozen RTL and testbench, which
+# stay as released. The copy is made again only when a source or a patch
+# changes in content.
+ECO1_SRC     := $(BUILD)/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-sources eco1-stamp-force
+eco1-stamp-force:
+
+$(ECO1_SRC)/inputs.sha256: eco1-stamp-force
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f)) $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
+	@rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $@
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for file in $(ECO1_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO1_SRC) < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
+	@find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	@touch $@
+	@echo "release 1.2 sources in $(ECO1_SRC): $(notdir $(ECO1_PATCHES))"
+
+eco1-sources: $(ECO1_SRC)/applied
+
+-include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of both levels
@@ -35,6 +68,9 @@ mutants:
 # Each level is rebuilt to GDS, the slice is signed off before the top that
 # places it, and flat timing and the own checks run last. Every step runs, so that one call
 # reports all misses, and the target fails if any step failed.
+# Release 1.2 follows release 1.1 in the same order: the ECO runs on the
+# routed slice of 1.1, and the top of 1.2 takes the 1.1 top with the ECO'd
+# slice's views.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-gds || status=1; \
@@ -43,6 +79,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco1-sources || status=1; \
+	$(MAKE) --no-print-directory slice-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-slice-eco1 || status=1; \
+	$(MAKE) --no-print-directory top-eco1-gds || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco1 || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco1 || status=1; \
+	$(MAKE) --no-print-directory checks-eco1 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 signoff-slice:
@@ -50,6 +93,12 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/rop_top.toml -j $(THREADS) --out $(BUILD)/signoff/rop_top
+
+signoff-slice-eco1:
+	signoff run signoff/rop_slice_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/rop_slice_eco1
+
+signoff-top-eco1:
+	signoff run signoff/rop_top_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/rop_top_eco1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -71,11 +120,23 @@ HANDOFF_MADE    := rop_slice_scan_chains.txt rop_slice.scandef rop_top_scan_chai
                    rop_slice_clock_insertion.txt
 HANDOFF_NAMES   := $(notdir $(HANDOFF_VIEWS)) $(HANDOFF_MADE)
 
-# A view that is not there is left for the manifest, which fails on every
-# required view that it does not find, so that one run lists all misses.
 handoff:
 	$(MAKE) --no-print-directory slice-gds
 	$(MAKE) --no-print-directory slice-abstract top-gds
+	$(MAKE) --no-print-directory handoff-views
+
+# Release 1.2 hands off the same views under the same names, from the ECO'd
+# slice and the top that holds it. Its chain lists come from the ECO's
+# restitched chains.
+handoff-eco1:
+	$(MAKE) --no-print-directory slice-eco1
+	$(MAKE) --no-print-directory top-eco1-gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco1 \
+	  HANDOFF_SLICE=$(BUILD)/rop_slice_eco1 HANDOFF_TOP=$(BUILD)/rop_top_eco1
+
+# A view that is not there is left for the manifest, which fails on every
+# required view that it does not find, so that one run lists all misses.
+handoff-views:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do if [ -e $$view ]; then cp $$view $(HANDOFF)/; fi; done
 	$(PYTHON_EXE) scripts/scan_views.py slice $(HANDOFF_CHAINS) $(HANDOFF_SLICE)/final/rop_slice.def \
