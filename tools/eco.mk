@@ -23,15 +23,18 @@ ECO1_THREADS   ?= $(or $(THREADS),4)
 # ----------------------------------------------------------------------------
 # Synthesis of the release 1.2 RTL
 # ----------------------------------------------------------------------------
-# The reference for every proof and for sign-off's equivalence check. The
-# factor select stays a module of its own.
-$(ECO1_DIR)/synth/inputs.sha256: slice-stamps-force $(ECO1_SRC)/applied
-	$(call content_stamp,$(ECO1_RTL) $(SLICE_SDC) tools/synth.tcl,$(GATESYN_VERSION))
+# The reference for every proof and for sign-off's equivalence check. Its
+# operators are built as in release 1.1's synthesis, so that the multipliers
+# that the ECO keeps pair with those of this netlist. With the factor select
+# kept as a module of its own, they were built otherwise, and sign-off's
+# equivalence check left 160 product bits undecided.
+$(ECO1_DIR)/synth/inputs.sha256: slice-stamps-force $(ECO1_SRC)/applied $(SLICE_NETLIST)
+	$(call content_stamp,$(ECO1_RTL) $(SLICE_SDC) tools/synth.tcl $(SLICE_BUILD)/synth/choices.txt,$(GATESYN_VERSION))
 
 $(ECO1_DIR)/synth/rop_slice.v: $(ECO1_DIR)/synth/inputs.sha256
 	@rm -f $@
 	@gatesyn tools/synth.tcl top=rop_slice out=$(@D) sdc=$(SLICE_SDC) rtl="$(ECO1_RTL)" \
-	  keep=rop_blend_factor threads=$(ECO1_THREADS) > $(@D)/synth.log 2>&1 \
+	  like=$(SLICE_BUILD)/synth/choices.txt threads=$(ECO1_THREADS) > $(@D)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "^cells\|^registers" $(@D)/results.rpt
 	@if grep "SDC-002" $(@D)/synth.log; then rm -f $@; exit 1; fi

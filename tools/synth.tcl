@@ -12,7 +12,7 @@ foreach word $argv {
 foreach key {top out sdc rtl} {
   if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {boxes "" box_libs "" threads 4 unit_names 0 keep "" parameters ""} {
+foreach {key default} {boxes "" box_libs "" threads 4 unit_names 0 parameters "" like ""} {
   if {![info exists option($key)]} { set option($key) $default }
 }
 
@@ -75,30 +75,31 @@ if {$option(unit_names)} {
   set_keep_hierarchy -all -across
 }
 
-# Modules named in keep= stay whole, so that their output nets keep their
-# names in the flat netlist (the release 1.2 factor select).
-if {$option(keep) ne ""} {
-  set_keep_hierarchy {*}$option(keep)
-}
-
 set free_scan_en 1
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# With like= the operators are built as in an earlier run's choices, so
+# that an edited text proves against the earlier netlist and its layout.
 file mkdir $out/stages
-synthesize -effort medium -stages $out/stages
+set synthesize_options [list -effort medium -stages $out/stages]
+if {$option(like) ne ""} {
+  lappend synthesize_options -like $option(like)
+}
+synthesize {*}$synthesize_options
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-if {$option(unit_names) || $option(keep) ne ""} {
+if {$option(unit_names)} {
   write_netlist -flat -paths $out/$top.v
 } else {
   write_netlist $out/$top.v
 }
 write_register_record $out/$top.registers.tsv
+report_choices > $out/choices.txt
 report_results             > $out/results.rpt
 report_cell_usage -flat    > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt

@@ -99,4 +99,33 @@ checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(TOP_ECO1_CHECKS) \
 	  CHECKS_SLICE=$(TOP_ECO1_SLICE) CHECKS_TOP=$(TOP_ECO1_DIR) CHECKS_FLAT=$(TOP_ECO1_FLAT) \
 	  CHECKS_IR_LEVELS="rop_slice_eco1 rop_top_eco1" CHECKS_DESIGN=$(TOP_ECO1_DESIGN) \
-	  CHECKS_TB=$(TOP_ECO1_TB) CHECKS_BENCH="$(TOP_ECO1_BENCH)"
+	  CHECKS_TB=$(TOP_ECO1_TB) CHECKS_BENCH="$(TOP_ECO1_BENCH)" CHECKS_ALL="$(CHECKS_ALL) top-unchanged"
+
+# ----------------------------------------------------------------------------
+# Top layout of release 1.2 against release 1.1
+# ----------------------------------------------------------------------------
+# Sign-off's frozen check refuses a start that equals the final layout, which
+# is what release 1.2's top is. This check stands in: the top's DEF, netlist
+# and parasitics of both releases must be equal byte for byte.
+TOP_ECO1_SAME := final/rop_top.def final/rop_top.v final/rop_top.spef
+
+# $(call top_eco1_same,release 1.1 folder,release 1.2 folder)
+top_eco1_same = status=0; for file in $(TOP_ECO1_SAME); do \
+  if cmp -s $(1)/$$file $(2)/$$file; then echo "PASS  $$file equals release 1.1's"; \
+  else echo "FAIL  $$file differs from release 1.1's, or is missing"; status=1; fi; \
+  done; exit $$status
+
+.PHONY: checks-top-unchanged checks-top-unchanged-selftest
+checks-top-unchanged:
+	@$(call top_eco1_same,$(TOP_ECO1_BASE),$(TOP_ECO1_DIR))
+
+# The check must fail on a top whose netlist lost a line.
+checks-top-unchanged-selftest:
+	@rm -rf $(TOP_ECO1_DIR)/selftest && mkdir -p $(TOP_ECO1_DIR)/selftest/final
+	@for file in $(TOP_ECO1_SAME); do cp $(TOP_ECO1_DIR)/$$file $(TOP_ECO1_DIR)/selftest/$$file; done
+	@sed -i '$$d' $(TOP_ECO1_DIR)/selftest/final/rop_top.v
+	@status=0; ( $(call top_eco1_same,$(TOP_ECO1_BASE),$(TOP_ECO1_DIR)/selftest) ) > $(TOP_ECO1_DIR)/selftest/log 2>&1 \
+	  || status=$$?; cat $(TOP_ECO1_DIR)/selftest/log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  final/rop_top.v" $(TOP_ECO1_DIR)/selftest/log; then \
+	  echo "selftest top-unchanged: exit $$status without the planted difference"; exit 1; fi; \
+	echo "selftest top-unchanged: failed as it must"
