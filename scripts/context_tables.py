@@ -9,7 +9,9 @@ and pasted in unchanged. A missing or unparsed input ends the script with
 exit 2.
 
 Usage: context_tables.py [--build DIR] [--flat DIR] [--check] TABLE...
-TABLE: ports (slice ports against their budgets), contexts (placed
+TABLE: ports (slice ports against their budgets), ports_change (the
+worst sides of each budgeted row in the run of --flat against those of
+--before), contexts (placed
 contexts with flat timing and flush latency), ir (static IR drop by rail)
 With --check, ports prints a verdict in place of the table and ends with
 exit 1 when a side misses its share in any context.
@@ -246,6 +248,59 @@ def ports(build, flat, check=False):
 
 
 # ----------------------------------------------------------------------------
+# Port sides of two builds
+# ----------------------------------------------------------------------------
+def worst_sides(flat):
+    """Worst top and slice side of each budgeted row over the eight contexts,
+    with the room left to the shares, in ps."""
+    setup = port_table(flat, "SS")
+    hold = port_table(flat, "FF")
+    entries = [entry for entry in tomllib.loads(read(SLICE_CONFIG)).get("timing", {}).get("port", [])
+               if any(key in entry for key in ("input_ns", "input_pct", "output_ns", "output_pct"))]
+    periods = clock_periods()
+    sides = {}
+    for group, direction in GROUP_DIRECTIONS:
+        for mode in MODES:
+            if (mode, group) in NO_BUDGET:
+                continue
+            low, high = budget(entries, periods, mode, group, direction)
+            timed = [setup[(context, mode, group, direction, "setup")] for context in SLICES]
+            if None in timed:
+                fail(f"untimed setup rows of {group} {direction} in mode {mode} in {flat}")
+            sides[(group, direction, mode, "SS setup")] = (
+                max(row["top"] for row in timed), max(row["slice"] for row in timed),
+                min(high - row["top"] for row in timed), min(row["cycle"] - high - row["slice"] for row in timed))
+            timed = [hold[(context, mode, group, direction, "hold")] for context in SLICES]
+            if None in timed:
+                fail(f"untimed hold rows of {group} {direction} in mode {mode} in {flat}")
+            sides[(group, direction, mode, "FF hold")] = (
+                min(row["top"] for row in timed), min(row["slice"] for row in timed),
+                min(row["top"] - low for row in timed), min(row["slice"] + low for row in timed))
+    return sides
+
+
+def ports_change(build, flat, before):
+    commit, when, verdicts, _ = flat_run(flat)
+    before_commit, before_when, before_verdicts, _ = flat_run(before)
+    now = worst_sides(flat)
+    then = worst_sides(before)
+    rows = []
+    for key, (top, inside, top_room, slice_room) in now.items():
+        if key not in then:
+            fail(f"{before} has no row {' '.join(key)}")
+        old_top, old_inside, _, _ = then[key]
+        rows.append(list(key) + [number(old_top), number(top), number(top - old_top), number(old_inside),
+                                 number(inside), number(inside - old_inside), number(top_room),
+                                 number(slice_room), "yes" if min(top_room, slice_room) >= 0 else "no"])
+    say(f"The figures below compare ``make flat-timing`` at commit {before_commit}, run {before_when} "
+        f"({before_verdicts}), with the run at commit {commit}, run {when} ({verdicts}). Each side is the "
+        f"worst of the eight contexts, and its room is what is left to its share in the worst context. "
+        f"Times are in ps.")
+    print(grid(["Group", "Dir", "Mode", "Check", "Top before", "Top after", "Change", "Slice before",
+                "Slice after", "Change", "Top's room", "Slice's room", "Holds"], rows))
+
+
+# ----------------------------------------------------------------------------
 # Contexts
 # ----------------------------------------------------------------------------
 def slice_origins(path):
@@ -353,7 +408,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--flat")
     parser.add_argument("--check", action="store_true")
-    parser.add_argument("tables", nargs="+", choices=["ports", "contexts", "ir"])
+    parser.add_argument("--before", help="an earlier flat run, for the table ports_change")
+    parser.add_argument("tables", nargs="+", choices=["ports", "ports_change", "contexts", "ir"])
     options = parser.parse_args()
     flat = options.flat or os.path.join(options.build, "flat")
     printers = {"ports": ports, "contexts": contexts, "ir": ir}
@@ -362,6 +418,10 @@ def main():
             print()
         if table == "ports":
             ports(options.build, flat, options.check)
+        elif table == "ports_change":
+            if not options.before:
+                fail("ports_change needs --before")
+            ports_change(options.build, flat, options.before)
         else:
             printers[table](options.build, flat)
 

@@ -167,5 +167,29 @@ max    = 77.761
 
 # ECO: release 1.1's routed slice is the start
 [frozen]
-start = "build/rop_slice/final/rop_slice.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/rop_slice/final/rop_slice.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.shadow_constant*", "u_config.active_constant*", "u_tile_buffer.record_stage_constant*",
+          "u_tile_buffer.hold_constant*", "u_tile_buffer.constant*", "u_config.u_constant_gate*",
+          "constant_clock_buffer"]
+reason = "the 160 registers of BLEND_CONSTANT, its active copy and its three pipeline copies are new sinks of the clk and ring_clk trees, and the constant's clock gate and the buffer behind it are new cells of the ring_clk tree, as every shadow register's gate has one"
+
+# ECO targets, derived from the patch's own synthesis of 768 cells in the
+# ECO run record: the patch and at most one repair cell for each of its
+# cells, no start cell removed or moved, and at most two nets for each cell
+# added
+[[goal]]
+figure = "cells_added"
+max    = 1536
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3072
