@@ -262,6 +262,7 @@ source [file join [file dirname [info script]] restitch.tcl]
 # ----------------------------------------------------------------------------
 # Setup and hold repair in both modes, both corners
 # ----------------------------------------------------------------------------
+# Start cells keep their sizes, so repair sizes the patch and buffers nets.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -272,10 +273,10 @@ check_constraints
 estimate_parasitics -placement
 report_corners placed
 
-# The patch's paths lose about 50 ps from placement estimates to extraction,
-# and nothing may be sized after the route, so they are repaired to a wider
-# margin than the flow's.
-set eco_setup_margin 60
+# At the flow's margin of 10 ps the patch's cells kept their synthesis sizes
+# and its worst path ended 21.5 ps above zero after extraction, so the patch
+# is repaired to a margin of its own. Nothing is sized after the route.
+set eco_setup_margin 30
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -288,6 +289,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
 estimate_parasitics -placement
 report_corners repaired
 
