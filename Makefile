@@ -51,6 +51,7 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 eco1-sources: $(ECO1_SRC)/applied
 
 -include tools/eco.mk
+-include tools/eco_tests.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of both levels

@@ -871,3 +871,346 @@ interface specification leaves them open.
 * The core takes the first cycle of rst_n high after a reset of one cycle as
   a reset cycle, as section 6.6 of the specification asks, so the request
   that the slice may still show in it is not taken.
+
+10 Release 1.2
+==============
+
+Release 1.2 adds the constant blend factors (codes 11 to 14) and the slice
+register BLEND_CONSTANT at 0x0C (interface specification, sections 6.3, 8.2
+and 9). The testbench of release 1.1 stays as released in tb/. Its changes
+for release 1.2 are the patch eco/rop_slice_eco1_tb.patch, which
+make eco1-sources applies after the RTL patch to a copy under
+build/eco1/src, and the sign-off configurations rop_slice_eco1 and
+rop_top_eco1 name that copy. The patch was written from the interface
+specification, not from the RTL patch.
+
+10.1 Model and testbench
+------------------------
+
+The reference model gives codes 11 to 14 the factors of section 6.3 of the
+interface specification, with C the active constant of the quad's slice,
+and code 15 still gives 0. A configuration holds one constant for each
+slice, and the reset configuration has 0 in each. rop_ref_slice loads the
+shadow constant at a copy marker and returns to 0 at a reset of clk.
+
+The ring driver keeps BLEND_CONSTANT as the thirteenth shadow register of
+every slice. Its mirror takes each write to 0x0C that comes back taken, a
+commit records the constant with the rest of the mirror, and every read of
+0x0C is compared with the mirror. Reads of 0x0D to 0x3F must still return
+0. write_config, read_shadows and the register walk of +test=reset_ring
+cover all 13 registers of each slice. The slice testbench keeps the same
+mirror of its node and loads its constant at each copy marker.
+
+Random configurations draw factor codes 0 to 14 in styles 1 and 2 and a
+constant for every slice, and style 0 still draws every bit. One write in
+three of those that must be refused after a commit goes to BLEND_CONSTANT.
+The workload blends layer 2 with CONSTANT_COLOR as source color factor and
+ONE_MINUS_CONSTANT_ALPHA as source alpha factor, so that its activity for
+power includes the constant's path.
+
+A ring reset can now send two more kinds of probe word, one a cycle from
+the last cycles of the reset on. The ring takes its first word between 11
+and 16 cycles after ring_rst_n rises (section 3), and in both kinds that
+word is an access to BLEND_CONSTANT.
+
++------+------------------------------------------------------------------+
+| Kind | Probe words                                                      |
++======+==================================================================+
+| 3    | reads of BLEND 0 and 1 of every slice, then of BLEND_CONSTANT of |
+|      | every slice from the 13th word on                                |
++------+------------------------------------------------------------------+
+| 4    | writes of BLEND_CONSTANT, each with its own data, so that two    |
+|      | writes to one slice can be told apart                            |
++------+------------------------------------------------------------------+
+
+10.2 Runs
+---------
+
+The four runs below exist in both testbenches under the same names. They
+blend with constant_config of rop_stimulus, whose eight states use each
+constant factor as source and as destination factor, on color and on
+alpha. State 7 keeps the reserved code 15. In rounds 0 and 1 the constants
+come from a table (0x00000000, 0xFFFFFFFF, 0x00FF00FF, 0xFF00FF00,
+0x80402010, 0x01FE7F80, 0x7F8001FE, 0x3CA5E10F), spread over the slices,
+and later rounds draw them. Rounds 4 and 5 give every code from 0 to 15 to
+both factor selects of color and alpha instead.
+
++---------------------------+------------------------------------------+------------------------------------------+
+| Run                       | rop_top_tb                               | rop_slice_tb                             |
++===========================+==========================================+==========================================+
+| +test=constant_factors    | six rounds of a commit and three tiles   | ten rounds: each constant of the table   |
+|                           | of two layers with random blend indices, | alone, then the two rounds of pairings   |
+|                           | single-cycle drops on every ready from   | with drawn constants; 48 quads in every  |
+|                           | round 3 on                               | slot with repeated words, then a flush   |
++---------------------------+------------------------------------------+------------------------------------------+
+| +test=constant_register   | 0x0C of every slice reads 0 after        | 0x0C reads 0 after power-up and 0x0D to  |
+|                           | power-up, 0x0D to 0x14 read 0, ten       | 0x0F read 0; ten walking patterns        |
+|                           | rounds of walking patterns, each bit at  | written and read back; three rounds of   |
+|                           | both values; a ring reset while tiles    | rst_n alone for 4, 10 and 16 cycles      |
+|                           | blend with constant factors, probes of   | while quads stream, the first record     |
+|                           | kind 3, tiles blended with the kept      | after it a copy marker and the quads     |
+|                           | active copy; a second ring reset with    | behind it using the constant that the    |
+|                           | probes of kind 4, read-back and a commit | shadow kept; ring_rst_n alone for 2 to 4 |
+|                           | of the states alone; rst_n alone while   | ring cycles while quads blend with the   |
+|                           | lines leave, 0x0C written and read       | active constant, the first word after it |
+|                           | during the reset and read as it ends,    | a write or a read of 0x0C, and a copy    |
+|                           | beats waiting at the ports through it,   | that then loads the written constant     |
+|                           | then a commit that loads the kept shadow |                                          |
++---------------------------+------------------------------------------+------------------------------------------+
+| +test=constant_refused    | two rounds: core 0 holds the only quad   | two rounds: the refused form of a write  |
+|                           | of a tile, so the copy marker waits in   | to 0x0C (write 0, hop 15) and writes to  |
+|                           | slice 0 and the commit stays pending; 8  | 0x0C for later nodes arrive while the    |
+|                           | writes to 0x0C right after the commit    | copy marker waits behind a held quad;    |
+|                           | and 8 more once COMMIT reads 1, all 16   | they pass with hop less 1 and change     |
+|                           | refused; every slice reads the constant  | nothing, 0x0C reads the old value, and   |
+|                           | written before the commit, and the tiles | the copy and the next one load it        |
+|                           | after the copy and after one more commit |                                          |
+|                           | blend with it                            |                                          |
++---------------------------+------------------------------------------+------------------------------------------+
+| +test=constant_boundary   | three rounds: a commit that changes only | six rounds: tile A of 40 quads, its end  |
+|                           | the constants is taken in the ring cycle | marker, a copy marker, and the begin     |
+|                           | after the first beat of tile A (6        | marker and 40 quads of tile B in one     |
+|                           | layers), and tile B (3 layers) follows   | stream, with the new constant already in |
+|                           | at once; A must match the old            | the shadow; in odd rounds B begins A's   |
+|                           | configuration alone and B the new one    | slot again and its first four quads hit  |
+|                           | alone                                    | the words of A's last four               |
++---------------------------+------------------------------------------+------------------------------------------+
+
+In +test=constant_boundary of rop_top_tb, every quad of A precedes the copy
+marker in every slice, because the spine sends a copy marker only where no
+tile is open. A lasts 384 beats, about 450 ns, so B's first beat is taken
+more than 32 ring cycles after the commit and the window of section 2 holds
+only the new configuration for B. The copy marker retires right behind A's
+last quads, which are then still in the blend pipeline.
+
+10.3 Joined runs
+----------------
+
+The sign-off command takes twelve runs of a bench at most, and rop_top_tb
+already had twelve. In the design files of release 1.2, four runs of
+release 1.1 therefore run behind another in the same simulation, named by
+the plusarg then. The second run starts from the default core and L2 ready
+patterns, latencies, gaps and ring noise, with no reset between them, and
+every check of both runs stays on. The latency registers are checked after
+each run. The runs of the design files of release 1.2 are listed below.
+
++------------------------------------------+---------------------------------+
+| Plusargs                                 | Runs of release 1.1 inside      |
++==========================================+=================================+
+| +test=workload                           | workload                        |
++------------------------------------------+---------------------------------+
+| +test=hazard +then=empty_tiles           | hazard, empty_tiles             |
++------------------------------------------+---------------------------------+
+| +test=ready_drops                        | ready_drops                     |
++------------------------------------------+---------------------------------+
+| +test=reset_clk +then=reset_pulse        | reset_clk, reset_pulse          |
++------------------------------------------+---------------------------------+
+| +test=reset_ring +then=ring_reset_commit | reset_ring, ring_reset_commit   |
++------------------------------------------+---------------------------------+
+| +test=commit +then=clear_change          | commit, clear_change            |
++------------------------------------------+---------------------------------+
+| +test=random_masks +seed=1               | random_masks                    |
++------------------------------------------+---------------------------------+
+| +test=random +seed=2                     | random                          |
++------------------------------------------+---------------------------------+
+| +test=constant_factors,                  | none, new in release 1.2        |
+| +test=constant_register,                 |                                 |
+| +test=constant_refused,                  |                                 |
+| +test=constant_boundary                  |                                 |
++------------------------------------------+---------------------------------+
+
+Every run still starts alone with +test=NAME. The design files of release
+1.1 keep their twelve runs. rop_slice_tb had eight runs in the slice's
+configuration, and the four new runs bring it to twelve.
+
+10.4 Results on the release 1.2 RTL
+-----------------------------------
+
+The sign-off runs tests_slice_eco1_final and tests_top_eco1_final (signoff
+run CONFIG --only lock,design,bench -j 4) passed all twelve runs of
+rop_top_tb at each level, with the RTL patch of commit 4bf487c and the
+testbench patch. Their build ran the twelve runs in 7.5 and 7.1 s of CPU
+time, against the 40 s that the design files allow. The workload read 16.000
+pixels a cycle and a flush latency of 9 in every slice, as in release 1.1.
+All runs of both testbenches, the joined ones included, also passed in the
+four-state simulator (seed 1). The new runs passed again with seeds 2 to 5
+(rop_top_tb) and 2 to 9 (rop_slice_tb) in Verilator.
+
+The table gives what the new runs carried, with their CPU time in a
+Verilator build like that of section 5, for rop_top_tb and then for
+rop_slice_tb.
+
++---------------------------+-------------+------------------------------------------------------+
+| Run                       | CPU s       | Carried                                              |
++===========================+=============+======================================================+
+| +test=constant_factors    | 1.32, 0.03  | top: 18 tiles, 1152 lines; slice: 1920 requests,     |
+|                           |             | 1280 flush reads                                     |
++---------------------------+-------------+------------------------------------------------------+
+| +test=constant_register   | 1.39, 0.03  | top: 17 tiles, 730 ring words, 30 dropped around the |
+|                           |             | resets; slice: 3 resets of clk, 150 ring words       |
++---------------------------+-------------+------------------------------------------------------+
+| +test=constant_refused    | 1.34, 0.01  | top: 16 tiles, 32 writes refused; slice: 50 ring     |
+|                           |             | words                                                |
++---------------------------+-------------+------------------------------------------------------+
+| +test=constant_boundary   | 0.82, 0.01  | top: 6 tiles, 1728 beats; slice: 480 requests        |
++---------------------------+-------------+------------------------------------------------------+
+
+10.5 The new runs on the release 1.1 RTL
+----------------------------------------
+
+make eco1-tests-on-1.1 runs the four new runs of both testbenches from
+build/eco1/src/tb in the four-state simulator on the frozen RTL, and fails
+unless every run ends in BENCH FAIL. All eight failed, with the first
+reports below. Given the patched RTL instead (ECO_TESTS_RTL=build/eco1/src/rtl),
+all eight passed and the target failed, as it must.
+
++------------------------------------------+-----------------------------------------------------+
+| Run                                      | First report on release 1.1                         |
++==========================================+=====================================================+
+| rop_top_tb +test=constant_factors        | tile 0 (392, 667) line 0 quad 0 pixel 0: expected   |
+|                                          | 72003b41, got 00000000                              |
++------------------------------------------+-----------------------------------------------------+
+| rop_top_tb +test=constant_register       | ring: BLEND_CONSTANT of slice 0 reads 00000000,     |
+|                                          | expected aaaaaaaa                                   |
++------------------------------------------+-----------------------------------------------------+
+| rop_top_tb +test=constant_refused        | tile 0 (392, 667) line 0 quad 0 pixel 0: expected   |
+|                                          | 008500be, got 00000000                              |
++------------------------------------------+-----------------------------------------------------+
+| rop_top_tb +test=constant_boundary       | tile 0 (617, 899) line 0 quad 0 pixel 0: expected   |
+|                                          | ff5b4f84, got ff000000                              |
++------------------------------------------+-----------------------------------------------------+
+| rop_slice_tb +test=constant_factors      | flush of word 0 (slot 0 index 0):                   |
+|                                          | b1b2d03ab1b2d03a00000000b1b2d03a, expected          |
+|                                          | b1b2d03ab1b2d03ab1b2d03ab1b2d03a                    |
++------------------------------------------+-----------------------------------------------------+
+| rop_slice_tb +test=constant_register     | ring_out bcc00000000, expected bccaaaaaaaa          |
++------------------------------------------+-----------------------------------------------------+
+| rop_slice_tb +test=constant_refused      | ring_out bcc00000000, expected bcc80402010          |
++------------------------------------------+-----------------------------------------------------+
+| rop_slice_tb +test=constant_boundary     | flush of word 0 (slot 0 index 0):                   |
+|                                          | 00000000000000000000000000000000, expected          |
+|                                          | 017cdc6b017cdc6b017cdc6b017cdc6b                    |
++------------------------------------------+-----------------------------------------------------+
+
+With the patched testbench, the eight runs of rop_top_tb of section 10.3
+that hold release 1.1's runs also fail on release 1.1, because they blend
+with drawn constant factors or read BLEND_CONSTANT back. So do reset_clk
+and the three random runs of rop_slice_tb. The testbench of release 1.1
+stays the one that signs release 1.1 off.
+
+10.6 Coverage and mutants
+-------------------------
+
+The figures below come from the sign-off runs tests_slice_eco1 and
+tests_top_eco1 (signoff run CONFIG --only lock,design,bench,coverage,mutants
+-j 4), with the RTL patch of commit 4bf487c and the testbench patch.
+
++------------------+--------------+---------------+------------------+------------------+
+| Level            | Lines        | Branches      | Mutants, all     | Mutants, control |
++==================+==============+===============+==================+==================+
+| rop_slice_eco1   | 100% of 400  | 100% of 188   | 29 of 30         | 19 of 20         |
++------------------+--------------+---------------+------------------+------------------+
+| rop_top_eco1     | 100% of 871  | 100% of 368   | 28 of 30         | 20 of 20 (3      |
+|                  |              |               |                  | proved equal)    |
++------------------+--------------+---------------+------------------+------------------+
+
+rop_top_tb alone reached 100% of the slice's lines and branches and caught
+27 and 17 of the slice's mutants, as in release 1.1. Six mutants fell in
+the factor select module or the constant's registers, which release 1.2
+adds. Each was put into the check's own mutated design, built with the
+final testbenches, and the new runs named below failed on it.
+
++-------+-------+------------------------------------------------+---------------------------------------+
+| Level | No    | Mutant                                         | New runs that fail                    |
++=======+=======+================================================+=======================================+
+| slice | 4     | the case item of code 7 compared with 5 in the | constant_factors, both benches        |
+|       |       | destination factor select of an alpha channel  |                                       |
++-------+-------+------------------------------------------------+---------------------------------------+
+| slice | 28    | the case item of code 11 compared with 15 in a | all four, both benches                |
+|       |       | source factor select                           |                                       |
++-------+-------+------------------------------------------------+---------------------------------------+
+| slice | 105   | hold_valid inverted at the load of the         | all four, both benches                |
+|       |       | constant into the product stage                |                                       |
++-------+-------+------------------------------------------------+---------------------------------------+
+| top   | 27    | bit 4 of D.a inverted in the saturate of a     | constant_factors                      |
+|       |       | destination factor select of slice 4           |                                       |
++-------+-------+------------------------------------------------+---------------------------------------+
+| top   | 98    | constant_hit inverted in slice 1               | all four                              |
++-------+-------+------------------------------------------------+---------------------------------------+
+| top   | 2     | bit 3 of 255 - D.a stuck at 1 in the compare   | none, see below                       |
+|       |       | of the saturate of slice 3, G of pixel 0       |                                       |
++-------+-------+------------------------------------------------+---------------------------------------+
+
+The survivors are the following.
+
+* Slice 25 and 101 are release 1.1's survivors of the same numbers
+  (section 7.2). They change write-back registers only in cycles without a
+  valid product.
+* Top 16 inverts the clock at the wclk pin of u_slice_7.u_dispatch_ram,
+  the fault of release 1.1's survivor 15 (section 7.1), which zero-delay
+  simulation cannot show.
+* Top 2 lies in SRC_ALPHA_SATURATE (code 10), whose select of release 1.1
+  moved into the new factor select module unchanged. The mutant changes
+  only the compare of min(S.a, 255 - D.a), so the factor differs only
+  where D.a has bit 3 set and S.a lies less than 8 above 255 - D.a, and
+  then by at most 7, in one channel of one slice. A trial round of three
+  tiles in which every state had this factor as destination color factor
+  and ZERO as source factor did not catch it either, so no run was added
+  for it.
+
+10.7 Faults
+-----------
+
+To see that the new runs fire, faults were put one at a time into copies
+of the patched RTL outside the project, and the new runs were simulated on
+each in the four-state simulator (seed 1) with the final testbenches. The
+table gives the first report of the first rop_top_tb run named.
+
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| Fault                                   | rop_top_tb runs that failed  | rop_slice_tb runs that       | First report                            |
+|                                         |                              | failed                       |                                         |
++=========================================+==============================+==============================+=========================================+
+| constant taken at the product stage,    | refused, boundary            | boundary                     | tile 4 (789, 653) line 62 quad 0 pixel  |
+| not at retire                           |                              |                              | 2: expected 008800f9, got 303d095a      |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| active constant follows the shadow in   | register, refused, boundary  | register, boundary           | tile 1 (625, 604) line 0 quad 2 pixel   |
+| every cycle                             |                              |                              | 0: expected 9c45a224, got d100e728      |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| shadow constant kept through a ring     | register                     | register                     | ring: ring_out is unknown: a4cxxxxxxxx  |
+| reset                                   |                              |                              |                                         |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| 0x0C reads the active copy              | register, refused            | register                     | ring: BLEND_CONSTANT of slice 0 reads   |
+|                                         |                              |                              | 00000000, expected aaaaaaaa             |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| ONE_MINUS_CONSTANT_COLOR takes C.a      | all four                     | all four                     | tile 0 (392, 667) line 0 quad 2 pixel   |
+|                                         |                              |                              | 0: expected 690da246, got 69085c25      |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| 0x0C written by a word of any hop       | all four                     | refused                      | tile 0 (392, 667) line 0 quad 0 pixel   |
+|                                         |                              |                              | 0: expected 72003b41, got 5e62eb6b      |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+| active constant kept through a reset of | none                         | none                         |                                         |
+| clk                                     |                              |                              |                                         |
++-----------------------------------------+------------------------------+------------------------------+-----------------------------------------+
+
+In +test=constant_boundary of rop_top_tb, the fault that follows the shadow
+is reported as "tile 0, open when the commit crossed, matches 1
+configurations, the first 2, expected only 1". The fault of any hop fails
++test=constant_refused of rop_slice_tb with "ring_out bcc3e19d6ba, expected
+bcc80402010", a write for a later node that the slice took.
+
+10.8 Misses and readings
+------------------------
+
+* A reset of clk clears the active constant, but no port shows it. The
+  same reset returns every blend state to ONE and ZERO, and only a copy
+  marker makes a constant factor active again, which loads the constant
+  with the states. The last fault of section 10.7 therefore passes every
+  run, and the first access after a reset of clk that uses a constant
+  factor follows a copy (rop_slice_tb) or a commit (rop_top_tb).
+* The slice testbench has no root. It checks that the refused form of a
+  write passes the node unchanged, and rop_top_tb checks the refusal
+  itself.
+* rop_top_tb judges the configuration of whole tiles, and rop_slice_tb
+  judges each quad against the copy marker's place in its stream.
+* Survivor 2 of the top (section 10.6) is left without a test.
+* The time of CI with the release 1.2 lanes was not measured here.

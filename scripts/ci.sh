@@ -20,14 +20,24 @@ step() {
   fi
 }
 
-# Three lanes run side by side on 14 threads: the function checks of each
-# level, and the flow through placement with the early sign-off runs.
-steps=(function_slice function_top slice_flow top_early)
+# The release 1.2 checks read a patched copy of the sources, made first.
+# Four lanes then run side by side on 15 threads: the function checks of the
+# slice of both releases one after the other, those of the top of each
+# release, and the flow through placement with the early sign-off runs.
+steps=(eco1_sources function_slice function_slice_eco1 function_top function_top_eco1 slice_flow top_early)
 
-step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci_function_slice &
-step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+step eco1_sources make eco1-sources
+
+{
+  step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_slice
+  step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_slice_eco1
+} &
+step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci_function_top &
+step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci_function_top_eco1 &
 {
   step slice_flow make ci-slice THREADS=4
   step top_early make ci-top THREADS=4
