@@ -128,3 +128,21 @@ slice-eco1-equivalence: $(ECO1_FINAL_EQ)/passed
 
 slice-eco1: $(ECO1_DIR)/final/rop_slice.gds $(ECO1_DIR)/final/scan_chains.txt slice-eco1-abstract \
             $(ECO1_FINAL_EQ)/passed
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO'd slice
+# ----------------------------------------------------------------------------
+ECO1_PICTURE := runs/rop_slice_eco1_layout.png
+
+$(ECO1_DIR)/final/picture.sha256: slice-stamps-force $(ECO1_DIR)/final/rop_slice.def
+	$(call content_stamp,$(ECO1_DIR)/final/rop_slice.def scripts/layout_picture.tcl,$(PICTURE_PIXELS))
+
+$(ECO1_PICTURE): $(ECO1_DIR)/final/picture.sha256
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef" \
+	  PICTURE_DEF=$(ECO1_DIR)/final/rop_slice.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_PIXELS) \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(ECO1_DIR)/final/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO1_DIR)/final/picture.log; exit 1; }
+	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
+	if [ $$size -ge 300000 ]; then echo "$@ is over 300 kB"; rm -f $@; exit 1; fi
+
+slice-eco1: $(ECO1_PICTURE)
