@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each finding below comes with the case that
 fails. Findings D1 to D10 come from that review, R1 to R5 from the review of
 the interface specification against the plan, and M1 and M2 from the
-protocol models (specification, section 6). A cover marked run has been seen
+protocol models (specification, section 6). The findings of the release 1.2
+review, E1 to E3, are in section 4. A cover marked run has been seen
 to pass, and one marked planned has not run yet. The testbench runs are those
 of the Damghan ROP verification document, section 4, and a model cover names its
 run in model/run.sh and the property that it checks.
@@ -224,3 +225,56 @@ below.
 | bug_done_delay       | flush right after a done report that came 4   | none: the spine's path adds    |
 |                      | cycles after the end marker                   | more cycles than the margin    |
 +----------------------+-----------------------------------------------+--------------------------------+
+
+4 Release 1.2
+=============
+
+Release 1.2 adds the constant blend factors to the slice by a functional ECO
+(specification, section 7). The change was reviewed in the same way, by a
+reviewer who had no part in its plan and read the requirements, the plan of
+the change and the built design of release 1.1. Every functional case that
+was worked through held, among them a commit at a tile boundary with quads in
+flight, so the findings concern how the change is built. They are listed
+below, with covers marked as in section 1. The constant runs are those that
+the release 1.2 patch adds to both testbenches.
+
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| Id  | Failing case                    | Severity | Fix, or reason for none          | Cover                            |
++=====+=================================+==========+==================================+==================================+
+| E1  | A quad with source factor 11    | serious  | The patch is cut at nets that    | ECO run record: the cut, 1,053   |
+|     | and C.r = 128 gives s x 0 + 128 |          | both netlists share: the 128     | cells added and none removed     |
+|     | in 1.1 and s x 128 + 128 in     |          | factor bits at the multiplier    | against the patch's 768 (run);   |
+|     | 1.2, so all 256 product         |          | operands, found in release 1.1's | sign-off's equiv, [frozen] and   |
+|     | register bits change their next |          | netlist by simulation, the ring  | goals of rop_slice_eco1 (run)    |
+|     | state. Copying their fan-in     |          | output register's data inputs    |                                  |
+|     | cones rebuilds the 16           |          | and the outputs of the registers |                                  |
+|     | multipliers, with about 1,900   |          | that the patch reads. Codes 11   |                                  |
+|     | cells added and as many         |          | to 14 give the factor 0 in 1.1,  |                                  |
+|     | removed, each removal a         |          | so the patch joins its terms by  |                                  |
+|     | [frozen] placement failure, and |          | OR and removes no cell. The      |                                  |
+|     | the new cells placed at         |          | resynthesis of the 1.2 RTL       |                                  |
+|     | synthesis sizes inside the      |          | builds its operators as 1.1's    |                                  |
+|     | forwarding loop.                |          | did.                             |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| E2  | Each shadow register has its    | moderate | BLEND_CONSTANT gets its own      | +test=constant_register,         |
+|     | own clock gate, opened only by  |          | gate, enabled by the ring reset  | constant_factors,                |
+|     | a write to its own address. A   |          | or a write to 0x0C, with a clock | constant_refused and             |
+|     | BLEND_CONSTANT placed under an  |          | buffer behind it as every shadow | constant_boundary in rop_top_tb  |
+|     | existing gate is never written, |          | gate has. Its pipeline copies    | and rop_slice_tb, in sign-off's  |
+|     | reads back 0 and blends a       |          | are 96 enable flops beside those | bench and gatesim of             |
+|     | factor-11 quad as ZERO. The     |          | of the state, 160 new flops in   | rop_slice_eco1 and rop_top_eco1  |
+|     | record stage has no gate,       |          | all.                             | (run); scan shift simulation     |
+|     | because the state travels in    |          |                                  | through the restitched chains    |
+|     | enable registers.               |          |                                  | (run)                            |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| E3  | The 32 new paths from the       | moderate | The ECO round places the patch   | sign-off of rop_slice_eco1:      |
+|     | shadow to the active copy run   |          | with the start cells locked,     | routing, LVS, and hold in mode   |
+|     | from ring_clk to clk flops. In  |          | restitches the chains, repairs   | shift at FF (run)                |
+|     | mode shift, where both take     |          | setup and hold in both modes at  |                                  |
+|     | scan_clk, the ring_clk tree     |          | SS and FF, legalizes, then       |                                  |
+|     | arrives about 50 ps early, so   |          | routes the changed nets          |                                  |
+|     | they need hold buffers, and a   |          | incrementally and fills last. It |                                  |
+|     | repair after the incremental    |          | added 264 hold buffers, 19 of    |                                  |
+|     | route leaves them unlegalized   |          | them on the active copy's data   |                                  |
+|     | and unrouted.                   |          | inputs.                          |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+

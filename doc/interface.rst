@@ -59,11 +59,12 @@ The table below gives what a reset of one domain alone does.
 | rst_n alone        | Clears the ingress FIFOs, reorder queues, blend       |
 |                    | pipelines, written bits, slot clear values, slots,    |
 |                    | credits, output FIFO and latency monitor. Returns the |
-|                    | active blend states and clear colors of every slice   |
-|                    | to their reset values. The shadow registers keep      |
-|                    | their values, and a new commit is needed before the   |
-|                    | next tile is blended with them. A commit that is      |
-|                    | pending is carried out again once clk leaves reset.   |
+|                    | active blend states, clear colors and blend constant  |
+|                    | of every slice to their reset values. The shadow      |
+|                    | registers keep their values, and a new commit is      |
+|                    | needed before the next tile is blended with them. A   |
+|                    | commit that is pending is carried out again once clk  |
+|                    | leaves reset.                                         |
 +--------------------+-------------------------------------------------------+
 | ring_rst_n alone   | Drops ring words and returns the root and the shadow  |
 |                    | registers to their reset values. If a commit request  |
@@ -301,11 +302,13 @@ read while it is written.
 ---------
 
 The blend state used by a quad is the active copy of its blend index at the
-time the quad retires. For each covered pixel the destination d is the pixel
-in the tile buffer if its written bit is set, else the slot's clear value. The
-source s is the shaded pixel. For each channel c the result is blend(s, d) if
-bit c of the state's channel mask is set, else d. Every channel of a covered
-pixel is written, and its written bit is set. Uncovered pixels are left alone.
+time the quad retires, and the blend constant C is the active copy of
+BLEND_CONSTANT (section 8.2) at the same time. For each covered pixel the
+destination d is the pixel in the tile buffer if its written bit is set, else
+the slot's clear value. The source s is the shaded pixel. For each channel c
+the result is blend(s, d) if bit c of the state's channel mask is set, else d.
+Every channel of a covered pixel is written, and its written bit is set.
+Uncovered pixels are left alone.
 
 The blend state word is listed below.
 
@@ -330,7 +333,8 @@ The blend state word is listed below.
 +--------+-----------------+-------------------------------------+
 
 The color fields apply to R, G and B, the alpha fields to A. The factors are
-listed below, with S and D the source and destination pixel.
+listed below, with S and D the source and destination pixel and C the blend
+constant. In the color column, c is the channel being blended (R, G or B).
 
 +------+----------------------------+--------------------+----------------+
 | Code | Factor                     | R, G, B            | A              |
@@ -357,8 +361,19 @@ listed below, with S and D the source and destination pixel.
 +------+----------------------------+--------------------+----------------+
 | 10   | SRC_ALPHA_SATURATE         | min(S.a, 255 - D.a)| 255            |
 +------+----------------------------+--------------------+----------------+
-| 11-15| reserved                   | 0                  | 0              |
+| 11   | CONSTANT_COLOR             | C.c                | C.a            |
 +------+----------------------------+--------------------+----------------+
+| 12   | ONE_MINUS_CONSTANT_COLOR   | 255 - C.c          | 255 - C.a      |
++------+----------------------------+--------------------+----------------+
+| 13   | CONSTANT_ALPHA             | C.a                | C.a            |
++------+----------------------------+--------------------+----------------+
+| 14   | ONE_MINUS_CONSTANT_ALPHA   | 255 - C.a          | 255 - C.a      |
++------+----------------------------+--------------------+----------------+
+| 15   | reserved                   | 0                  | 0              |
++------+----------------------------+--------------------+----------------+
+
+Codes 11 to 14 are the constant factors of release 1.2. In release 1.1 they
+are reserved like code 15 and give the factor 0.
 
 A product of a channel value x and a factor f, both 0 to 255, is
 m(x, f) = (t + (t >> 8)) >> 8 with t = x * f + 128, which is x * f / 255
@@ -560,6 +575,13 @@ into the active copies in clk by a commit.
 | 0x08+n    | R/W    | CLEAR n, clear color n as a pixel word (n = 0 to |
 |           |        | 3), reset 0                                      |
 +-----------+--------+--------------------------------------------------+
+| 0x0C      | R/W    | BLEND_CONSTANT, blend constant C as a pixel word,|
+|           |        | reset 0                                          |
++-----------+--------+--------------------------------------------------+
+
+One blend constant serves all eight blend states of the slice. BLEND_CONSTANT
+is added in release 1.2. In release 1.1 the slice has no register at 0x0C, so
+a read of it returns 0 and a write to it is ignored.
 
 8.3 Commit
 ----------
@@ -628,8 +650,35 @@ below.
 | New clear color while a tile waits   | The tile keeps the clear value that  |
 | for its barrier                      | its begin marker latched.            |
 +--------------------------------------+--------------------------------------+
+| Copy marker against quads in the     | Each quad blends with the constant   |
+| blend pipeline, for the blend        | that is active at its retire, taken  |
+| constant                             | with its blend state (section 6.3).  |
+|                                      | A quad of the previous tile still in |
+|                                      | the pipeline when the copy marker    |
+|                                      | retires keeps the old constant.      |
++--------------------------------------+--------------------------------------+
+| BLEND_CONSTANT write while a commit  | Refused and returned like every      |
+| is pending                           | shadow write (section 8.3). The      |
+|                                      | shadow keeps its value.              |
++--------------------------------------+--------------------------------------+
+| BLEND_CONSTANT read                  | Returns the shadow, with every write |
+|                                      | ahead of it on the ring, and not the |
+|                                      | active copy.                         |
++--------------------------------------+--------------------------------------+
+| Reset of one domain and the blend    | A reset of ring_clk alone returns    |
+| constant                             | the shadow to 0 and keeps the active |
+|                                      | copy. While a commit is pending, the |
+|                                      | shadow is held as section 2          |
+|                                      | describes. A reset of clk alone      |
+|                                      | returns the active copy to 0 and     |
+|                                      | keeps the shadow for the next        |
+|                                      | commit.                              |
++--------------------------------------+--------------------------------------+
 | Ring read and write of one register  | In ring order; a read sees every     |
 |                                      | write ahead of it.                   |
 +--------------------------------------+--------------------------------------+
 | Reset of one domain alone            | Sections 2 and 6.6.                  |
 +--------------------------------------+--------------------------------------+
+
+The four rows on the blend constant apply from release 1.2. In release 1.1,
+0x0C reads 0 and ignores writes, and codes 11 to 14 give the factor 0.

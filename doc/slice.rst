@@ -58,6 +58,13 @@ the request FIFO behind it in the same cycle. scan_out is tied low in the RTL,
 because the scan chains are inserted by the flow, and scan_en drives the test
 enable of every clock gate.
 
+This document describes release 1.2, which adds the constant blend factors
+and their register BLEND_CONSTANT (sections 3.3, 3.4 and 7). Release 1.1 has
+neither, and its RTL stays frozen. The release 1.2 RTL is kept as the release
+1.2 patch, which the build applies to a copy of the release 1.1 RTL, and the
+slice is changed by a functional ECO on its routed release 1.1 database. The
+slice's pins do not change.
+
 2 Slot phase
 ============
 
@@ -100,7 +107,8 @@ stalls.
 +---------+---------+----------------------------------------------------------+
 | R + 1   | record  | The record half named by entry[0] is loaded into the     |
 |         |         | record register. The active blend state named by the     |
-|         |         | record is read in this cycle and loaded with it.         |
+|         |         | record and the active blend constant are read in this    |
+|         |         | cycle and loaded with it.                                |
 +---------+---------+----------------------------------------------------------+
 | T       | read    | u_tile_ram_0 and u_tile_ram_1 are read at {slot, index}. |
 |         |         | read_enable is dropped on a macro that is written at the |
@@ -207,6 +215,17 @@ directly), and merges the result with the destination under the channel mask
 and the coverage. The two stages make up the forwarding loop of section 3.2,
 and each holds about half of it.
 
+The constant factors, codes 11 to 14, select C.c, 255 - C.c, C.a and
+255 - C.a of the blend constant C that travels with the beat (section 3.4).
+In the R, G and B channels C.c is the constant's byte of the same channel,
+and the alpha channel takes C.a for all four codes. Each of the 16 factor
+selects (a source and a destination factor for each of 8 channels at
+BLEND_PIXELS = 2) gains these four values. They depend on no pixel and are
+formed from the destination register's copy of the constant, ahead of the
+product stage, so the product stage keeps its depth. The products and the
+rounding are the same for every factor. Code 15 selects 0, and in release 1.1
+codes 11 to 14 select 0 as well.
+
 3.4 Blend state and clear value
 -------------------------------
 
@@ -217,6 +236,14 @@ behind it at the end of R + 1 at the earliest, so the quad sees the
 configuration that was active at its retire. The slot's clear value is read in
 cycle T from the per-slot clear registers, which a begin marker loads at its
 retire.
+
+The blend constant follows the same rule. The active constant is read in
+cycle R + 1 with the state and is carried with it through the record, hold
+and destination registers to M, where the factor selects use it. The three
+copies of the constant are enable registers of 32 flops each, beside those
+of the state. A quad of the previous tile that is still in the pipeline when
+a copy marker retires therefore keeps the old constant, and every quad behind
+the marker uses the new one.
 
 4 Markers and done reports
 ==========================
@@ -351,6 +378,8 @@ decremented, and idle words pass unchanged. The registers are listed below.
 +------------+------------------+--------------------------------------------+
 | 0x08 + n   | CLEAR n (0 to 3) | clear color as a pixel word. Reset 0.      |
 +------------+------------------+--------------------------------------------+
+| 0x0C       | BLEND_CONSTANT   | blend constant as a pixel word. Reset 0.   |
++------------+------------------+--------------------------------------------+
 
 Each shadow register sits behind its own clock gate, which is enabled by a
 ring write to it or by the ring reset. The active copies are loaded in clk
@@ -358,6 +387,13 @@ through one clock gate when a copy marker retires or clk is in reset. The
 shadow values cross into clk without a synchronizer. They are stable whenever
 a copy marker retires, because the ring refuses shadow writes while a commit
 is pending, so the crossing is a quasi-static one.
+
+BLEND_CONSTANT is one more shadow register of this kind. Its own clock gate is
+enabled by the ring reset or a ring write to 0x0C, and 32 shadow flops in
+ring_clk stand behind it. Its active copy is 32 flops under the existing
+active-copy gate in clk. The node's read-back mux gains 0x0C and returns the
+shadow. One constant serves all eight blend states. In release 1.1 the node
+has no register at 0x0C, so a read of it returns 0 and a write is ignored.
 
 8 Reset
 =======
@@ -372,11 +408,12 @@ table below lists what each reset clears.
 | rst_n        | ingress FIFO and credits, reorder queue, ready bits,     |
 |              | marker and request FIFOs, shader request output, blend   |
 |              | pipeline, written bits, slot clear values (to 0), active |
-|              | blend states (STATE_RESET) and clear colors              |
-|              | (CLEAR_RESET), done delay line, flush path, slot phase   |
+|              | blend states (STATE_RESET), clear colors (CLEAR_RESET)   |
+|              | and blend constant (0), done delay line, flush path,     |
+|              | slot phase                                               |
 +--------------+----------------------------------------------------------+
 | ring_rst_n   | ring input and output registers, shadow registers (BLEND |
-|              | to STATE_RESET, CLEAR to 0)                              |
+|              | to STATE_RESET, CLEAR and BLEND_CONSTANT to 0)           |
 +--------------+----------------------------------------------------------+
 
 The shadow registers keep their values through a reset of clk alone, and the
@@ -422,4 +459,26 @@ registers that are equal, so a count can be lower than the RTL declares.
 
 The whole slice synthesizes to 14,246 cells, of which 3,615 are registers, 33
 are clock gates and 5 are macros. At BLEND_PIXELS = 1 it takes 11,537 cells
-and 3,337 registers.
+and 3,337 registers. These figures are those of release 1.1.
+
+Release 1.2 adds the registers below, counted from its RTL. The count does
+not depend on BLEND_PIXELS.
+
++----------------+-----------+-----------------------------------------------+
+| Unit           | Registers | Main contents                                 |
++================+===========+===============================================+
+| u_config       | 64        | BLEND_CONSTANT shadow 32 in ring_clk behind   |
+|                |           | its own clock gate, active copy 32 in clk     |
++----------------+-----------+-----------------------------------------------+
+| u_tile_buffer  | 96        | blend constant in the record, hold and        |
+|                |           | destination registers, 3 x 32                 |
++----------------+-----------+-----------------------------------------------+
+| total          | 160       |                                               |
++----------------+-----------+-----------------------------------------------+
+
+Release 1.2 also adds one clock gate, the four constant values at each of the
+16 factor selects of u_blend, and the decode and read-back of 0x0C in the
+ring node. Every new flop is a scan flop and joins a chain of its own clock
+domain when the ECO restitches the chains. The cells that the ECO adds and
+removes are counted in its run record against the release 1.2 patch's own
+synthesis.

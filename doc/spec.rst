@@ -515,3 +515,92 @@ The models forced the decisions below. Each has a line in the design review.
 * At BLEND_PIXELS = 1 the stage table admits a hazard that no forwarding
   rule covers (M1). Quads must retire on a fixed grid of four cycles from
   reset, so that two reads of one word are 4 or at least 8 cycles apart.
+
+7 Release 1.2
+=============
+
+7.1 Change
+----------
+
+Release 1.1 is signed off, and its RTL stays frozen. Release 1.2 adds to the
+slice the constant blend factors of the common blend APIs (CONSTANT_COLOR,
+ONE_MINUS_CONSTANT_COLOR, CONSTANT_ALPHA and ONE_MINUS_CONSTANT_ALPHA, factor
+codes 11 to 14) and one blend constant, the slice register BLEND_CONSTANT at
+ring address 0x0C. Code 15 stays reserved. BLEND_CONSTANT is a shadow register
+like BLEND n and CLEAR n, and the copy marker of a commit copies it into its
+active copy. A quad uses the constant that is active at its retire, as it
+does its blend state. In release 1.1 codes 11 to 14 give the factor 0, and
+0x0C reads 0 and ignores writes.
+
+The factors, the register and their ordering rules are specified in the
+interface specification, sections 6.3, 8.2 and 9. The logic and its size are
+given in the slice microarchitecture, sections 3.3, 3.4, 7 and 9. The change
+adds about 160 flops to each slice, and every new flop is a scan flop in a
+chain of its own clock domain. The top's RTL, the spine and the slice's pins
+do not change, so the floorplan, the pins and the slice port budgets are
+those of release 1.1.
+
+7.2 ECO
+-------
+
+The slice is changed by a functional ECO on its routed release 1.1 database,
+so release 1.1 stays buildable and signed off from the same checkout. The
+RTL, reference model and testbench changes of release 1.2 are kept as the
+release 1.2 patch in eco/, which make applies to a copy of the release 1.1
+sources. The ECO stage starts from the routed slice database that make
+rebuilds from the frozen sources.
+
+A constant factor changes the next state of every product register bit, so a
+cut at the changed registers would rebuild the 16 multipliers (design review
+E1). The patch is therefore cut at nets that both netlists share: the 128
+factor bits at the multiplier operands, the data inputs of the ring output
+register, and the outputs of the release 1.1 registers that the new logic
+reads. Codes 11 to 14 give the factor 0 in release 1.1 and 0x0C reads 0, so
+the patch joins its terms to the factor bits and to the read-back data by OR,
+and no start cell is removed. The factor bits have no names in the flat
+netlist of release 1.1, so each is found by simulating that netlist against
+the release 1.1 factor, at the net where the select ends. Where synthesis
+merged an inverter of a factor bit into its multiplier, that bit is cut at
+the inverted net.
+
+The factor select is a module of its own in the release 1.2 RTL. The
+resynthesis of that RTL, which the proofs read, is flat and builds its
+operators as release 1.1's synthesis did, so that the multipliers that the
+ECO keeps pair with its own.
+
+The ECO round runs the steps below in order.
+
+1. The new and resized cells are placed with the start cells locked.
+2. The scan chains are restitched.
+3. Setup and hold are repaired in both modes at SS and FF.
+4. The design is legalized with the start cells locked.
+5. The changed nets are routed incrementally.
+6. Filler is inserted, and the slice's views are written again.
+
+Hold is repaired before the route because the 32 new paths from the
+BLEND_CONSTANT shadow to its active copy run from ring_clk flops to clk flops.
+In mode shift both trees carry scan_clk and the ring_clk tree arrives early,
+so these paths need hold buffers, which must be legalized and routed with the
+rest (design review E3). The final netlist is proved equal to the
+resynthesized patched RTL.
+
+7.3 Sign-off and verification
+-----------------------------
+
+rop_slice_eco1 and rop_top_eco1 are the sign-off configurations of release
+1.2. Each includes the locked limits of its name, which equal those of its
+base level, and holds a [frozen] table against the release 1.1 database of its
+level. The slice keeps its pins, pin order and outline, and no start cell
+moves or is removed except those listed with a reason. The top keeps its
+netlist, placement, clock tree and wiring. Its start is release 1.1's routed
+top before the fill of its final stage, because release 1.2's top layout is
+release 1.1's, and an own check holds the two equal. Flat timing, the slice port budgets
+in all eight contexts, the scan shift simulation, the flush latency and the
+throughput are run again on the design after the ECO.
+
+Both testbenches gain the four factors on color and alpha against the
+reference model, the read-back and reset of 0x0C, a write refused while a
+commit is pending, and a commit at a tile boundary while quads of the
+previous tile are still in flight, which must blend with the old constant.
+The runs that cover each finding of the release 1.2 review are listed in the
+design review, section 4.
