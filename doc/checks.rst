@@ -142,6 +142,15 @@ box of the rows. The limit is the specification's 53% with the window of
 the placement check, 1 point below and 5 points above, because hold repair
 and port buffers add cells after the outline is fixed.
 
+The specification sets its target at RTL freeze. A release made by
+functional ECO keeps the outline of the layout that the ECO started from
+and adds its cells inside it, so for release 1.2 the check holds the start
+layout, the routed slice of release 1.1, to the window, requires the ECO'd
+slice to keep its core, and bounds the growth of the used area at 5%, the
+size that the plan of the change gives it (near 5% of the slice). It
+prints the ECO'd slice's utilization and says whether it lies inside the
+window, without judging it against the window.
+
 3.2 Vt mix
 ----------
 
@@ -240,6 +249,9 @@ are listed below. The generators are kept under tests/cases.
 +-----------------------+---------------------------------------------------+----------------------------------+
 | Slice utilization     | 100 x 100 um slice core with one macro and 20     | make_target_cases.py             |
 |                       | cells                                             |                                  |
++-----------------------+---------------------------------------------------+----------------------------------+
+| Slice utilization,    | start layout at 55.0% and an ECO'd layout of the  | make_target_cases.py             |
+| after an ECO          | same core with 11% more used area                 |                                  |
 +-----------------------+---------------------------------------------------+----------------------------------+
 | Vt mix                | 5 SLVT cells of 10                                | make_target_cases.py             |
 +-----------------------+---------------------------------------------------+----------------------------------+

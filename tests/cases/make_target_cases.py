@@ -49,6 +49,14 @@ def main():
     write(f"{out}/utilization_low.def", def_text("rop_slice", 99792, 99900, range(0, 99900, 270), components))
     cases.append(("utilization_low.def", "utilization", "core far larger than the cells and macros need"))
 
+    # an ECO that adds 11% of used area to a start layout at 55%
+    start = [(f"u_cell_{n}", "INVx1_ASAP7_75t_L", 162 * (n % 100), 270 * (n // 100), "N") for n in range(550)]
+    grown = start + [(f"eco1_{n}", "INVx1_ASAP7_75t_L", 162 * (n % 100), 270 * (6 + n // 100), "N")
+                     for n in range(60)]
+    write(f"{out}/utilization_eco_start.def", def_text("rop_slice", 16200, 2700, range(0, 2700, 270), start))
+    write(f"{out}/utilization_eco_grown.def", def_text("rop_slice", 16200, 2700, range(0, 2700, 270), grown))
+    cases.append(("utilization_eco_grown.def", "utilization", "an ECO adding 11% of used area"))
+
     # half the logic cells SLVT, taps and fill not counted
     components = [(f"u_cell_{n}", f"INVx1_ASAP7_75t_{'SL' if n % 2 else 'L'}", 540 * n, 0, "N") for n in range(10)]
     components += [("TAP_0", "TAPCELL_ASAP7_75t_L", 10000, 0, "N"), ("FILLER_0", "FILLER_ASAP7_75t_L", 12000, 0, "N")]
