@@ -108,8 +108,12 @@ checks-scan-top:
 # ----------------------------------------------------------------------------
 # Targets read from the layouts
 # ----------------------------------------------------------------------------
+# A release made by ECO names the layout that its ECO started from.
+CHECKS_ECO_START    ?=
+
 checks-utilization:
-	@$(CHECKS_PYTHON) scripts/check_utilization.py $(CHECKS_SLICE_DEF) $(CHECKS_LEFS)
+	@$(CHECKS_PYTHON) scripts/check_utilization.py $(if $(CHECKS_ECO_START),--eco $(CHECKS_ECO_START)) \
+	  $(CHECKS_SLICE_DEF) $(CHECKS_LEFS)
 
 checks-vt-mix:
 	@$(CHECKS_PYTHON) scripts/check_vt_mix.py $(CHECKS_SLICE_DEF) $(CHECKS_TOP_DEF)
@@ -193,6 +197,8 @@ checks-selftest:
 	$(call checks_expect_miss,fourstate_stale_read,$(call checks_fourstate,$(call CHECKS_FAULT_RTL,stale_read)))
 	$(call checks_expect_miss,scan_slice,$(call checks_scan,slice,$(CHECKS_CASES)/rop_slice_cut.v,slice $(CHECKS_CHAINS),$(CHECKS_CASES)/scan_probes.sv))
 	$(call checks_expect_miss,utilization,$(CHECKS_PYTHON) scripts/check_utilization.py $(CHECKS_CASES)/utilization_low.def $(CHECKS_LEFS))
+	$(call checks_expect_miss,utilization_eco,$(CHECKS_PYTHON) scripts/check_utilization.py \
+	  --eco $(CHECKS_CASES)/utilization_eco_start.def $(CHECKS_CASES)/utilization_eco_grown.def $(CHECKS_LEFS))
 	$(call checks_expect_miss,vt_mix,$(CHECKS_PYTHON) scripts/check_vt_mix.py $(CHECKS_CASES)/vt_mix_slvt.def)
 	$(call checks_expect_miss,channels,$(CHECKS_PYTHON) scripts/check_channels.py $(CHECKS_CASES)/channels_wide.def \
 	  $(CHECKS_CASES)/rop_slice_outline.lef)

@@ -99,6 +99,7 @@ checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(TOP_ECO1_CHECKS) \
 	  CHECKS_SLICE=$(TOP_ECO1_SLICE) CHECKS_TOP=$(TOP_ECO1_DIR) CHECKS_FLAT=$(TOP_ECO1_FLAT) \
 	  CHECKS_IR_LEVELS="rop_slice_eco1 rop_top_eco1" CHECKS_DESIGN=$(TOP_ECO1_DESIGN) \
+	  CHECKS_ECO_START=$(BUILD)/rop_slice/final/rop_slice.def \
 	  CHECKS_TB=$(TOP_ECO1_TB) CHECKS_BENCH="$(TOP_ECO1_BENCH)" CHECKS_ALL="$(CHECKS_ALL) top-unchanged"
 
 # ----------------------------------------------------------------------------
