@@ -23,6 +23,30 @@ rop_slice,setup_slack_ns,0.076265
 rop_slice,synth_cells,14845
 rop_slice,timed_endpoints,16159
 rop_slice,wire_length_um,104248
+rop_slice_eco1,bench_flush_latency_max,9
+rop_slice_eco1,bench_flush_latency_min,9
+rop_slice_eco1,bench_flush_latency_slice_0,9
+rop_slice_eco1,bench_flush_latency_slice_1,9
+rop_slice_eco1,bench_flush_latency_slice_2,9
+rop_slice_eco1,bench_flush_latency_slice_3,9
+rop_slice_eco1,bench_flush_latency_slice_4,9
+rop_slice_eco1,bench_flush_latency_slice_5,9
+rop_slice_eco1,bench_flush_latency_slice_6,9
+rop_slice_eco1,bench_flush_latency_slice_7,9
+rop_slice_eco1,bench_pixels_per_cycle,16
+rop_slice_eco1,cell_area_um2,3080.84
+rop_slice_eco1,core_area_um2,7692.64
+rop_slice_eco1,die_area_um2,7692.64
+rop_slice_eco1,excepted_endpoints,747
+rop_slice_eco1,exceptions,8
+rop_slice_eco1,hold_slack_ns,0.008216
+rop_slice_eco1,max_delays_ns,1.176
+rop_slice_eco1,period_ns,1.176
+rop_slice_eco1,power_mw,33.445
+rop_slice_eco1,setup_slack_ns,0.04594
+rop_slice_eco1,synth_cells,15468
+rop_slice_eco1,timed_endpoints,16801
+rop_slice_eco1,wire_length_um,116707
 rop_top,bench_flush_latency_max,9
 rop_top,bench_flush_latency_min,9
 rop_top,bench_flush_latency_slice_0,9
@@ -48,3 +72,28 @@ rop_top,setup_slack_ns,0.088268
 rop_top,synth_cells,23855
 rop_top,timed_endpoints,47098
 rop_top,wire_length_um,547766
+rop_top_eco1,bench_flush_latency_max,9
+rop_top_eco1,bench_flush_latency_min,9
+rop_top_eco1,bench_flush_latency_slice_0,9
+rop_top_eco1,bench_flush_latency_slice_1,9
+rop_top_eco1,bench_flush_latency_slice_2,9
+rop_top_eco1,bench_flush_latency_slice_3,9
+rop_top_eco1,bench_flush_latency_slice_4,9
+rop_top_eco1,bench_flush_latency_slice_5,9
+rop_top_eco1,bench_flush_latency_slice_6,9
+rop_top_eco1,bench_flush_latency_slice_7,9
+rop_top_eco1,bench_pixels_per_cycle,16
+rop_top_eco1,cell_area_um2,7269.4
+rop_top_eco1,core_area_um2,95843.1
+rop_top_eco1,die_area_um2,95843.1
+rop_top_eco1,excepted_endpoints,162
+rop_top_eco1,exceptions,17
+rop_top_eco1,flush_latency_spread,0
+rop_top_eco1,hold_slack_ns,0.007311
+rop_top_eco1,max_delays_ns,11.176
+rop_top_eco1,period_ns,1.176
+rop_top_eco1,power_mw,276.615
+rop_top_eco1,setup_slack_ns,0.088268
+rop_top_eco1,synth_cells,23855
+rop_top_eco1,timed_endpoints,47098
+rop_top_eco1,wire_length_um,547766
