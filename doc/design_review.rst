@@ -9,9 +9,8 @@ Damghan ROP design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and each finding below comes with the case that
-fails. Findings D1 to D10 come from that review, R1 to R5 from the review of
+The plan was reviewed before design work from the requirements and the plan
+alone, and each finding below comes with the case that fails. Findings D1 to D10 come from that review, R1 to R5 from the review of
 the interface specification against the plan, and M1 and M2 from the
 protocol models (specification, section 6). The findings of the release 1.2
 review, E1 to E3, are in section 4. A cover marked run has been seen
@@ -230,10 +229,9 @@ below.
 =============
 
 Release 1.2 adds the constant blend factors to the slice by a functional ECO
-(specification, section 7). The change was reviewed in the same way, by a
-reviewer who had no part in its plan and read the requirements, the plan of
-the change and the built design of release 1.1. Every functional case that
-was worked through held, among them a commit at a tile boundary with quads in
+(specification, section 7). The change was reviewed in the same way, from
+the requirements, the plan of the change and the built design of release
+1.1. Every functional case that was worked through held, among them a commit at a tile boundary with quads in
 flight, so the findings concern how the change is built. They are listed
 below, with covers marked as in section 1. The constant runs are those that
 the release 1.2 patch adds to both testbenches.

@@ -481,4 +481,11 @@ Release 1.2 also adds one clock gate, the four constant values at each of the
 ring node. Every new flop is a scan flop and joins a chain of its own clock
 domain when the ECO restitches the chains. The cells that the ECO adds and
 removes are counted in its run record against the release 1.2 patch's own
-synthesis.
+synthesis. In run S15 the patch synthesized alone to 768 cells, 160
+of them flops and one a clock gate, and the ECO added 1,053 cells to the
+routed slice (the patch's cells, a clock buffer behind the new gate, and
+284 repair buffers) and removed, resized and moved none. The patched RTL,
+synthesized flat with the operators of release 1.1, takes 15,468 cells
+against 14,845 for release 1.1's RTL in the same flow (sign-off size of
+rop_slice_eco1 and rop_slice). The clean release run (S17) repeated these
+figures.
