@@ -62,7 +62,14 @@ root Makefile includes.
 
 ``make checks`` runs all of them and lists those that failed, and
 ``make checks-selftest`` runs each on a bad input that it must fail on
-(section 4). Neither target builds a layout. Each reads what the flows have
+(section 4). ``make checks-eco1`` runs the same checks on release 1.2: the
+ECO'd slice, the top that holds it, their flat timing and sign-off
+reports, and the simulations on the patched sources. It adds
+checks-top-unchanged, which requires release 1.2's top DEF, netlist and
+parasitics to equal release 1.1's byte for byte, because sign-off's
+[frozen] check refuses a start that equals the final layout;
+``make checks-top-unchanged-selftest`` shows it failing on a netlist that
+lost its last line. Neither target builds a layout. Each reads what the flows have
 left under build/, so the flows must have run first.
 
 2 Simulation checks
@@ -278,49 +285,48 @@ wrong, the first of them unknown.
 5 Results
 =========
 
-The figures below come from one run of ``make checks`` on the routed slice
-(final stage, 3,618 scan flops) and the routed top (final stage) in the
-build tree, with seed 1.
+The figures below come from the clean release run of commit 6ab771c
+(``make signoff`` from an empty build folder, runs S16, T19, S17 and T20):
+``make checks`` on release 1.1 and ``make checks-eco1`` on release 1.2,
+with seed 1. The figures of release 1.2 were also given by the same checks
+on the build of runs S15 and T18, where the IR drop check failed until the
+ECO'd slice's sign-off run existed.
 
-+-----------------------+-----------------------------------------------------+---------+
-| Check                 | Figure                                              | Result  |
-+=======================+=====================================================+=========+
-| Four-state simulation | 2,633 clk and 297 ring_clk cycles checked, 384      | pass    |
-|                       | lines, no unknown                                   |         |
-+-----------------------+-----------------------------------------------------+---------+
-| Scan shift, slice     | chains of 905, 905, 904 and 904 flops, 3,618 flops  | pass    |
-|                       | at their recorded position                          |         |
-+-----------------------+-----------------------------------------------------+---------+
-| Scan shift, top       | 32 slice chains as above, spine chains of 1,452     | pass    |
-|                       | (six), 1,448 and 188 flops, 28,944 slice flops at   |         |
-|                       | their recorded position                             |         |
-+-----------------------+-----------------------------------------------------+---------+
-| Slice utilization     | 55.8% of 98.928 x 77.760 um                         | pass    |
-+-----------------------+-----------------------------------------------------+---------+
-| Vt mix                | slice 0.0%, top 4.0% SLVT                           | pass    |
-+-----------------------+-----------------------------------------------------+---------+
-| Channels              | six channels of 8.64 um, spine 40.01 um             | pass    |
-+-----------------------+-----------------------------------------------------+---------+
-| Port register clock   | slice 10.2 ps over 356 registers (insertion 156.4   | pass    |
-|                       | ps), top 35.1 ps over 790 (530.8 ps), slice to      |         |
-|                       | spine 37.7 ps at u_slice_2                          |         |
-+-----------------------+-----------------------------------------------------+---------+
-| Flush latency         | 9 cycles in every slice                             | pass    |
-+-----------------------+-----------------------------------------------------+---------+
-| Static IR drop        | no figure of either level                           | fail    |
-+-----------------------+-----------------------------------------------------+---------+
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Check                 | Release 1.1                         | Release 1.2                         | Result  |
++=======================+=====================================+=====================================+=========+
+| Four-state simulation | 2,633 clk and 297 ring_clk cycles,  | 2,707 clk and 306 ring_clk cycles,  | pass    |
+|                       | 384 lines, no unknown               | 384 lines, no unknown               |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Scan shift, slice     | 4 chains, 3,618 flops at their      | 4 chains, 3,778 flops at their      | pass    |
+|                       | recorded position                   | recorded position                   |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Scan shift, top       | 40 chains, 28,944 slice flops at    | 40 chains, 30,224 slice flops at    | pass    |
+|                       | their recorded position             | their recorded position             |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Slice utilization     | 56.7% of 98.928 x 77.760 um         | 58.4% after the ECO, same core,     | pass    |
+|                       |                                     | +3.1% of used area (bound 5%)       |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Vt mix                | slice 0.0%, top 4.5% SLVT           | slice 0.0%, top 4.5% SLVT           | pass    |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Channels              | six channels of 8.64 um             | six channels of 8.64 um             | pass    |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Port register clock   | slice 11.4 ps, top 22.0 ps, slice   | slice 11.4 ps, top 22.0 ps, slice   | pass    |
+|                       | to spine 53.0 ps at u_slice_0       | to spine 54.9 ps at u_slice_0       |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Flush latency         | 9 cycles in every slice             | 9 cycles in every slice             | pass    |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Static IR drop        | VDD 2.36%, VSS 2.41%                | VDD 2.37%, VSS 2.42%                | pass    |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Slice port budgets    | 48 rows, 8 of 8 contexts            | 48 rows, 8 of 8 contexts            | pass    |
++-----------------------+-------------------------------------+-------------------------------------+---------+
+| Top unchanged         | \-                                  | DEF, netlist and SPEF equal to      | pass    |
+|                       |                                     | release 1.1's                       |         |
++-----------------------+-------------------------------------+-------------------------------------+---------+
 
-The IR drop check fails because no sign-off layout run of either level had
-written ir_drop_pct at the time of the run. An earlier sign-off layout run
-of the slice, on the routed slice before its last rebuild, gave 0.412% on
-VDD and 0.611% on VSS, and the VSS figure is above the slice's 0.5% share,
-which the sign-off command reports at its own level. No sign-off layout run
-of rop_top has given a figure yet.
-
-The top in this run was routed against the slice abstract of the earlier
-slice build, while the slice netlist, DEF and database came from its last
-build. Both scan checks and the port register check were run on that
-pairing.
+The utilization of release 1.2 lies outside the window that the check
+applies at RTL freeze (section 3.1), and is listed among the known
+weaknesses in the README.
 
 6 Flat timing
 =============

@@ -19,7 +19,10 @@ slice routes on M1 to M6 and is a block to the top. The top routes signals
 on M2 to M7 and carries its supply mesh on M8 and M9, whose M9 straps are its
 supply pins.
 
-The views that are handed off are those of release 1.1, built by runs S11
+Release 1.2 (commit 6ab771c) adds the constant blend factors by a
+functional ECO on the slice and hands off new slice views with the top of
+release 1.1; section 11 says which views change and gives its figures.
+Sections 1 to 10 describe release 1.1, whose views are built by runs S11
 and T16 of the runs table (commit 14c9154). The whole sign-off run that made
 them gave SIGNOFF PASS at both levels, and flat timing and every one of the
 project's own checks passed, so the design is signed off. Release 1.1
@@ -727,3 +730,164 @@ The limits below are known at hand-off.
 | DRC coverage of the top          | Sign-off DRC judged 195 of the top's 975 windows, as  |
 |                                  | the command draws them.                               |
 +----------------------------------+-------------------------------------------------------+
+
+11 Release 1.2
+==============
+
+Release 1.2 adds the constant blend factors, codes 11 to 14, and the slice
+register BLEND_CONSTANT at ring address 0x0C (interface specification,
+sections 6.3, 8.2 and 9). The change is made by a functional ECO on the
+routed slice of release 1.1 (specification, section 7). The slice's pins,
+outline, supply straps and abstract stay as they were, and the top's
+database is not rebuilt: its DEF, netlist and parasitics are those of
+release 1.1, which checks-top-unchanged compares byte for byte. The
+figures of this section come from runs S17 and T20 of the runs table
+(commit 6ab771c), the clean release run of both releases, unless another
+run is named.
+
+11.1 Views
+----------
+
+``make handoff-eco1`` collects the views of release 1.2 in
+build/handoff_eco1/ under the names of section 1.1, with a manifest of its
+own, and ``make handoff`` still collects those of release 1.1 in
+build/handoff/. The table below says which views an integrator of release
+1.1 must take again.
+
++-------------------------------+-----------+------------------------------------------------+
+| View                          | Changed   | Change                                         |
++===============================+===========+================================================+
+| rop_slice.gds, rop_slice.def  | yes       | 1,053 cells added inside the slice, none       |
+|                               |           | removed, resized or moved; 1,784 nets          |
+|                               |           | rerouted; the fill taken out and put back      |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice.v, rop_slice.spef   | yes       | the ECO'd netlist, proved equal to the patched |
+|                               |           | RTL, and its extracted parasitics              |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_SS.lib,             | yes       | written from the ECO'd slice in the same way,  |
+| rop_slice_TT.lib,             |           | one corner to a session; same pins and arcs,   |
+| rop_slice_FF.lib              |           | new delays                                     |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_clock_insertion.txt | yes       | table of section 11.3                          |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_scan_chains.txt,    | yes       | 160 flops more: chains of 937, 905, 982 and    |
+| rop_slice.scandef             |           | 954 flops (section 11.2)                       |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top.gds                   | yes       | the ECO'd slice's layout merged into the       |
+|                               |           | unchanged top                                  |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top_scan_chains.txt,      | yes       | the slice chain elements take the new lengths; |
+| rop_top.scandef               |           | the spine's chains are unchanged               |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice.lef                 | no        | equal byte for byte to release 1.1's           |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top.def, rop_top.v,       | no        | equal byte for byte to release 1.1's           |
+| rop_top.spef                  |           |                                                |
++-------------------------------+-----------+------------------------------------------------+
+| SDC files of both levels      | no        | the same files                                 |
++-------------------------------+-----------+------------------------------------------------+
+
+A chip that holds release 1.1's top takes the slice views and the top's
+GDS and chain views again. Its own timing of the top with the new slice
+views is the flat and sign-off timing of section 11.4. Software sees the
+new factor codes and the new register. Release 1.1 gives the factor 0 for
+codes 11 to 14 and reads 0 at 0x0C, so a driver that programs neither
+sees no change.
+
+11.2 Scan chains
+----------------
+
+The ECO's 160 flops are scan flops in the chains of their clock domain,
+each stitched ahead of the nearest flop of its domain: the 32 ring_clk
+flops of the shadow constant in chain 0 of the slice, with the other
+ring_clk flops ahead of its lock-up latch, and the 128 clk flops in chains
+2 and 3. Every chain keeps the parity of its length and so the inversion
+of its output (section 5). The block then holds 30,224 scan flops, and
+the longest chain is still a spine chain of 1,452.
+
++-----------------+--------------------+--------------------+
+| Slice chain     | Release 1.1 flops  | Release 1.2 flops  |
++=================+====================+====================+
+| 4s              | 905 (425 ring_clk, | 937 (457 ring_clk, |
+|                 | 480 clk)           | 480 clk)           |
++-----------------+--------------------+--------------------+
+| 4s + 1          | 905                | 905                |
++-----------------+--------------------+--------------------+
+| 4s + 2          | 904                | 982                |
++-----------------+--------------------+--------------------+
+| 4s + 3          | 904                | 954                |
++-----------------+--------------------+--------------------+
+
+checks-scan-slice and checks-scan-top shifted a pattern through every chain
+of the ECO'd slice and of the top that holds it, with every flop at its
+recorded chain and position.
+
+11.3 Clock insertion
+--------------------
+
+The ECO adds one clock gate and one clock buffer behind it on ring_clk, and
+its clk flops hang on existing leaf nets of the tree, which is otherwise
+kept as placed. The figures below are those of rop_slice_clock_insertion.txt
+of release 1.2, with release 1.1's (section 1.1) for comparison, in ps.
+
++--------+----------+--------------+--------------+--------------+--------------+
+| Corner | Pin      | Max path,    | Max path,    | Mean arrival,| Mean arrival,|
+|        |          | 1.1          | 1.2          | 1.1          | 1.2          |
++========+==========+==============+==============+==============+==============+
+| SS     | clk      | 159.4        | 160.7        | 133.5        | 135.1        |
++--------+----------+--------------+--------------+--------------+--------------+
+| SS     | ring_clk | 113.9        | 116.1        | 103.4        | 104.6        |
++--------+----------+--------------+--------------+--------------+--------------+
+| TT     | clk      | 119.0        | 120.0        | 99.5         | 100.6        |
++--------+----------+--------------+--------------+--------------+--------------+
+| TT     | ring_clk | 83.5         | 84.7         | 75.8         | 76.7         |
++--------+----------+--------------+--------------+--------------+--------------+
+| FF     | clk      | 96.7         | 97.8         | 80.6         | 81.4         |
++--------+----------+--------------+--------------+--------------+--------------+
+| FF     | ring_clk | 66.9         | 67.8         | 60.6         | 61.3         |
++--------+----------+--------------+--------------+--------------+--------------+
+
+The top's tree is that of release 1.1, balanced to release 1.1's means,
+which now lie up to 1.6 ps later inside the slice. The port clock skew
+between the slices' port registers and the spine's row registers is
+54.9 ps against 53.0 ps in release 1.1, within the 60 ps that the spine
+edge's budgets allow (checks-port-clock).
+
+11.4 Results at hand-off
+------------------------
+
+The sign-off figures of release 1.2 are listed below, from runs S17 and
+T20, with release 1.1's of section 9 beside them. Estimates are marked as
+in section 9.
+
++---------------------------------------+---------------+---------------+------------+-----------+
+| Figure                                | Release 1.2   | Release 1.1   | Limit      | Estimate  |
++=======================================+===============+===============+============+===========+
+| rop_slice setup, func SS              | +45.9 ps      | +76.3 ps      | >= 0       | yes       |
++---------------------------------------+---------------+---------------+------------+-----------+
+| rop_slice hold, worst mode, FF        | +8.2 ps       | +8.6 ps       | >= 0       | yes       |
++---------------------------------------+---------------+---------------+------------+-----------+
+| rop_top setup, func SS                | +88.3 ps      | +88.3 ps      | >= 0       | no        |
++---------------------------------------+---------------+---------------+------------+-----------+
+| rop_top hold, worst mode, FF          | +7.3 ps       | +7.3 ps       | >= 0       | yes       |
++---------------------------------------+---------------+---------------+------------+-----------+
+| Flat setup, func SS, slices / top     | +35.3 / +70.3 | +82.2 / +73.8 | >= 0       | yes       |
+|                                       | ps            | ps            |            |           |
++---------------------------------------+---------------+---------------+------------+-----------+
+| Flat hold, FF, slices / top           | +7.9 / +8.1   | +8.6 / +8.1   | >= 0       | yes       |
+|                                       | ps            | ps            |            |           |
++---------------------------------------+---------------+---------------+------------+-----------+
+| Power at SS, workload, a slice / all  | 33.4 / 276.6  | 33.3 / 275.1  | none       | yes       |
+|                                       | mW            | mW            |            |           |
++---------------------------------------+---------------+---------------+------------+-----------+
+| Static IR drop, slice plus top, worst | 2.42%         | 2.41%         | 3%         | yes       |
+| rail                                  |               |               |            |           |
++---------------------------------------+---------------+---------------+------------+-----------+
+
+The worst setup path of the slice runs through release 1.1's factor select
+of channel 2 and the patch's OR gate into the multiplier; the top's
+sign-off slacks equal release 1.1's to the tenth of a picosecond (section
+9 gives their paths). All 48 budgeted
+port rows hold on both sides in all eight contexts and both modes (rop_slice
+port budgets, section 6). The slice's utilization is 58.4% after the ECO
+against 56.7% before, with the outline unchanged.
