@@ -161,8 +161,10 @@ with the ECO'd slice of S15.
 The worst path of the ECO'd slice runs through release 1.1's factor select
 of channel 2 and the patch's OR gate into the multiplier. The 160 new flops
 entered the chains ahead of the nearest flop of their domain: the 32 shadow
-flops in chain 0 with the other ring_clk flops, and the rest in chains 0 to
-3, which now hold 939, 906, 983 and 955 cells.
+flops in chain 0 with the other ring_clk flops (457 now), and the 128 clk
+flops in chains 2 (78) and 3 (50). The chains now hold 937, 905, 982 and
+954 flops against 905, 905, 904 and 904, so each keeps the parity of its
+length and with it the inversion of its output.
 
 The utilization of 58.4% lies above the own check's window of 52 to 58%
 around the specification's 53%, which the specification sets at RTL
@@ -181,7 +183,68 @@ them. A try that held every unchanged net of release 1.1 as it was took
 182 fewer cells but left 0.6 ps of hold at FF in the flow's extraction, and
 was not kept.
 
-5 Not checked
+5 Timing and budgets before and after
+=====================================
+
+Flat timing of the assembled design with the ECO'd slice in all eight
+contexts (make flat-timing-eco1) against release 1.1's (make flat-timing),
+both from the build of this session's runs T18 and S15, in ps:
+
++-----------------------------+-------------+-------------+
+| Figure                      | Release 1.1 | Release 1.2 |
++=============================+=============+=============+
+| Slices, setup, func SS      | +82.2       | +35.3       |
++-----------------------------+-------------+-------------+
+| Slices, hold, FF            | +8.6        | +7.9        |
++-----------------------------+-------------+-------------+
+| Top, setup, func SS         | +73.8       | +70.3       |
++-----------------------------+-------------+-------------+
+| Top, hold, FF               | +8.1        | +8.1        |
++-----------------------------+-------------+-------------+
+| Port clock skew, slices to  | 53.0        | 54.9        |
+| spine                       |             |             |
++-----------------------------+-------------+-------------+
+| Least budget room: shader   | 7.1         | 6.4         |
+| inputs, FF hold, top's side |             |             |
++-----------------------------+-------------+-------------+
+
+All 48 budgeted rows hold on both sides in all eight contexts and both
+modes. The change of each row between the two builds is Table 3 of the
+rop_slice port budgets document, section 6. The slice's side of the
+shader inputs grew by about 20 ps at SS setup and 5 ps at FF hold, from
+the hold buffers on the shader response data; the top's sides moved by 8
+ps at most, through the new timing views alone.
+
+6 Sign-off
+==========
+
+The sign-off of rop_slice_eco1 on this build (run S15, taken again in
+this session on the same layout) and of rop_top_eco1 (run T18) gave:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+          cells_added 1053, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1784
+    PASS  goals        10 of 10 items passed
+          cells_added 1053 (at most 1536), nets_rerouted 1784 (at most 3072)
+    PASS  equiv        6 of 6 items passed
+          registers 3779 of 3779 registers' next states proved equal to the synthesised netlist
+    PASS  ir           drop/VDD 0.38968 % (at most 0.5), drop/VSS 0.37222 %
+    SIGNOFF PASS rop_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  goals        14 of 14 items passed
+    FAIL  levels       rop_slice: no run of its own has judged this GDS
+    SIGNOFF FAIL rop_top_eco1 (not signed off): 29 passed; failed: levels
+
+T18 ran before the ECO'd slice's own sign-off run existed in that build, so
+its levels check failed and its power counted no slice (9.05 mW). Its power
+was recorded again by a run of the power check alone once S15's run was
+there: 276.6 mW, with each slice at the 33.45 mW of its own run. The clean
+release run of commit 6ab771c (runs S16, T19, S17 and T20) gave SIGNOFF
+PASS at all four configurations with the record check passed at each,
+flat timing and every own check of both releases, and signoff: exit 0.
+
+7 Not checked
 =============
 
 - The slice of release 1.2 was not placed again from its RTL, so no run

@@ -97,6 +97,32 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T16 | rop_top   | release 1.1, clean build          | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice port budgets, 5 |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S12 | rop_slice | ECO, repair to the flow's 10 ps   | final      | +21.5  | 0     | \-    | 0  | 0     | \-     | slice ECO, 3.1        |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S13 | rop_slice | ECO, term due 300 ps, margin 60   | sign-off   | +41.0  | 0     | \-    | 0  | 0     | \-     | slice ECO, 3.2        |
+|     |           | ps; proof failed on ch7 dst bit 2 |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S14 | rop_slice | ECO, factor bits cut at their     | sign-off   | +56.4  | 0     | +8.3  | 0  | 0     | \-     | slice ECO, 3.3        |
+|     |           | roots; equiv undecided            |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T17 | rop_top   | 1.2 top with the slice of S14     | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice ECO, 3.3        |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S15 | rop_slice | ECO, resynthesis like 1.1, margin | sign-off   | +45.9  | 0     | +8.2  | 0  | 0     | 4494   | slice ECO, 3.3        |
+|     |           | 30 ps; figures recorded           |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T18 | rop_top   | 1.2 top with the slice of S15;    | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice ECO, 6          |
+|     |           | figures recorded                  |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S16 | rop_slice | release 1.1 in the clean run of   | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | this table, 1         |
+|     |           | release 1.2                       |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T19 | rop_top   | release 1.1 in the clean run of   | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | this table, 1         |
+|     |           | release 1.2                       |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S17 | rop_slice | release 1.2 ECO, clean build      | sign-off   | +45.9  | 0     | +8.2  | 0  | 0     | 4494   | slice ECO, 6          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T20 | rop_top   | release 1.2, clean build          | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice ECO, 6          |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -115,6 +141,22 @@ ea2e12b and which gave the figures of S10 and T15 again. The areas of T6,
 T7, T13 to T16 are sign-off's cell and macro area (7296, 7417, 7438, 7438,
 7269 and 7269 um2 of cells, 61541 um2 of slices) without taps, and those of
 S10 and S11 the flow's design area with the register files.
+
+S12 to S15, T17 and T18 ran on the build of release 1.1 that make rebuilds
+from the frozen sources, whose layouts equal those of S11 and T16. The
+record slice ECO is the run record "Constant blend factors by ECO on the
+routed slice". The slacks of S12 and S13 are the ECO flow's own after
+extraction, and their hold and the areas of S12 to S14 were not kept. T17
+and T18 took the release 1.1 top unchanged with the slice views of S14 and
+S15; in both only the levels check failed, because the slice's own run of
+that layout was not in the build, and in T17 also the record check, which
+had no figures of rop_top_eco1 yet. The power of T18 counted no slice for
+the same reason, and was recorded again by a run of the power check alone
+once the slice's run was there. S16, T19, S17 and T20 are the four sign-off
+runs of one ``make signoff`` from an empty build folder in a fresh clone of
+commit 6ab771c, which rebuilt release 1.1 and then applied the ECO. The
+areas of S15 and S17 are those of the utilization check (cells, taps and
+register files), which gives 4,359 um2 for S11.
 
 2 Sizes
 =======
@@ -141,6 +183,12 @@ are registers.
 +---------------------------+-----------+-----------+-----------+-----------------------+
 | rop_slice                 | BP = 2    | 14,850    | 3,618     | slice synthesis of    |
 |                           |           |           |           | run S11               |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_slice, release 1.2    | BP = 2    | 15,468    | 3,778     | sign-off size and     |
+| RTL, flat                 |           |           |           | synthesis of S15, S17 |
++---------------------------+-----------+-----------+-----------+-----------------------+
+| rop_slice_eco1 patch      | BP = 2    | 768       | 160       | patch synthesis of    |
+| alone                     |           |           |           | runs S15 and S17      |
 +---------------------------+-----------+-----------+-----------+-----------------------+
 | rop_top without slices    | BP = 2    | 23,868    | 10,348    | top synthesis of run  |
 |                           |           |           |           | T6                    |
