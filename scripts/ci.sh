@@ -21,26 +21,39 @@ step() {
 }
 
 # The release 1.2 checks read a patched copy of the sources, made first.
-# Four lanes then run side by side on 15 threads: the function checks of the
-# slice of both releases one after the other, those of the top of each
-# release, and the flow through placement with the early sign-off runs.
+# Four lanes then run side by side, with the machine's threads shared in the
+# ratio 5:4:4:2 so that they end together: the function checks of each
+# release's top, those of the slice of both releases one after the other,
+# and the flow through placement with the early sign-off runs, whose checks
+# gain little from more threads.
 steps=(eco1_sources function_slice function_slice_eco1 function_top function_top_eco1 slice_flow top_early)
+
+threads=$(nproc)
+lane() {
+  local share=$(( threads * $1 / 15 ))
+  echo $(( share < 1 ? 1 : share ))
+}
+top_eco1_threads=$(lane 5)
+top_threads=$(lane 4)
+slice_threads=$(lane 4)
+flow_threads=$(lane 2)
+echo "ci: $threads threads, lanes of $top_eco1_threads, $top_threads, $slice_threads and $flow_threads"
 
 step eco1_sources make eco1-sources
 
+step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only lock,design,bench,coverage,mutants \
+  -j "$top_eco1_threads" --out build/signoff/ci_function_top_eco1 &
+step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants \
+  -j "$top_threads" --out build/signoff/ci_function_top &
 {
-  step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_function_slice
-  step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_function_slice_eco1
+  step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants \
+    -j "$slice_threads" --out build/signoff/ci_function_slice
+  step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only lock,design,bench,coverage,mutants \
+    -j "$slice_threads" --out build/signoff/ci_function_slice_eco1
 } &
-step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci_function_top &
-step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci_function_top_eco1 &
 {
-  step slice_flow make ci-slice THREADS=4
-  step top_early make ci-top THREADS=4
+  step slice_flow make ci-slice THREADS="$flow_threads"
+  step top_early make ci-top THREADS="$flow_threads"
 } &
 wait
 
@@ -66,5 +79,5 @@ echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
