@@ -89,17 +89,21 @@ signoff:
 	$(MAKE) --no-print-directory checks-eco1 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
+# SIGNOFF_FLAGS=--release runs each configuration against the release bars,
+# so that one make signoff from an empty build is also the release run.
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	signoff run signoff/rop_slice.toml -j $(THREADS) --out $(BUILD)/signoff/rop_slice
+	signoff run signoff/rop_slice.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_slice
 
 signoff-top:
-	signoff run signoff/rop_top.toml -j $(THREADS) --out $(BUILD)/signoff/rop_top
+	signoff run signoff/rop_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_top
 
 signoff-slice-eco1:
-	signoff run signoff/rop_slice_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/rop_slice_eco1
+	signoff run signoff/rop_slice_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_slice_eco1
 
 signoff-top-eco1:
-	signoff run signoff/rop_top_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/rop_top_eco1
+	signoff run signoff/rop_top_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_top_eco1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
