@@ -297,6 +297,9 @@ covers.
 |                            | and commits in mid-traffic                 |          |
 +----------------------------+--------------------------------------------+----------+
 
+A thirteenth run, +test=saturate_window, tries the compare inside
+SRC_ALPHA_SATURATE and is described in section 10.9.
+
 The workload prints the figures below. A design without bubbles blends one
 tile of 3 layers in 192 cycles, so the window from the first line of tile 4
 to the first line of tile 12 reads exactly 16 pixels a cycle.
@@ -346,6 +349,9 @@ The plusargs are listed below.
 | +period_ns=P     | 1.176     | clk period in ns                         |
 +------------------+-----------+------------------------------------------+
 | +timeout_us=T    | 200       | simulated time after which the run fails |
++------------------+-----------+------------------------------------------+
+| +then=NAME       | none      | a second run in the same simulation      |
+|                  |           | (section 10.3)                           |
 +------------------+-----------+------------------------------------------+
 
 6 Results
@@ -1015,13 +1021,18 @@ each run. The runs of the design files of release 1.2 are listed below.
 +------------------------------------------+---------------------------------+
 | +test=constant_factors,                  | none, new in release 1.2        |
 | +test=constant_register,                 |                                 |
-| +test=constant_refused,                  |                                 |
-| +test=constant_boundary                  |                                 |
+| +test=constant_refused                   |                                 |
++------------------------------------------+---------------------------------+
+| +test=constant_boundary                  | saturate_window (section 10.9)  |
+| +then=saturate_window                    |                                 |
 +------------------------------------------+---------------------------------+
 
 Every run still starts alone with +test=NAME. The design files of release
-1.1 keep their twelve runs. rop_slice_tb had eight runs in the slice's
-configuration, and the four new runs bring it to twelve.
+1.1 keep their twelve runs, and the eleventh is now +test=ring_reset_commit
++then=saturate_window (section 10.9). rop_slice_tb had eight runs in the
+slice's configuration, and the four new runs bring it to twelve, the last of
+them +test=constant_boundary +then=saturate_window. The slice's
+configuration of release 1.1 runs +test=saturate_window as its ninth run.
 
 10.4 Results on the release 1.2 RTL
 -----------------------------------
@@ -1137,7 +1148,7 @@ final testbenches, and the new runs named below failed on it.
 +-------+-------+------------------------------------------------+---------------------------------------+
 | top   | 98    | constant_hit inverted in slice 1               | all four                              |
 +-------+-------+------------------------------------------------+---------------------------------------+
-| top   | 2     | bit 3 of 255 - D.a stuck at 1 in the compare   | none, see below                       |
+| top   | 2     | bit 3 of 255 - D.a stuck at 1 in the compare   | saturate_window (section 10.9)        |
 |       |       | of the saturate of slice 3, G of pixel 0       |                                       |
 +-------+-------+------------------------------------------------+---------------------------------------+
 
@@ -1149,14 +1160,14 @@ The survivors are the following.
 * Top 16 inverts the clock at the wclk pin of u_slice_7.u_dispatch_ram,
   the fault of release 1.1's survivor 15 (section 7.1), which zero-delay
   simulation cannot show.
-* Top 2 lies in SRC_ALPHA_SATURATE (code 10), whose select of release 1.1
-  moved into the new factor select module unchanged. The mutant changes
-  only the compare of min(S.a, 255 - D.a), so the factor differs only
-  where D.a has bit 3 set and S.a lies less than 8 above 255 - D.a, and
-  then by at most 7, in one channel of one slice. A trial round of three
-  tiles in which every state had this factor as destination color factor
-  and ZERO as source factor did not catch it either, so no run was added
-  for it.
+
+Top 2 survived the check. It lies in SRC_ALPHA_SATURATE (code 10), whose
+select of release 1.1 moved into the new factor select module unchanged. The
+mutant changes only the compare of min(S.a, 255 - D.a), so the factor
+differs only where D.a has bit 3 set and S.a lies less than 8 above
+255 - D.a, and then by at most 7, in one channel of one slice. The run
++test=saturate_window was added for it (section 10.9) and catches it in the
+check's own mutated design. The check itself was not run again.
 
 10.7 Faults
 -----------
@@ -1212,5 +1223,132 @@ bcc80402010", a write for a later node that the slice took.
   itself.
 * rop_top_tb judges the configuration of whole tiles, and rop_slice_tb
   judges each quad against the copy marker's place in its stream.
-* Survivor 2 of the top (section 10.6) is left without a test.
-* The time of CI with the release 1.2 lanes was not measured here.
+* CI shares the machine's threads among four lanes in the ratio 5:4:4:2.
+  It took 993 s on 15 threads on a clean clone of commit a4d4fdb, before
+  +test=saturate_window was added, against 1270 s with fixed thread counts.
+
+10.9 Saturate window
+--------------------
+
+SRC_ALPHA_SATURATE (code 10) gives min(S.a, 255 - D.a) on color, and its
+select is the same in both releases. A bit of either compare operand that is
+stuck changes the factor only where S.a lies within 2^k of X = 255 - D.a, so
+random shading rarely shows it. +test=saturate_window therefore exists in
+both testbenches in tb/, and so in both releases. It puts S.a at X, X - 1,
+X + 1 and at X - (2^k - 1) and X + (2^k - 1) for k = 2 to 7, clipped to 0
+and 255. X takes the values 2^k, which set one bit, and 255 - 2^k, which
+clear one bit, for k = 0 to 7, in the order 1, 2, 4 to 128, then 254, 253,
+251 to 127.
+
+The run has four rounds, each with four values of X. A round commits the
+configuration below and then blends four tiles (rop_top_tb) or four slots
+(rop_slice_tb), one with each clear register, which are flushed and checked
+before the next round.
+
++-----------------+-----------------------------------------------------------+
+| Register        | Value                                                     |
++=================+===========================================================+
+| BLEND 0 to 3    | source color factor SRC_ALPHA_SATURATE, destination ZERO, |
+|                 | ADD or SUBTRACT                                           |
++-----------------+-----------------------------------------------------------+
+| BLEND 4 to 7    | source ZERO, destination color factor SRC_ALPHA_SATURATE, |
+|                 | ADD or REVERSE_SUBTRACT                                   |
++-----------------+-----------------------------------------------------------+
+| alpha factors   | source ZERO, destination ONE or SRC_ALPHA_SATURATE, ADD,  |
+|                 | which both give D.a                                       |
++-----------------+-----------------------------------------------------------+
+| CLEAR 0 to 3    | alpha 255 - X for the four values of X of the round in    |
+|                 | turn, and 255 in R, G and B                               |
++-----------------+-----------------------------------------------------------+
+
+S comes from the shading function of the model, so the stimulus tries tags
+and blend indices, from a drawn tag, until the shaded pixel meets a wanted
+S.a. Each quad covers one pixel, and no pixel of a tile is written twice, so
+D is always the clear value. A destination factor f then gives
+m(255, f) = f in R, G and B. A source factor shows directly only where S.c is
+255, so each wanted S.a is met once in each color channel with S.c = 255.
+Pixels 0 and 2 of a quad blend in product lane 0 and pixels 1 and 3 in lane
+1, and every wanted S.a is met in both lanes, as a source and as a
+destination factor. rop_top_tb sends the same targets to every slice.
+
+In the design files of both releases the run follows another in the same
+simulation, by the plusarg then, because the sign-off command takes twelve
+runs of a bench at most. It follows +test=ring_reset_commit in release 1.1
+and +test=constant_boundary in release 1.2. The plusarg then, which was
+part of the testbench patch of rop_top_tb, is therefore now in the
+testbench of release 1.1, and rop_slice_tb takes it in the same way. A run
+that leaves l2_ready with drops cannot come first, because the latency
+registers keep their largest value into the second run. Behind +test=random
++seed=2 the latency check reported "slice 0 flush latency last 9 max 33,
+expected 9". The slice's configuration of release 1.1 runs
++test=saturate_window of rop_slice_tb alone as its ninth run, and that of
+release 1.2 joins it to +test=constant_boundary, its twelfth.
+
+The run passed in a Verilator build like that of section 5 on the RTL of
+both releases. The table gives what it carried and its CPU time.
+
++-----------------------+---------+------------------------------------------+--------+
+| Testbench             | Release | Carried                                  | CPU s  |
++=======================+=========+==========================================+========+
+| rop_top_tb            | 1.1     | 16 tiles, 1024 lines, 12067 requests     | 1.38   |
++-----------------------+---------+------------------------------------------+--------+
+| rop_top_tb            | 1.2     | 16 tiles, 1024 lines, 12069 requests     | 1.62   |
++-----------------------+---------+------------------------------------------+--------+
+| rop_slice_tb          | 1.1     | 16 slots, 1494 requests, 512 flush reads | 0.11   |
++-----------------------+---------+------------------------------------------+--------+
+| rop_slice_tb          | 1.2     | 16 slots, 1510 requests, 512 flush reads | 0.14   |
++-----------------------+---------+------------------------------------------+--------+
+
+Joined as in the design files, +test=ring_reset_commit
++then=saturate_window took 2.99 s and +test=constant_boundary
++then=saturate_window 2.75 s, and both passed. The bench checks of rop_top
+and rop_slice (signoff run CONFIG --only lock,design,bench -j 4) passed all
+twelve runs with the joined run, which took 2.50 and 1.77 s of the 9.3 and
+8.1 s that their runs took in all. The bench checks of rop_slice_eco1 and
+rop_top_eco1 passed all twelve runs as well, with +test=constant_boundary
++then=saturate_window in 1.9 s. With rop_slice_tb's runs in the slice's
+configurations, coverage stayed at 100% of lines and branches at both
+releases, and the slice's mutation check left the survivors 25 and 101 of
+section 7.2 at both releases.
+
+Mutant 2 of rop_top_eco1 (section 10.6) was tried in the check's own
+mutated design, built again with the testbench of release 1.2. With
++signoff_mutant=2 the run failed with the first report below, a G channel
+of 0x08 where SRC_ALPHA_SATURATE gives 0x01. With +signoff_mutant=150,
+which selects no mutant, it passed (1.96 s). The joined run of the design
+file failed in the same way on tile 6. The mutated design of rop_top
+(release 1.1) has no mutant in the saturate logic, and the run passed in it
+without a mutant.
+
+.. code-block:: text
+
+   BENCH FAIL at 2292612: tile 0 (392, 667) line 3 quad 1 pixel 0: expected fe010101, got fe010801 (configuration 1 of 1 to 1)
+
+Faults of the same kind were then put one at a time into copies of the RTL
+of both releases outside the project, each in one factor select of one
+channel, and rop_slice_tb was simulated with all its runs. The table gives
+the runs that failed and the pixel of the first report of
++test=saturate_window. A fault names the pixel of the blend beat, and a
+report the pixel of the quad, so pixel 0 of the beat is pixel 0 or 2 of the
+quad. On the unchanged RTL every run passed.
+
++-----------------------------------+---------------------------+------------------------------+
+| Fault                             | Runs that failed          | First report, 1.1 and 1.2    |
++===================================+===========================+==============================+
+| bit 3 of 255 - D.a stuck at 1 in  | saturate_window           | G of pixel 2 reads 0x08, and |
+| the compare, destination factor,  |                           | G of pixel 0 0x04, where     |
+| G of pixel 0 (mutant 2)           |                           | 0x01 is due                  |
++-----------------------------------+---------------------------+------------------------------+
+| the same in G of pixel 1          | saturate_window           | G of pixel 3 reads 0x08 and  |
+|                                   |                           | 0x02 where 0x01 is due       |
++-----------------------------------+---------------------------+------------------------------+
+| the same in the source factor, B  | saturate_window, and      | B of pixel 0 reads 0x05 and  |
+| of pixel 0                        | random +seed=4 (1.1) or   | 0x02 where 0x01 is due       |
+|                                   | reset_ring (1.2)          |                              |
++-----------------------------------+---------------------------+------------------------------+
+| bit 6 of 255 - D.a stuck at 0,    | saturate_window           | R of pixel 3 reads 0x40      |
+| destination factor, R of pixel 1  |                           | where 0x00 is due            |
++-----------------------------------+---------------------------+------------------------------+
+| bit 0 of S.a stuck at 1, source   | saturate_window           | B of pixel 3 reads 0x01      |
+| factor, B of pixel 1              |                           | where 0x00 is due            |
++-----------------------------------+---------------------------+------------------------------+

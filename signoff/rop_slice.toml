@@ -127,6 +127,7 @@ plusargs  = [
   "+test=random +seed=3",
   "+test=random +seed=4",
   "+test=random +seed=5",
+  "+test=saturate_window",
 ]
 
 # scan

@@ -131,7 +131,7 @@ plusargs  = [
   "+test=constant_factors",
   "+test=constant_register",
   "+test=constant_refused",
-  "+test=constant_boundary",
+  "+test=constant_boundary +then=saturate_window",
 ]
 
 # scan
