@@ -326,7 +326,7 @@ ECO'd slice's sign-off run existed.
 
 The utilization of release 1.2 lies outside the window that the check
 applies at RTL freeze (section 3.1), and is listed among the known
-weaknesses in the README.
+weaknesses in the release notes (section 6).
 
 6 Flat timing
 =============

@@ -38,3 +38,6 @@ specification is binding for ports, records, registers and ordering rules.
 +---------------------+-------------------------------------------+----------------------------------------+
 | design_review.rst   | Damghan ROP design review                 | findings, fixes and covers             |
 +---------------------+-------------------------------------------+----------------------------------------+
+| release_notes.rst   | Damghan ROP release notes                 | releases, changes, own check results,  |
+|                     |                                           | known weaknesses                       |
++---------------------+-------------------------------------------+----------------------------------------+

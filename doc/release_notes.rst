@@ -1,0 +1,214 @@
+..  ---------------------------------------------------------------------------
+..  release_notes.rst : releases, changes, own check results, weaknesses
+..  ---------------------------------------------------------------------------
+
+=============================
+Damghan ROP release notes
+=============================
+
+1 Releases
+==========
+
+Each release is signed off by one ``make signoff`` from an empty build
+folder in a fresh clone of its commit. The releases are listed below with
+the sign-off runs of that clean build (runs table, section 1).
+
++---------+---------+----------------+-------------------------------------------------------+
+| Release | Commit  | Runs           | Contents                                              |
++=========+=========+================+=======================================================+
+| 1.0     | b6f171b | S9, T14        | both levels signed off, release runs passed           |
++---------+---------+----------------+-------------------------------------------------------+
+| 1.1     | 14c9154 | S11, T16       | same RTL (752f287), outlines, pins and grid; slice    |
+|         |         |                | port budgets met in every placed context, SYMMETRY in |
+|         |         |                | the slice LEF, routed DEFs, scan chains and clock     |
+|         |         |                | insertion in the hand-off                             |
++---------+---------+----------------+-------------------------------------------------------+
+| 1.2     | 6ab771c | S17, T20       | constant blend factors (codes 11 to 14) and           |
+|         |         |                | BLEND_CONSTANT at 0x0C by a functional ECO on the     |
+|         |         |                | routed slice of 1.1, the top of 1.1 unchanged         |
++---------+---------+----------------+-------------------------------------------------------+
+| 1.2.1   | ab0ba83 | pending        | the layouts of 1.2, with the run saturate_window in   |
+|         |         |                | both testbenches of both releases                     |
++---------+---------+----------------+-------------------------------------------------------+
+
+2 Release 1.1
+=============
+
+Release 1.1 keeps the RTL, outlines, pins and supply grid of release 1.0 and
+changes the following.
+
+* Flat timing splits each slice port path at the arrival on the slice's
+  clock pin, as the slice's own sign-off counts, with inputs and outputs in
+  rows of their own. The old split had put the top's clock-tree difference
+  at that pin on the slice's side, so the slice's side read negative at FF
+  hold while its sign-off passed (rop_slice port budgets, section 3.1).
+* Every slice port group has a maximum and a minimum outside delay, derived
+  from the top's side in the eight contexts with one repair buffer of
+  margin. Shader inputs have 640 ps (was 500) down to -30 ps, shader
+  outputs 750 ps and flush outputs 690 ps. The dispatch, flush, done and
+  shader ports have negative minima, which the slice now holds itself. The
+  scan ports carry no data in mode func, and their paths within clk are
+  false there.
+* The slice was rebuilt against these budgets (synthesis reads them, 14,845
+  cells against 14,733), and the top on the new views. The top no longer
+  puts a hold buffer on any sh_req_ready, holds 7,012 hold buffers against
+  8,148, and its setup margin on l2_ready rose from +52.6 to +88.3 ps.
+* The slice LEF states SYMMETRY Y, since the east slices are placed MY.
+* ``make handoff`` also hands off the routed DEFs of both levels, the scan
+  chains of both levels as chain lists and SCANDEF, and the slice's clock
+  insertion by corner, each required by the manifest.
+* ``make checks-port-budgets`` holds both sides of every budget in all eight
+  contexts.
+
+3 Release 1.2
+=============
+
+Release 1.2 adds constant blend factors to release 1.1 by a functional ECO
+on the routed slice. The changes are the following.
+
+* Factor codes 11 to 14 (CONSTANT_COLOR, ONE_MINUS_CONSTANT_COLOR,
+  CONSTANT_ALPHA, ONE_MINUS_CONSTANT_ALPHA) and the slice register
+  BLEND_CONSTANT at 0x0C, a shadow register with an active copy that a quad
+  uses at its retire, like its blend state (interface specification,
+  sections 6.3, 8.2 and 9). Release 1.1 gives the factor 0 for codes 11 to
+  14 and reads 0 at 0x0C.
+* rtl/ and tb/ stay as released. eco/ holds the RTL patch and the test
+  patch (reference model, ring driver, both benches), and make applies them
+  to a copy in build/eco1/src. Four new runs in each bench
+  (constant_factors, constant_register, constant_refused,
+  constant_boundary) were each seen to fail on the RTL of 1.1
+  (``make eco1-tests-on-1.1``).
+* The ECO stage (``make slice-eco1``, flow/slice_eco/) starts from the
+  routed slice of 1.1 that make rebuilds. The patch is cut at the
+  multiplier operands, the ring output data and the outputs of the
+  registers it reads, synthesized alone (768 cells, 160 scan flops, one
+  clock gate), placed with every start cell locked, restitched into the
+  chains of its clock domain, repaired in both modes at SS and FF, routed
+  incrementally and filled last. It added 1,053 cells, removed, resized or
+  moved none, and rerouted 1,784 nets (ECO run record). The routed slice is
+  proved equal to the resynthesized patched RTL.
+* The top of 1.2 is the routed top of 1.1 with the ECO'd slice's views and
+  GDS. Its DEF, netlist and parasitics equal those of 1.1
+  (checks-top-unchanged).
+* The sign-off configurations rop_slice_eco1 and rop_top_eco1 have
+  [frozen] tables against the databases of 1.1 and the ECO's goals.
+* ``make handoff-eco1`` hands off the 1.2 views to build/handoff_eco1. Only
+  the slice's views change, with the top's GDS, which merges the slice's,
+  and its chain list, whose slice chains grew (integration notes, section
+  11).
+
+4 Release 1.2.1
+===============
+
+Release 1.2.1 has the layouts of release 1.2 and completes the testbenches
+before they are frozen.
+
+* Both testbenches gain the run saturate_window (verification document,
+  section 10.9), which sets a known destination alpha in every pixel of a
+  tile and blends at the edges of the window of SRC_ALPHA_SATURATE. It is
+  part of the bench of all four sign-off configurations, and the test patch
+  of release 1.2 was carried onto it unchanged in content.
+* ``make signoff SIGNOFF_FLAGS=--release`` runs each configuration against
+  the release bars, so that one clean build is both the sign-off run and
+  the release run.
+* CI shares the machine's threads among its four lanes by their weight.
+
+5 Own check results
+===================
+
+``make checks`` runs the own checks of release 1.1 and ``make checks-eco1``
+those of release 1.2. ``make checks-selftest`` shows each of them failing on
+a bad input, and ``make flat-timing-selftest`` does the same for flat
+timing (own checks, section 3). The figures below come from the clean run of
+commit 6ab771c (runs S16, T19, S17 and T20).
+
++----------------------+-------------------------------+----------------------+----------------------+
+| Check                | Target                        | Release 1.1          | Release 1.2          |
++======================+===============================+======================+======================+
+| checks-fourstate     | no unknown control output     | 0 unknown events     | 0 unknown events     |
+|                      | after reset                   |                      |                      |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-scan-slice,   | a pattern through every chain | 4 and 40 chains pass | 4 and 40 chains pass |
+| checks-scan-top      |                               |                      |                      |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-utilization   | 53% (52 to 58%) at RTL        | 56.7%                | 58.4%, +3.1%         |
+|                      | freeze, an ECO keeps the core |                      |                      |
+|                      | and adds at most 5%           |                      |                      |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-vt-mix        | SLVT at most 32%              | 0.0% and 4.5%        | 0.0% and 4.5%        |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-channels      | at most 10 um                 | 8.64 um              | 8.64 um              |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-port-clock    | skew at most 60 ps            | 53.0 ps worst        | 54.9 ps worst        |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-flush-latency | equal, at most 10             | 9 in all eight       | 9 in all eight       |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-ir-drop       | 3% a rail                     | 2.41% worst          | 2.42% worst          |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-port-budgets  | both sides within every slice | 48 rows, 8 of 8 each | 48 rows, 8 of 8 each |
+|                      | port budget, 8 contexts       |                      |                      |
++----------------------+-------------------------------+----------------------+----------------------+
+| checks-top-unchanged | 1.2's top DEF, netlist and    | \-                   | equal                |
+|                      | SPEF equal 1.1's              |                      |                      |
++----------------------+-------------------------------+----------------------+----------------------+
+| flat-timing          | no negative slack             | +8.1 ps worst (hold, | +7.9 ps worst (hold, |
+|                      |                               | FF)                  | FF, slices)          |
++----------------------+-------------------------------+----------------------+----------------------+
+
+6 Known weaknesses
+==================
+
+The weaknesses below are known in release 1.2, each with its figure from the
+runs named in section 5.
+
+* The ECO'd slice's utilization is 58.4%, above the upper edge (58%) of the
+  own check's window around the specification's 53%. The specification
+  sets that target at RTL freeze, and the ECO keeps release 1.1's outline
+  (56.7%), so the check holds release 1.1's layout to the window and the
+  ECO's growth to 5% of the used area (+3.1%).
+* The ECO costs the slice 30.4 ps of setup margin (+76.3 to +45.9 ps at
+  sign-off). The worst path runs through release 1.1's factor select of
+  channel 2 and the patch's OR gate into the multiplier.
+* Hold repair in the ECO ran on placement estimates of the whole slice, and
+  put 32 buffers on release 1.1 paths that release 1.1's sign-off had
+  passed without them (ECO run record, section 4).
+* The skew between the slices' port registers and the spine's row
+  registers is 54.9 ps in release 1.2 (53.0 ps in 1.1) against the 60 ps
+  that the spine edge's budgets allow (u_slice_0).
+* The least budget room is on the shader inputs at FF hold. The top's side
+  is -23.6 ps in release 1.2 (-22.9 ps in 1.1) against a minimum of -30 ps.
+  The margins of all budgets are one repair buffer, derived from one build
+  (rop_slice port budgets, section 2.1).
+* The top's setup margin is set by l2_ready, which enables the 538
+  registers of the output bank along the south edge inside the 411 ps that
+  the L2 budget leaves, +88.3 ps at sign-off and +70.3 ps flat in 1.2. Hold
+  is the thinner margin at the top, +7.3 ps at sign-off on a scan shift
+  hop.
+* flush_data_valid of each row's east slice selects the row's 128-bit merge
+  and ends on the enable of the merge clock gate through two inverters and
+  six buffers. It meets setup by about 410 ps, and the flush outputs' 690 ps
+  budget takes it as built. The select lies in the frozen RTL.
+* The slice's false paths from scan_in and to scan_out within clk in mode
+  func are proved on the input side by the equivalence of the routed slice
+  with its RTL (scan_en held at 0, scan_in free). The output side rests on
+  sign-off's comparison of the top with its RTL, not on an own proof
+  (rop_slice port budgets, section 2).
+* The top bench's release 1.2 design runs four of release 1.1's runs
+  behind another in one simulation, since the sign-off command takes
+  twelve runs of a bench at most (verification document, section 10.3).
+* One of the top's 30 mutants survives in release 1.2 (verification
+  document, section 10.6), beside the equivalent ones. It inverts the write
+  clock of one register file, which zero-delay simulation cannot show
+  (release 1.1's survivor 15). Top mutant 2, in the compare of
+  SRC_ALPHA_SATURATE, is caught by the run saturate_window of release
+  1.2.1.
+* The slice's survivors 25 and 101 change the write-back registers only in
+  cycles without a valid product, and so only the pins of an idle register
+  file (verification document, section 7.2). No run, assertion or proof
+  holds them.
+* The spine has 23,855 cells at synthesis against the plan's 16,000, and
+  the slice's sign-off limits allow 46,000 cells against the plan's 23,000.
+* Power and IR drop of rop_top_eco1 count the slices only when the
+  ECO'd slice's own sign-off run is in the build, which make signoff runs
+  first. Run T18 needed its power taken again for that reason (runs table,
+  section 1).
