@@ -1121,8 +1121,9 @@ tests_top_eco1 (signoff run CONFIG --only lock,design,bench,coverage,mutants
 +==================+==============+===============+==================+==================+
 | rop_slice_eco1   | 100% of 400  | 100% of 188   | 29 of 30         | 19 of 20         |
 +------------------+--------------+---------------+------------------+------------------+
-| rop_top_eco1     | 100% of 871  | 100% of 368   | 28 of 30         | 20 of 20 (3      |
-|                  |              |               |                  | proved equal)    |
+| rop_top_eco1     | 100% of 871  | 100% of 368   | 28 of 30, 29 of  | 20 of 20 (3      |
+|                  |              |               | 30 with          | proved equal)    |
+|                  |              |               | saturate_window  |                  |
 +------------------+--------------+---------------+------------------+------------------+
 
 rop_top_tb alone reached 100% of the slice's lines and branches and caught
@@ -1152,7 +1153,7 @@ final testbenches, and the new runs named below failed on it.
 |       |       | of the saturate of slice 3, G of pixel 0       |                                       |
 +-------+-------+------------------------------------------------+---------------------------------------+
 
-The survivors are the following.
+The survivors of those runs are the following.
 
 * Slice 25 and 101 are release 1.1's survivors of the same numbers
   (section 7.2). They change write-back registers only in cycles without a
@@ -1161,13 +1162,29 @@ The survivors are the following.
   the fault of release 1.1's survivor 15 (section 7.1), which zero-delay
   simulation cannot show.
 
-Top 2 survived the check. It lies in SRC_ALPHA_SATURATE (code 10), whose
+Top 2 survived those runs. It lies in SRC_ALPHA_SATURATE (code 10), whose
 select of release 1.1 moved into the new factor select module unchanged. The
 mutant changes only the compare of min(S.a, 255 - D.a), so the factor
 differs only where D.a has bit 3 set and S.a lies less than 8 above
 255 - D.a, and then by at most 7, in one channel of one slice. The run
 +test=saturate_window was added for it (section 10.9) and catches it in the
-check's own mutated design. The check itself was not run again.
+check's own mutated design. The check of rop_top_eco1 was then run again
+with the testbench of commit ab0ba83 (signoff run signoff/rop_top_eco1.toml
+--only lock,design,bench,coverage,mutants -j 5). It drew the same 30 and 20
+mutants, caught 29 of the 30 and all 20, with 3 proved equivalent as
+before, and named +test=constant_boundary +then=saturate_window as the run
+that caught mutant 2. Lines and branches stayed at 100%. Top 16 is the only
+survivor left at that level, and the slice's check of the same testbench
+left 25 and 101 at both releases, so the draw gave no new survivor.
+
+Survivors 25 and 101 of the slice are held by no run, assertion or proof.
+Every reader of write_beat and write_addr in rop_tile_buffer is qualified by
+write_valid, which follows product_valid by one cycle, so the two mutants
+change no write that a register file takes. They change the mask and
+address pins of a register file whose write enable is low, which the design
+changes too (section 7.2). Top 16 is held by the register-file assertion in
+rop_slice, which fails on a read of the word being written, and by static
+timing of the macro's pins (section 7.1).
 
 10.7 Faults
 -----------
