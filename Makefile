@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 BUILD        := build
 THREADS      ?= 4
 
-.PHONY: all ci bench mutants model signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
+.PHONY: all ci bench mutants survivor-proofs model signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
         handoff handoff-eco1 handoff-views handoff-selftest clean
 
 all: bench
@@ -62,6 +62,19 @@ bench:
 
 mutants:
 	signoff run signoff/rop_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_top
+
+# The slice's mutants 25 and 101 survive every run. A proof at each release
+# shows that neither changes a write that a register file takes.
+survivor-proofs: eco1-sources
+	@mkdir -p $(BUILD)/survivor_proofs
+	@status=0; \
+	python3 scripts/survivor_proof.py rtl $(BUILD)/survivor_proofs/release_1.1 \
+	  > $(BUILD)/survivor_proofs/release_1.1.log 2>&1 & first=$$!; \
+	python3 scripts/survivor_proof.py $(ECO1_SRC)/rtl $(BUILD)/survivor_proofs/release_1.2 \
+	  > $(BUILD)/survivor_proofs/release_1.2.log 2>&1 || status=1; \
+	wait $$first || status=1; \
+	for release in 1.1 1.2; do echo "release $$release"; cat $(BUILD)/survivor_proofs/release_$$release.log; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from the sources

@@ -112,6 +112,9 @@ before they are frozen.
   the release bars, so that one clean build is both the sign-off run and
   the release run.
 * CI shares the machine's threads among its four lanes by their weight.
+* ``make survivor-proofs`` proves that the slice's surviving mutants 25 and
+  101 change no write that a register file takes, at both releases, and
+  CI runs it.
 
 5 Own check results
 ===================
@@ -204,8 +207,9 @@ runs named in section 5.
   1.2.1.
 * The slice's survivors 25 and 101 change the write-back registers only in
   cycles without a valid product, and so only the pins of an idle register
-  file (verification document, section 7.2). No run, assertion or proof
-  holds them.
+  file, which no port shows (verification document, section 7.2). A proof
+  of the tile buffer holds them (``make survivor-proofs``, section 10.10),
+  but no run catches them.
 * The spine has 23,855 cells at synthesis against the plan's 16,000, and
   the slice's sign-off limits allow 46,000 cells against the plan's 23,000.
 * Power and IR drop of rop_top_eco1 count the slices only when the

@@ -1177,14 +1177,14 @@ that caught mutant 2. Lines and branches stayed at 100%. Top 16 is the only
 survivor left at that level, and the slice's check of the same testbench
 left 25 and 101 at both releases, so the draw gave no new survivor.
 
-Survivors 25 and 101 of the slice are held by no run, assertion or proof.
-Every reader of write_beat and write_addr in rop_tile_buffer is qualified by
-write_valid, which follows product_valid by one cycle, so the two mutants
-change no write that a register file takes. They change the mask and
-address pins of a register file whose write enable is low, which the design
-changes too (section 7.2). Top 16 is held by the register-file assertion in
-rop_slice, which fails on a read of the word being written, and by static
-timing of the macro's pins (section 7.1).
+Survivors 25 and 101 of the slice change the mask and address pins of a
+register file whose write enable is low, which the design changes too
+(section 7.2). Every reader of write_beat and write_addr in rop_tile_buffer
+is qualified by write_valid, which follows product_valid by one cycle, so
+neither mutant changes a write that a register file takes. A proof holds
+this at both releases (section 10.10). Top 16 is held by the register-file
+assertion in rop_slice, which fails on a read of the word being written,
+and by static timing of the macro's pins (section 7.1).
 
 10.7 Faults
 -----------
@@ -1369,3 +1369,36 @@ quad. On the unchanged RTL every run passed.
 | bit 0 of S.a stuck at 1, source   | saturate_window           | B of pixel 3 reads 0x01      |
 | factor, B of pixel 1              |                           | where 0x00 is due            |
 +-----------------------------------+---------------------------+------------------------------+
+
+10.10 Proofs of the slice's survivors
+-------------------------------------
+
+make survivor-proofs puts mutants 25 and 101 into copies of
+rop_tile_buffer.sv of each release, as the mutation check describes them
+(write_beat inverted when product_valid is low, and write_addr loaded in
+every cycle), and proves each copy equal to the unchanged unit. The miter
+starts both from the same state, with every register at 0, and leaves every
+input free, resets included. Every output must be equal, and the write
+address, data and mask of a register file whenever its write enable is
+high. The clock gates of the four clear registers are modelled as the
+free-running clock. The registers then load active_clear in every cycle,
+which feeds nothing else, so every value sequence of the gated design stays
+possible. A third case plants a write enable without write_valid, and the
+target fails unless that case gives a counterexample.
+
+The proofs ran by property-directed reachability in the open formal tools
+on commit ab0ba83's RTL and its release 1.2 patch, and gave the results
+below in about three minutes for both releases side by side. Given an RTL
+copy in which the lines to change differ, the target failed with "the line
+to change is not found once", and given no RTL it ended with exit 2. CI
+runs the target after the function checks of rop_top.
+
++--------------------+-------------------+-------------------+
+| Case               | Release 1.1       | Release 1.2       |
++====================+===================+===================+
+| survivor_25        | proved equal      | proved equal      |
++--------------------+-------------------+-------------------+
+| survivor_101       | proved equal      | proved equal      |
++--------------------+-------------------+-------------------+
+| planted_enable     | counterexample    | counterexample    |
++--------------------+-------------------+-------------------+

@@ -23,10 +23,12 @@ step() {
 # The release 1.2 checks read a patched copy of the sources, made first.
 # Four lanes then run side by side, with the machine's threads shared in the
 # ratio 5:4:4:2 so that they end together: the function checks of each
-# release's top, those of the slice of both releases one after the other,
-# and the flow through placement with the early sign-off runs, whose checks
-# gain little from more threads.
-steps=(eco1_sources function_slice function_slice_eco1 function_top function_top_eco1 slice_flow top_early)
+# release's top (release 1.1's followed by the proofs of the slice's
+# surviving mutants), those of the slice of both releases one after the
+# other, and the flow through placement with the early sign-off runs, whose
+# checks gain little from more threads.
+steps=(eco1_sources function_slice function_slice_eco1 function_top survivor_proofs function_top_eco1 slice_flow
+       top_early)
 
 threads=$(nproc)
 lane() {
@@ -43,8 +45,11 @@ step eco1_sources make eco1-sources
 
 step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only lock,design,bench,coverage,mutants \
   -j "$top_eco1_threads" --out build/signoff/ci_function_top_eco1 &
-step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants \
-  -j "$top_threads" --out build/signoff/ci_function_top &
+{
+  step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants \
+    -j "$top_threads" --out build/signoff/ci_function_top
+  step survivor_proofs make survivor-proofs
+} &
 {
   step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants \
     -j "$slice_threads" --out build/signoff/ci_function_slice
