@@ -27,7 +27,7 @@ the sign-off runs of that clean build (runs table, section 1).
 |         |         |                | BLEND_CONSTANT at 0x0C by a functional ECO on the     |
 |         |         |                | routed slice of 1.1, the top of 1.1 unchanged         |
 +---------+---------+----------------+-------------------------------------------------------+
-| 1.2.1   | ab0ba83 | pending        | the layouts of 1.2, with the run saturate_window in   |
+| 1.2.1   | ab0ba83 | S19, T22       | the layouts of 1.2, with the run saturate_window in   |
 |         |         |                | both testbenches of both releases                     |
 +---------+---------+----------------+-------------------------------------------------------+
 
@@ -106,15 +106,19 @@ before they are frozen.
 * Both testbenches gain the run saturate_window (verification document,
   section 10.9), which sets a known destination alpha in every pixel of a
   tile and blends at the edges of the window of SRC_ALPHA_SATURATE. It is
-  part of the bench of all four sign-off configurations, and the test patch
-  of release 1.2 was carried onto it unchanged in content.
+  part of the bench of all four sign-off configurations. The test patch of
+  release 1.2 was carried onto the new testbench, less the plusarg then,
+  which moved into rop_top_tb of release 1.1, and rop_slice_tb takes it
+  too.
 * ``make signoff SIGNOFF_FLAGS=--release`` runs each configuration against
   the release bars, so that one clean build is both the sign-off run and
   the release run.
 * CI shares the machine's threads among its four lanes by their weight.
-* ``make survivor-proofs`` proves that the slice's surviving mutants 25 and
-  101 change no write that a register file takes, at both releases, and
-  CI runs it.
+
+After the release commit, ``make survivor-proofs`` (commit 6aa3022) added
+proofs that the slice's surviving mutants 25 and 101 change no write that a
+register file takes, at both releases, and CI runs it. The layouts and
+benches are those of ab0ba83.
 
 5 Own check results
 ===================
@@ -122,8 +126,9 @@ before they are frozen.
 ``make checks`` runs the own checks of release 1.1 and ``make checks-eco1``
 those of release 1.2. ``make checks-selftest`` shows each of them failing on
 a bad input, and ``make flat-timing-selftest`` does the same for flat
-timing (own checks, section 3). The figures below come from the clean run of
-commit 6ab771c (runs S16, T19, S17 and T20).
+timing (own checks, section 3). The figures below come from the clean
+release run of commit ab0ba83 (runs S18, T21, S19 and T22), which repeated
+those of commit 6ab771c (runs S16, T19, S17 and T20).
 
 +----------------------+-------------------------------+----------------------+----------------------+
 | Check                | Target                        | Release 1.1          | Release 1.2          |
@@ -161,8 +166,8 @@ commit 6ab771c (runs S16, T19, S17 and T20).
 6 Known weaknesses
 ==================
 
-The weaknesses below are known in release 1.2, each with its figure from the
-runs named in section 5.
+The weaknesses below are known in release 1.2.1, each with its figure from
+the runs named in section 5.
 
 * The ECO'd slice's utilization is 58.4%, above the upper edge (58%) of the
   own check's window around the specification's 53%. The specification
@@ -199,6 +204,9 @@ runs named in section 5.
 * The top bench's release 1.2 design runs four of release 1.1's runs
   behind another in one simulation, since the sign-off command takes
   twelve runs of a bench at most (verification document, section 10.3).
+  saturate_window is joined in the same way at both releases, and only
+  behind a run that leaves no latency above 9, because the latency
+  registers keep their largest value (section 10.9).
 * One of the top's 30 mutants survives in release 1.2 (verification
   document, section 10.6), beside the equivalent ones. It inverts the write
   clock of one register file, which zero-delay simulation cannot show

@@ -123,6 +123,18 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T20 | rop_top   | release 1.2, clean build          | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | slice ECO, 6          |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S18 | rop_slice | release 1.1 in the clean release  | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | sign-off of both      |
+|     |           | run of release 1.2.1              |            |        |       |       |    |       |        | levels, 6             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T21 | rop_top   | release 1.1 in the clean release  | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | sign-off of both      |
+|     |           | run of release 1.2.1              |            |        |       |       |    |       |        | levels, 6             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S19 | rop_slice | release 1.2.1 ECO, clean release  | sign-off   | +45.9  | 0     | +8.2  | 0  | 0     | 4494   | sign-off of both      |
+|     |           | run                               |            |        |       |       |    |       |        | levels, 6             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T22 | rop_top   | release 1.2.1, clean release run  | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | sign-off of both      |
+|     |           |                                   |            |        |       |       |    |       |        | levels, 6             |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -156,7 +168,11 @@ once the slice's run was there. S16, T19, S17 and T20 are the four sign-off
 runs of one ``make signoff`` from an empty build folder in a fresh clone of
 commit 6ab771c, which rebuilt release 1.1 and then applied the ECO. The
 areas of S15 and S17 are those of the utilization check (cells, taps and
-register files), which gives 4,359 um2 for S11.
+register files), which gives 4,359 um2 for S11. S18, T21, S19 and T22 are
+the four sign-off runs of one ``make signoff SIGNOFF_FLAGS=--release`` from
+an empty build folder in a fresh clone of commit ab0ba83, so each is also
+the release run of its configuration. Their layouts are those of S16, T19,
+S17 and T20.
 
 2 Sizes
 =======

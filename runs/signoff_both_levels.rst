@@ -279,3 +279,41 @@ both levels, and hold is the thin side at the top: +4.6 ps at sign-off
 top's 975 windows and 36 of the slice's 80, as the command draws them, and
 left out 166,340 and 21,376 markers of rules that stock blocks break too.
 Figures that touch the register files rest on their typical-only views.
+
+6 Release run of release 1.2.1
+==============================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from an empty build folder, in
+a fresh clone, on commit ab0ba83 (runs S18, T21, S19 and T22) in 8,649 s
+with 8 threads. It rebuilt release 1.1 to GDS, applied the ECO of release
+1.2 and ran each of the four sign-off configurations against the release
+bars, so each report.json reads "release": true. Every step passed.
+
+::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat SS / PASS flat FF, === checks failed: none
+    SIGNOFF PASS rop_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS flat SS / PASS flat FF, === checks failed: none
+    signoff: exit 0
+
+The record check passed at all four configurations, and every timing,
+power, IR drop and own check figure equalled that of runs S16, T19, S17 and
+T20. The benches now hold +test=saturate_window, joined to
++test=ring_reset_commit in release 1.1 and to +test=constant_boundary in
+release 1.2. The mutation check of rop_top_eco1 caught 29 of 30 (mutant 2
+by that joined run) and all 20 in control logic, and its only survivor is
+the inverted write clock of u_slice_7.u_dispatch_ram.
+
+::
+
+    note: survivor 16 (all): ...rop_sram_2p_64x64.sv:15: u_slice_0.u_ingress.g_entry[0].u_gate.clk
+          inverted at pin wclk of u_slice_7.u_dispatch_ram.u_macro
+
+rop_top caught 29 of 30 and all 20, with survivor 15, the same fault. At
+the slices' release runs, mutants are judged by the top testbench alone
+(27 of 30 and 17 of 20 at both releases), as in section 5. The RTL
+simulation of the top bench took 8.4 s at release 1.1 and 11.7 s at release
+1.2, against the 40 s that the bench allows.

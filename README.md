@@ -12,20 +12,22 @@ gathers flushed lines onto the 512-bit L2 write link. The die is
 
 ## Targets and results
 
-The figures below are those of release 1.2, from one `make signoff` from
-an empty build folder in a fresh clone of commit 6ab771c (runs S16, T19,
-S17 and T20). Figures that touch the register files rest on their typical-only
+The figures below are those of release 1.2.1, from one
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder in a
+fresh clone of commit ab0ba83 (runs S18, T21, S19 and T22). Figures from the
+layouts equal those of release 1.2 (runs S17 and T20), which has the same
+layouts. Figures that touch the register files rest on their typical-only
 timing views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 16 pixels a cycle | 16.000 | bench, workload run |
 | Flush latency, every slice | equal, at most 10 | 9 in all eight | bench, checks-flush-latency |
-| Testbench | every run passes | 12 runs of the top bench at both levels, RTL and both netlists | sign-off bench, gatesim |
+| Testbench | every run passes | 12 runs of the top bench at both levels (saturate_window joined to another), RTL and both netlists | sign-off bench, gatesim |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off coverage |
-| Mutants, all / control | 85% / 70% | slice 97% / 95%, top 93% / 100% | sign-off mutants |
-| Slice setup / hold, SS / FF, extracted | >= 0 | +45.9 ps / +8.2 ps | sign-off slack, S17 |
-| Top setup / hold, SS / FF, extracted | >= 0 | +88.3 ps / +7.3 ps | sign-off slack, T20 |
+| Mutants, all / control | 85% / 70% | top 97% / 100%; slice 90% / 85% at release (top bench alone), 97% / 95% with the slice bench | sign-off mutants, CI |
+| Slice setup / hold, SS / FF, extracted | >= 0 | +45.9 ps / +8.2 ps | sign-off slack, S19 |
+| Top setup / hold, SS / FF, extracted | >= 0 | +88.3 ps / +7.3 ps | sign-off slack, T22 |
 | Flat setup / hold, 8 contexts and top | >= 0 | top +70.3 / +8.1 ps, slices +35.3 / +7.9 ps | make flat-timing-eco1 |
 | Slice port budgets, 8 contexts | both sides within each budget | 48 of 48 rows | checks-port-budgets |
 | IR drop, slice / top | 0.5% / 2.5% | 0.39% / 2.04% | sign-off ir |
@@ -41,13 +43,17 @@ timing views and are estimates.
 | Four-state | no unknown control output | 0 unknown events | checks-fourstate |
 | Power at SS, workload | none | slice 33.4 mW, top 276.6 mW | sign-off power |
 
-Closed: release 1.2 is signed off. That run gave SIGNOFF PASS at rop_slice,
-rop_top, rop_slice_eco1 and rop_top_eco1, with the record check, flat
-timing SS and FF and every own check passing at both releases.
-signoff/pending is empty.
+Closed: release 1.2.1 is signed off. Its run gave SIGNOFF PASS at
+rop_slice, rop_top, rop_slice_eco1 and rop_top_eco1, each against the
+release bars, with the record check, flat timing SS and FF and every own
+check passing at both releases (runs/signoff_both_levels.rst, section 6).
+The run saturate_window catches the saturate-compare mutant that survived
+release 1.2. `make survivor-proofs` (commit 6aa3022, run in CI) proves
+that the slice's two surviving mutants change no register-file write at
+either release. signoff/pending is empty.
 
-Open: release 1.2.1 adds the run saturate_window to both testbenches, and
-its clean `make signoff SIGNOFF_FLAGS=--release` has not finished yet.
+Open: nothing is pending. The known weaknesses are listed in the release
+notes.
 
 ## Releases
 
@@ -56,7 +62,7 @@ its clean `make signoff SIGNOFF_FLAGS=--release` has not finished yet.
 | 1.0 | b6f171b | S9, T14 | both levels signed off from one clean build |
 | 1.1 | 14c9154 | S11, T16 | slice port budgets met in every context, routed DEFs, scan chains and clock insertion in the hand-off |
 | 1.2 | 6ab771c | S17, T20 | constant blend factors (codes 11 to 14) and BLEND_CONSTANT by a functional ECO on the routed slice |
-| 1.2.1 | ab0ba83 | pending | the layouts of 1.2, with the run saturate_window in both testbenches |
+| 1.2.1 | ab0ba83 | S19, T22 | the layouts of 1.2, with the run saturate_window in both testbenches |
 
 The changes of each release, the own checks' results of both releases and
 the known weaknesses are in the release notes (doc/release_notes.rst). The
@@ -74,6 +80,7 @@ documents start at doc/index.rst and the runs at runs/runs.rst.
     make handoff-eco1   # release 1.2's views in build/handoff_eco1
     make checks         # own checks; checks-selftest runs each on a bad input
     make eco1-tests-on-1.1   # release 1.2's new runs, each failing on 1.1
+    make survivor-proofs     # proofs of the slice's surviving mutants
     make model          # the protocol models
 
 Each stage also has its own target (slice-synth to slice-gds, top-synth to
@@ -84,6 +91,6 @@ every result and is rebuilt by make.
 
 The sign-off command `signoff`, the synthesis, place-and-route, simulation
 and equivalence tools named in tools/README.rst, OpenROAD, Verilator,
-KLayout and Python 3 with the klayout module, with the ASAP7 platform of the
-OpenROAD flow scripts in $FLOW_HOME. make model also needs the Rumur model
+KLayout, Yosys with SymbiYosys, and Python 3 with the klayout module, with
+the ASAP7 platform of the OpenROAD flow scripts in $FLOW_HOME. make model also needs the Rumur model
 checker and a C compiler.
