@@ -317,3 +317,9 @@ the slices' release runs, mutants are judged by the top testbench alone
 (27 of 30 and 17 of 20 at both releases), as in section 5. The RTL
 simulation of the top bench took 8.4 s at release 1.1 and 11.7 s at release
 1.2, against the 40 s that the bench allows.
+
+In the same build, ``make handoff``, ``make handoff-eco1``,
+``make checks-selftest`` and ``make eco1-tests-on-1.1`` passed. The last ran
+release 1.2's four new runs of each testbench, from the carried test patch,
+on release 1.1's RTL, and all eight failed as they must, with the first
+reports of the verification document, section 10.5.
