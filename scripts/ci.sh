@@ -22,7 +22,7 @@ step() {
 
 # The release 1.2 checks read a patched copy of the sources, made first.
 # Four lanes then run side by side, with the machine's threads shared in the
-# ratio 5:4:4:2 so that they end together: the function checks of each
+# ratio 4:4:5:2 so that they end together: the function checks of each
 # release's top (release 1.1's followed by the proofs of the slice's
 # surviving mutants), those of the slice of both releases one after the
 # other, and the flow through placement with the early sign-off runs, whose
@@ -35,9 +35,9 @@ lane() {
   local share=$(( threads * $1 / 15 ))
   echo $(( share < 1 ? 1 : share ))
 }
-top_eco1_threads=$(lane 5)
+top_eco1_threads=$(lane 4)
 top_threads=$(lane 4)
-slice_threads=$(lane 4)
+slice_threads=$(lane 5)
 flow_threads=$(lane 2)
 echo "ci: $threads threads, lanes of $top_eco1_threads, $top_threads, $slice_threads and $flow_threads"
 
