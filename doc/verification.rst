@@ -1240,9 +1240,14 @@ bcc80402010", a write for a later node that the slice took.
   itself.
 * rop_top_tb judges the configuration of whole tiles, and rop_slice_tb
   judges each quad against the copy marker's place in its stream.
-* CI shares the machine's threads among four lanes in the ratio 5:4:4:2.
-  It took 993 s on 15 threads on a clean clone of commit a4d4fdb, before
-  +test=saturate_window was added, against 1270 s with fixed thread counts.
+* CI shares the machine's threads among four lanes in the ratio 4:4:5:2
+  (top of release 1.2, top of release 1.1 with the survivor proofs, both
+  slices in turn, flow with early sign-off). The last green run, on a clean
+  clone of commit d3927ca with 15 threads, took 1060 s, with its lanes
+  ending at 1058, 1048, 837 and 979 s. The same lanes in the ratio 5:4:4:2
+  took 1081 s on commit 6aa3022, and 993 s on commit a4d4fdb before
+  +test=saturate_window and the proofs were added. Fixed thread counts had
+  taken 1270 s.
 
 10.9 Saturate window
 --------------------
