@@ -131,7 +131,9 @@ report_corners tree
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
+grade_step before_repair
 repair_timing -setup -setup_margin $setup_margin
+grade_step after_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

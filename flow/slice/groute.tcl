@@ -38,7 +38,9 @@ report_corners routed
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+grade_step before_repair
 repair_timing -setup -setup_margin $setup_margin
+grade_step after_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

@@ -25,6 +25,7 @@ save_stage global
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+grade_step placed
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -162,3 +162,19 @@ set route_gate_wns   -24
 set fill_cells       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
                       DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                       FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade builds the slice with these scripts and a file of its own
+# settings, named by SLICE_GRADE and read last. It may also define steps
+# grade_NAME, which the stages run at the points that they name.
+if {[info exists ::env(SLICE_GRADE)]} {
+  source $::env(SLICE_GRADE)
+}
+
+proc grade_step {point} {
+  if {[llength [info procs ::grade_$point]]} {
+    uplevel #0 ::grade_$point
+  }
+}
