@@ -51,6 +51,36 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 eco1-sources: $(ECO1_SRC)/applied
 
 -include tools/eco.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.3 sources: the 950 MHz speed grade
+# ----------------------------------------------------------------------------
+# The grade's RTL is release 1.2's with the grade's own patches applied after
+# the ECO's, in a copy of its own. rtl/, tb/ and eco/ stay as released.
+G950_SRC     := $(BUILD)/g950/src
+G950_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade950/*.patch))
+
+.PHONY: g950-sources
+
+$(G950_SRC)/inputs.sha256: eco1-stamp-force
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f)) $(G950_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(G950_SRC)/applied: $(G950_SRC)/inputs.sha256
+	@rm -rf $(G950_SRC)/rtl $(G950_SRC)/tb $@
+	@cp -r rtl tb $(G950_SRC)/
+	@for file in $(G950_PATCHES); do \
+	  patch -p1 -s -N -d $(G950_SRC) < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
+	@find $(G950_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	@touch $@
+	@echo "950 MHz grade sources in $(G950_SRC): $(notdir $(G950_PATCHES))"
+
+g950-sources: $(G950_SRC)/applied
+
+-include tools/grade950.mk
+
 -include tools/eco_tests.mk
 
 # ----------------------------------------------------------------------------
