@@ -250,18 +250,18 @@ if {[llength $port_loads] == 1} {
   }
 }
 
-# Buffers and inverter pairs that placement put on the net give way to the
-# tree.
+# Buffers and inverter pairs that placement put on the net, clock inverters
+# among them, give way to the tree.
 proc enable_sinks {net {inverted 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[string match BUF* $master] || [string match *INV* $master]} {
       set below [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
-      lappend sinks {*}[enable_sinks $below [expr {$inverted ^ [string match INV* $master]}]]
+      lappend sinks {*}[enable_sinks $below [expr {$inverted ^ [string match *INV* $master]}]]
       odb::dbNet_destroy $below
     } elseif {$inverted} {
       error "stitch: [$inst getName] takes the scan enable inverted"

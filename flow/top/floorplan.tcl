@@ -75,6 +75,9 @@ set die_height   [expr {$south_height + 3 * $row_pitch + $slice_height + $north_
 # netlist or slice that no longer fits it stops the floorplan.
 set frozen_width  246.510
 set frozen_height 388.800
+if {[info exists top_frozen_outline]} {
+  lassign $top_frozen_outline frozen_width frozen_height
+}
 if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
   error [format "derived outline %.3f x %.3f um differs from the fixed %.3f x %.3f um" \
     $die_width $die_height $frozen_width $frozen_height]

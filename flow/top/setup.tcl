@@ -218,3 +218,9 @@ proc set_clock_layers {} {
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_layers
 }
+
+# speed grade
+# A speed grade names a file of its own settings in TOP_GRADE, read last.
+if {[info exists ::env(TOP_GRADE)]} {
+  source $::env(TOP_GRADE)
+}
