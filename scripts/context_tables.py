@@ -409,8 +409,13 @@ def main():
     parser.add_argument("--flat")
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--before", help="an earlier flat run, for the table ports_change")
+    parser.add_argument("--slice-config", default=SLICE_CONFIG, help="the slice's sign-off configuration")
+    parser.add_argument("--slice-sdc", default=SLICE_SDC["func"], help="the slice's functional constraints")
     parser.add_argument("tables", nargs="+", choices=["ports", "ports_change", "contexts", "ir"])
     options = parser.parse_args()
+    global SLICE_CONFIG
+    SLICE_CONFIG = options.slice_config
+    SLICE_SDC["func"] = options.slice_sdc
     flat = options.flat or os.path.join(options.build, "flat")
     printers = {"ports": ports, "contexts": contexts, "ir": ir}
     for index, table in enumerate(options.tables):
