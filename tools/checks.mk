@@ -123,13 +123,16 @@ checks-channels:
 
 # The slice runs first, because the top reads the slice's insertion delay.
 # The top's resets are asynchronous and have no port registers.
+CHECKS_SLICE_SDC   ?= constraints/rop_slice_func.sdc
+CHECKS_TOP_SDC     ?= constraints/rop_top_func.sdc
+CHECKS_SLICE_CONFIG ?= signoff/rop_slice.toml
 CHECKS_SLICE_SKIP  := clk ring_clk scan_*
 CHECKS_TOP_SKIP    := clk ring_clk scan_clk scan_* test_mode rst_n ring_rst_n
 CHECKS_CLOCK_LINES := ^PASS\|^FAIL\|^FIGURE port_insertion_[a-z_]*clk_ps\|^      u_slice\|rror
 
 checks-port-clock:
-	$(call checks_logged,$(call checks_port_clock,$(CHECKS_SLICE_DB),constraints/rop_slice_func.sdc,$(CHECKS_SLICE_SPEF),$(CHECKS_LIBS) $(CHECKS_MACRO_LIBS),$(CHECKS_SLICE_SKIP),),$(CHECKS_DIR)/port_clock/rop_slice.log,$(CHECKS_CLOCK_LINES))
-	$(call checks_logged,$(call checks_port_clock,$(CHECKS_TOP_DB),constraints/rop_top_func.sdc,$(CHECKS_TOP_SPEF),$(CHECKS_LIBS) $(CHECKS_SLICE_LIB),$(CHECKS_TOP_SKIP),$(CHECKS_DIR)/port_clock/rop_slice.log),$(CHECKS_DIR)/port_clock/rop_top.log,$(CHECKS_CLOCK_LINES))
+	$(call checks_logged,$(call checks_port_clock,$(CHECKS_SLICE_DB),$(CHECKS_SLICE_SDC),$(CHECKS_SLICE_SPEF),$(CHECKS_LIBS) $(CHECKS_MACRO_LIBS),$(CHECKS_SLICE_SKIP),),$(CHECKS_DIR)/port_clock/rop_slice.log,$(CHECKS_CLOCK_LINES))
+	$(call checks_logged,$(call checks_port_clock,$(CHECKS_TOP_DB),$(CHECKS_TOP_SDC),$(CHECKS_TOP_SPEF),$(CHECKS_LIBS) $(CHECKS_SLICE_LIB),$(CHECKS_TOP_SKIP),$(CHECKS_DIR)/port_clock/rop_slice.log),$(CHECKS_DIR)/port_clock/rop_top.log,$(CHECKS_CLOCK_LINES))
 
 # ----------------------------------------------------------------------------
 # Targets read from simulation and sign-off
@@ -150,7 +153,8 @@ checks-ir-drop:
 # Both sides of every slice port in all eight contexts, from the last flat
 # timing run, against the slice's budgets.
 checks-port-budgets:
-	@$(CHECKS_PYTHON) scripts/context_tables.py --flat $(CHECKS_FLAT) --check ports
+	@$(CHECKS_PYTHON) scripts/context_tables.py --flat $(CHECKS_FLAT) --slice-config $(CHECKS_SLICE_CONFIG) \
+	  --slice-sdc $(CHECKS_SLICE_SDC) --check ports
 
 # ----------------------------------------------------------------------------
 # All checks
