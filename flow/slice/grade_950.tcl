@@ -25,3 +25,28 @@ set frozen_height 77.760
 # ----------------------------------------------------------------------------
 # An SLVT cell's implant needs SLVT fillers beside it.
 set fill_cells [concat $fill_cells [lmap cell $fill_cells { string map {_75t_L _75t_SL} $cell }]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every pin keeps the layer and height that it has in release 1.1, so that
+# the mirrored copies meet the top's tracks and straps as before. Only the
+# east edge moves with the width.
+proc grade_pins {} {
+  set die_width [ord::dbu_to_microns [[$::block getDieArea] xMax]]
+  foreach pin $::release_pins {
+    lassign $pin name edge layer y
+    if {[$::block findBTerm $name] eq "NULL"} {
+      error "pins: release 1.1 pin $name is not a port of the grade's slice"
+    }
+    set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    dict set placed $name 1
+  }
+  foreach term [$::block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$term getName]]} {
+      error "pins: [$term getName] has no place in release 1.1"
+    }
+  }
+}

@@ -22,5 +22,6 @@ set_io_pin_constraint -pin_names $shader_pins -region left:*
 set_io_pin_constraint -pin_names $spine_pins  -region right:*
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keep \
   -exclude top:* -exclude bottom:*
+grade_step pins
 
 save_stage $design

@@ -166,11 +166,13 @@ set fill_cells       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t
 # ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
-# A speed grade builds the slice with these scripts and a file of its own
-# settings, named by SLICE_GRADE and read last. It may also define steps
+# A speed grade builds the slice with these scripts and files of its own
+# settings, named by SLICE_GRADE and read last. They may also define steps
 # grade_NAME, which the stages run at the points that they name.
 if {[info exists ::env(SLICE_GRADE)]} {
-  source $::env(SLICE_GRADE)
+  foreach file $::env(SLICE_GRADE) {
+    source $file
+  }
 }
 
 proc grade_step {point} {
