@@ -46,6 +46,9 @@ set spine_x1    [expr {$east_x - $halo}]
 # strip utilization, rounded up to the origin grid. Two grid steps at least
 # leave room for the pin buffers of the edge.
 set strip_utilization 0.4
+if {[info exists top_strip_utilization]} {
+  set strip_utilization $top_strip_utilization
+}
 set strip_least [expr {2 * $origin_grid}]
 
 proc cell_area {patterns} {

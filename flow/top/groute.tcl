@@ -119,6 +119,9 @@ save_stage
 # Detailed routing starts only while setup at the slow corner misses by less
 # than route_gate_wns.
 set route_gate_wns -20
+if {[info exists top_route_gate_wns]} {
+  set route_gate_wns $top_route_gate_wns
+}
 set slow [sta::find_scene slow]
 set setup [expr {1e12 * [sta::worst_slack_scene $slow max]}]
 if {$setup < $route_gate_wns} {
