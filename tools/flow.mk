@@ -88,7 +88,7 @@ $(SLICE_BUILD)/$(1)/$(SLICE).odb: $(SLICE_BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
 	@start=$$$$(date +%s); \
 	STAGE_OUT=$$(@D) STAGE_SDC=$(SLICE_SDC) STAGE_SHIFT_SDC=$(SLICE_SHIFT) \
-	  $(if $(SLICE_GRADE),SLICE_GRADE=$(SLICE_GRADE)) \
+	  $(if $(SLICE_GRADE),SLICE_GRADE="$(SLICE_GRADE)") \
 	  $(if $(filter %.v,$(3)),STAGE_NETLIST=$(3),STAGE_IN=$(3)) \
 	  laypnr -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/$(2).tcl > $$(@D)/$(1).log 2>&1 \
 	  || { rm -f $$@; tail -n 30 $$(@D)/$(1).log; exit 1; }; \
