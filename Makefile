@@ -114,7 +114,8 @@ survivor-proofs: eco1-sources
 # reports all misses, and the target fails if any step failed.
 # Release 1.2 follows release 1.1 in the same order: the ECO runs on the
 # routed slice of 1.1, and the top of 1.2 takes the 1.1 top with the ECO'd
-# slice's views.
+# slice's views. The 950 MHz grade comes last, built from synthesis at both
+# levels.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-gds || status=1; \
@@ -130,6 +131,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-eco1 || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco1 || status=1; \
 	$(MAKE) --no-print-directory checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory g950 || status=1; \
+	$(MAKE) --no-print-directory signoff-slice-950 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-950 || status=1; \
+	$(MAKE) --no-print-directory flat-timing-950 || status=1; \
+	$(MAKE) --no-print-directory checks-950 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # SIGNOFF_FLAGS=--release runs each configuration against the release bars,
