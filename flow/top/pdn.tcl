@@ -50,6 +50,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+if {[llength [info procs ::grade_after_grid]]} {
+  grade_after_grid
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
