@@ -404,6 +404,7 @@ def ir(build, flat):
 
 
 def main():
+    global SLICE_CONFIG
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--flat")
@@ -413,7 +414,6 @@ def main():
     parser.add_argument("--slice-sdc", default=SLICE_SDC["func"], help="the slice's functional constraints")
     parser.add_argument("tables", nargs="+", choices=["ports", "ports_change", "contexts", "ir"])
     options = parser.parse_args()
-    global SLICE_CONFIG
     SLICE_CONFIG = options.slice_config
     SLICE_SDC["func"] = options.slice_sdc
     flat = options.flat or os.path.join(options.build, "flat")
