@@ -46,24 +46,22 @@ set clk_outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Outside delays in ps from the mean clock arrival at the slice's registers.
-# The shader rows and the flush data output keep the picoseconds that
-# release 1.1's eight placed contexts gave, since the top's side of them
-# does not scale with the clock, and the rows that were half a period take
-# half of 1,052 ps. All are derived again from the grade's own eight
-# placed contexts. A negative minimum lets the top's side end before that
-# edge, and the slice then holds its port against it.
+# Outside delays in ps from the mean clock arrival at the slice's registers,
+# derived from the grade's eight contexts. Every maximum of release 1.2, with
+# half of 1,052 ps for its half-period rows, covers the top's side there, so
+# it stands. A negative minimum lets the top's side end before that edge,
+# and the slice then holds its port against it.
 # Each row: group, inputs, outputs, clock, input max and min, output max
 # and min.
 set budgets {
   {shader   {sh_req_ready sh_rsp_valid sh_rsp_index[*] sh_rsp_data[*]}
-            {sh_req_valid sh_req_index[*] sh_req_record[*] sh_rsp_ready} clk      640    -30     750      -20}
-  {dispatch {disp_valid disp_record[*]}   {disp_credit}                      clk      526     -5     526      -40}
+            {sh_req_valid sh_req_index[*] sh_req_record[*] sh_rsp_ready} clk      640    -35     750      -15}
+  {dispatch {disp_valid disp_record[*]}   {disp_credit}                      clk      526     -5     526      -15}
   {flush    {flush_valid flush_slot[*] flush_index[*]}
-            {flush_data_valid flush_data[*]}                                 clk      526     -5     690      -20}
-  {done     {}                            {done_valid done_slot[*] done_copy} clk      526      0     526      -35}
+            {flush_data_valid flush_data[*]}                                 clk      526    -15     690      -25}
+  {done     {}                            {done_valid done_slot[*] done_copy} clk      526      0     526      -20}
   {reset    {rst_n}                       {}                                 clk      526      0     526        0}
-  {ring     {ring_rst_n ring_in[*]}       {ring_out[*]}                      ring_clk 5000     0    5000        0}
+  {ring     {ring_rst_n ring_in[*]}       {ring_out[*]}                      ring_clk 5000    -5    5000        0}
 }
 
 foreach budget $budgets {

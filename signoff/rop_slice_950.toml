@@ -16,35 +16,33 @@ sdc  = ["constraints/rop_slice_950_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rop_slice_shift.sdc"]
+sdc  = ["constraints/rop_slice_950_shift.sdc"]
 
-# port budgets of the grade's constraints: the rows derived from release
-# 1.1's contexts keep their picoseconds and the half-period rows take half of
-# 1.052 ns, until the grade's own eight contexts derive them again; a
-# negative minimum is held by the slice
+# port budgets, derived from the grade's eight contexts in the slice port
+# budget notes; a negative minimum is held by the slice
 [[timing.port]]
 name      = ["sh_*"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.640]
-output_ns = [-0.020, 0.750]
+input_ns  = [-0.035, 0.640]
+output_ns = [-0.015, 0.750]
 
 [[timing.port]]
 name      = ["disp_*"]
 modes     = ["func"]
 input_ns  = [-0.005, 0.526]
-output_ns = [-0.040, 0.526]
+output_ns = [-0.015, 0.526]
 
 [[timing.port]]
 name      = ["flush_*"]
 modes     = ["func"]
-input_ns  = [-0.005, 0.526]
-output_ns = [-0.020, 0.690]
+input_ns  = [-0.015, 0.526]
+output_ns = [-0.025, 0.690]
 
 [[timing.port]]
 name      = ["done_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.526]
-output_ns = [-0.035, 0.526]
+output_ns = [-0.020, 0.526]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -52,9 +50,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.526]
 output_ns = [0.0, 0.526]
 
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [-0.005, 5.000]
+output_ns = [0.0, 5.000]
+
 # the scan ports carry no data in this mode: paths within clk are false
 [[timing.port]]
-name       = ["ring_*", "scan_*"]
+name       = ["scan_*"]
 modes      = ["func"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
@@ -68,31 +72,31 @@ output_pct = [0, 50]
 [[timing.port]]
 name      = ["sh_*"]
 modes     = ["shift"]
-input_ns  = [-0.025, 5.180]
+input_ns  = [-0.035, 5.180]
 output_ns = [-0.025, 5.270]
 
 [[timing.port]]
 name      = ["disp_*"]
 modes     = ["shift"]
 input_ns  = [-0.005, 5.000]
-output_ns = [-0.040, 5.000]
+output_ns = [-0.020, 5.000]
 
 [[timing.port]]
 name      = ["flush_*"]
 modes     = ["shift"]
-input_ns  = [-0.005, 5.000]
-output_ns = [-0.020, 5.000]
+input_ns  = [-0.015, 5.000]
+output_ns = [-0.030, 5.000]
 
 [[timing.port]]
 name      = ["done_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.000]
-output_ns = [-0.035, 5.000]
+output_ns = [-0.025, 5.000]
 
 [[timing.port]]
 name      = ["ring_*"]
 modes     = ["shift"]
-input_ns  = [-0.015, 5.000]
+input_ns  = [-0.020, 5.000]
 output_ns = [0.0, 5.000]
 
 [[timing.port]]
