@@ -25,7 +25,7 @@ G950_LIBERTY    := $(SLICE_LIBERTY) \
                    $(foreach group,SIMPLE AO OA,$(G950_NLDM)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz)
 
 G950_SLICE_VARS = SLICE_BUILD=$(G950_SLICE) SLICE_DESIGN=designs/rop_slice_950.json \
-  SLICE_SDC=$(G950_SLICE_SDC) SLICE_SHIFT=constraints/rop_slice_shift.sdc \
+  SLICE_SDC=$(G950_SLICE_SDC) SLICE_SHIFT=constraints/rop_slice_950_shift.sdc \
   SLICE_GRADE="flow/slice/grade_950.tcl flow/slice/grade_950_pins.tcl" SLICE_PICTURE=runs/rop_slice_950_layout.png \
   SLICE_LEFS="$(G950_SLICE_LEFS)" SLICE_CELL_GDS="$(G950_SLICE_GDS)" SLICE_LIBERTY="$(G950_LIBERTY)"
 
