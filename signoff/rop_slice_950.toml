@@ -159,3 +159,14 @@ scheme = "other"
 from   = ["u_config.g_shadow_state[*].value", "u_config.g_shadow_clear[*].value", "u_config.shadow_constant"]
 to     = ["u_config.active_state", "u_config.active_clear", "u_config.active_constant"]
 reason = "The active copies load the shadows when a copy marker retires. The root refuses every shadow write while a commit is pending and raises the request into clk only 24 ring cycles after the commit write, so the shadows hold still from before the copy marker exists until after the copy is acknowledged."
+
+# outline, fixed at the grade's RTL freeze (to 1 nm)
+[[goal]]
+figure = "die_width_um"
+min    = 101.951
+max    = 101.953
+
+[[goal]]
+figure = "die_height_um"
+min    = 77.759
+max    = 77.761

@@ -78,3 +78,14 @@ modes  = ["func"]
 from   = ["scan_in"]
 to     = ["u_slice_*.scan_in"]
 reason = "scan_in reaches only the scan data pin of the first flop of a slice chain, which scan_en held low deselects in this mode"
+
+# outline, fixed at the grade's RTL freeze (to 1 nm)
+[[goal]]
+figure = "die_width_um"
+min    = 252.557
+max    = 252.559
+
+[[goal]]
+figure = "die_height_um"
+min    = 388.799
+max    = 388.801
