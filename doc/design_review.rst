@@ -13,7 +13,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone, and each finding below comes with the case that fails. Findings D1 to D10 come from that review, R1 to R5 from the review of
 the interface specification against the plan, and M1 and M2 from the
 protocol models (specification, section 6). The findings of the release 1.2
-review, E1 to E3, are in section 4. A cover marked run has been seen
+review, E1 to E3, are in section 4, and those of the release 1.3 review,
+F1 to F4, in section 5. A cover marked run has been seen
 to pass, and one marked planned has not run yet. The testbench runs are those
 of the Damghan ROP verification document, section 4, and a model cover names its
 run in model/run.sh and the property that it checks.
@@ -275,4 +276,50 @@ the release 1.2 patch adds to both testbenches.
 |     | repair after the incremental    |          | added 264 hold buffers, 19 of    |                                  |
 |     | route leaves them unlegalized   |          | them on the active copy's data   |                                  |
 |     | and unrouted.                   |          | inputs.                          |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+
+5 Release 1.3
+=============
+
+Release 1.3 is a 950 MHz speed grade of release 1.2's function
+(specification, section 8). The plan of the grade was reviewed against the
+budgets from the requirements, the plan and the measured figures of release
+1.2. The period arithmetic, the macro power of 1.12 mW, the IR estimates,
+the credit loop, the flush latency and the cell ceilings held. The findings
+are listed below, with covers marked as in section 1. Figures of a run name
+it in the runs table.
+
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| Id  | Failing case                    | Severity | Fix, or reason for none          | Cover                            |
++=====+=================================+==========+==================================+==================================+
+| F1  | With the port budgets scaled to | serious  | The budgets keep 765, 590 and    | Locked testbench with ready      |
+|     | 65% of 1.052 ns, the L2 budget  |          | 470 ps. The spine gets a         | drops, flush latency 9 in every  |
+|     | is 684 ps, 81 ps short of the   |          | two-entry L2 output stage in     | slice, 16 pixels a cycle (run);  |
+|     | flight across the shader array. |          | which l2_ready moves only the    | nine faulty stages each caught   |
+|     | Held at 765 ps, the block keeps |          | select copies, l2_valid and the  | by the testbench (run); sign-off |
+|     | 252 ps, and l2_ready to the 538 |          | full flag, with the line at the  | timing of rop_top_950 on l2_*    |
+|     | L2 load enables, about 306 ps   |          | pins at edge 9.                  | and flat timing (run, missed by  |
+|     | flat at 850 MHz, ends near -54  |          |                                  | the first pass, see runs table)  |
+|     | ps.                             |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| F2  | The slice's shader budget of    | serious  | The slice's budgets are derived  | checks-port-budgets in all eight |
+|     | 421 ps plus about 30 ps lay     |          | from the grade's own eight       | contexts and flat timing of the  |
+|     | below the top's side measured   |          | contexts by release 1.1's        | grade (run)                      |
+|     | at 850 MHz (554.9 ps against    |          | method, and the slice's side of  |                                  |
+|     | 470 ps outside), so it fails in |          | sh_* inputs is a closure target. |                                  |
+|     | all eight contexts.             |          |                                  |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| F3  | Release 1.1's outline holds the | moderate | The slice keeps its height and   | checks-utilization and the       |
+|     | grade near 58% before sizing    |          | every pin's layer and height,    | die-size goals of rop_slice_950  |
+|     | for speed, and a bound of 10%   |          | and its width comes from the     | and rop_top_950 (run)            |
+|     | over release 1.2 allows about   |          | grade's measured area at 53%.    |                                  |
+|     | 64%, against the 53% that the   |          | The top die widens by twice the  |                                  |
+|     | specification sets at the       |          | growth. Both outlines are goals  |                                  |
+|     | grade's RTL freeze.             |          | of the grade's configurations.   |                                  |
++-----+---------------------------------+----------+----------------------------------+----------------------------------+
+| F4  | An SLVT flop launches about 7   | minor    | Flops, latches, clock gates and  | Sign-off hold in mode shift at   |
+|     | ps earlier at FF, which its     |          | clock-tree cells stay LVT. SLVT  | FF at both levels and the scan   |
+|     | scan hop takes from hold        |          | goes on combinational cells, and | shift simulation of the grade    |
+|     | margins of 7.3 ps (top) and 8.2 |          | hold repair at FF in both modes  | (run)                            |
+|     | ps (slice).                     |          | follows every setup repair.      |                                  |
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+

@@ -573,3 +573,53 @@ room is still on the shader inputs at FF hold, where the top's side is
 -23.6 ps against the minimum of -30 ps, 0.7 ps less room than in release
 1.1, and the margins of one repair buffer held through a change of the
 slice.
+
+7 950 MHz grade
+===============
+
+The grade's budgets are derived by the method of section 2.1 from flat
+timing of the grade's first routed pass (build of commit e50b2d5, runs S22
+and T27), in its eight contexts. The earlier budget of each row is release
+1.2's, with half of 1,052 ps, 526 ps, for the rows that were half a period.
+Every earlier maximum covers the largest top's side at SS plus 45 ps, so it
+stands. Each minimum is the smallest top's side at FF less 15 ps, rounded
+down to 5 ps and never above 0. The table below gives the rows of mode func,
+in ps.
+
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| Ports   | Dir | Top's side, max | + 45  | Max    | Top's side, min | Min, 1.2  | Min       |
++=========+=====+=================+=======+========+=================+===========+===========+
+| sh_*    | in  | 563.5           | 608.5 | 640    | -18.9           | -30       | -35       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| sh_*    | out | 532.8           | 577.8 | 750    | 2.1             | -20       | -15       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| disp_*  | in  | 205.9           | 250.9 | 526    | 13.6            | -5        | -5        |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| disp_*  | out | 87.5            | 132.5 | 526    | 1.5             | -40       | -15       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| flush_* | in  | 256.9           | 301.9 | 526    | 2.6             | -5        | -15       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| flush_* | out | 413.3           | 458.3 | 690    | -8.7            | -20       | -25       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| done_*  | out | 81.1            | 126.1 | 526    | -4.6            | -35       | -20       |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| rst_n   | in  | 363.4           | 408.4 | 526    | 23.1            | 0         | 0         |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| ring_*  | in  | 677.2           | 722.2 | 5000   | 13.9            | 0         | -5        |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+| ring_*  | out | 814.0           | 859.0 | 5000   | 58.3            | 0         | 0         |
++---------+-----+-----------------+-------+--------+-----------------+-----------+-----------+
+
+In mode shift the maxima stand in the same way, and the minima become -35
+ps on the shader inputs, -20 ps on disp_credit, -15 and -30 ps on the flush
+inputs and outputs, -25 ps on the done outputs and -20 ps on the ring
+inputs. constraints/rop_slice_950_func.sdc and
+constraints/rop_slice_950_shift.sdc set them, and the port entries of
+signoff/rop_slice_950.toml hold them.
+
+On the shader inputs the top's side at SS took 563.5 ps in u_slice_6 and
+the slice's side 384.7 ps, which left 103.7 ps of slack, so the plan's
+estimate of about 38 ps across both levels was pessimistic by the slice's
+faster side. With the maximum of 640 ps the slice keeps 377 ps for that side,
+which its sign-off run met (rop_slice_950, setup +14.9 ps at SS over every
+path in the first pass).

@@ -604,3 +604,170 @@ commit is pending, and a commit at a tile boundary while quads of the
 previous tile are still in flight, which must blend with the old constant.
 The runs that cover each finding of the release 1.2 review are listed in the
 design review, section 4.
+
+8 Release 1.3: 950 MHz grade
+============================
+
+8.1 Targets
+-----------
+
+Release 1.3 is a speed grade of release 1.2's function with clk at 950 MHz
+(1.052 ns), built afresh from synthesis at both levels. Release 1.2.1 stays
+as it is, and rop_slice_950 and rop_top_950 are the grade's configurations.
+The targets that change are listed below. Every other target of this
+specification holds as written, the port budgets in picoseconds among them.
+
++------------------------------+-------------------------+----------------------------+
+| Target                       | 850 MHz releases        | 950 MHz grade              |
++==============================+=========================+============================+
+| clk period                   | 1.176 ns                | 1.052 ns                   |
++------------------------------+-------------------------+----------------------------+
+| Uncertainty, setup and hold  | 35 ps and 10 ps         | 35 ps and 10 ps            |
++------------------------------+-------------------------+----------------------------+
+| L2 port budget               | 765 ps (65%)            | 765 ps (72.7%)             |
++------------------------------+-------------------------+----------------------------+
+| Rasterizer and tile list     | 590 ps (50%)            | 590 ps (56.1%)             |
++------------------------------+-------------------------+----------------------------+
+| Shader links                 | 470 ps (40%)            | 470 ps (44.7%)             |
++------------------------------+-------------------------+----------------------------+
+| Ring, every port in shift    | 50% of 10 ns            | 50% of 10 ns               |
++------------------------------+-------------------------+----------------------------+
+| Register file at full access | 1.0 mW                  | 1.12 mW                    |
++------------------------------+-------------------------+----------------------------+
+| Flush latency                | 9 cycles in every slice | equal in every slice, at   |
+|                              |                         | most 10                    |
++------------------------------+-------------------------+----------------------------+
+| Slice utilization            | 53% at RTL freeze       | 53% at the grade's RTL     |
+|                              |                         | freeze                     |
++------------------------------+-------------------------+----------------------------+
+| SLVT cells, each level       | at most 32%             | at most 32%                |
++------------------------------+-------------------------+----------------------------+
+
+The sustained rate stays 16 pixels a cycle (15.2 Gpixel/s), and the cell
+ceilings (46,000 a slice, 32,000 of the top's own), layers, channels, scan
+chains, clock gating and modes are those of release 1.2.
+
+8.2 Port timing
+---------------
+
+The budgets keep their picoseconds, because the L2 slice still sits across
+the shader array and a neighbour's timing does not shrink with this block's
+clock. The time left inside the block at 1.052 ns, less 35 ps of setup
+uncertainty, is given below.
+
++--------------------------+-------------+----------------+----------------+
+| Ports                    | Budget      | Inside, 850 MHz| Inside, 950 MHz|
++==========================+=============+================+================+
+| l2_*                     | 765 ps      | 376 ps         | 252 ps         |
++--------------------------+-------------+----------------+----------------+
+| rast_*, tile_*           | 590 ps      | 551 ps         | 427 ps         |
++--------------------------+-------------+----------------+----------------+
+| sh*, top and slice sides | 470 ps      | 671 ps         | 547 ps         |
++--------------------------+-------------+----------------+----------------+
+
+At 850 MHz l2_ready reached the load enables of the 538 L2 output registers
+and the FIFO pointers through a buffer tree about 220 um wide, about 306 ps
+in flat timing, so it cannot close in 252 ps as built. The grade's spine
+has the output stage of section 8.3 instead. The shader inputs took 554.9
+ps on the top's side and 459.4 ps on the slice's at 850 MHz, which leaves
+about 38 ps at the faster clock, so the slice's budgets are derived again
+from the grade's own eight contexts (rop_slice port budgets, section 5) and
+the slice's side of sh_* inputs is a closure target.
+
+8.3 L2 output stage
+-------------------
+
+The L2 register of release 1.2 becomes a stage of two line entries at the
+L2 pins. The stage takes a line whenever it is not full, from the FIFO head
+or straight from the arriving line, so every entry enable and every FIFO
+control depends on registers alone. l2_ready moves only the read select,
+l2_valid and the full flag. Each pin is driven by one 2:1 mux between the
+entries under a registered select, kept in 17 copies of 32 bits each so that
+no copy drives more than 32 muxes. The protocol at the pins is unchanged.
+
++---------------------+-------+------------------------------------------------+
+| Register            | Bits  | Function                                       |
++=====================+=======+================================================+
+| stage_entry         | 2x538 | line entries, address and data                 |
++---------------------+-------+------------------------------------------------+
+| stage_write_ptr     | 1     | entry that the next line takes                 |
++---------------------+-------+------------------------------------------------+
+| stage_select        | 17    | entry at the pins, one copy for 32 bits        |
++---------------------+-------+------------------------------------------------+
+| l2_valid            | 1     | a line is at the pins                          |
++---------------------+-------+------------------------------------------------+
+| stage_full          | 1     | both entries hold a line                       |
++---------------------+-------+------------------------------------------------+
+
+A line reaches the pins at edge 9 of the flush (section 2.4) when the FIFO
+is empty, as before. The stage counts as part of the output FIFO in the
+scheduler's reservation, which grows from 8 to 10 credits, one for each
+line of the FIFO and of the stage. A credit returns once its line has left
+the stage, seen a cycle later as a move of the select, so that l2_ready
+reaches no credit flop. A credit then returns 16 cycles after its read, and
+9 credits keep one read every two cycles. The latency monitor still measures
+to the edge at which a line first shows at the pins, and its age queue holds
+16 reads, since up to 10 can wait between the row 3 request register and the
+pins.
+
+8.4 Threshold voltages
+----------------------
+
+Synthesis maps to LVT cells. Repair at the slice may take SLVT combinational
+cells on paths that are short of setup, and the top may use LVT and SLVT
+cells alone, since an RVT buffer is about a fifth slower. Flops, latches,
+clock gates and clock-tree cells stay LVT at both levels, because an SLVT
+flop launches earlier and takes about 7 ps of hold from its scan hop at FF,
+against margins of 7 to 8 ps. Hold repair in both modes at FF follows every
+setup repair in the flow. The share of SLVT cells must stay at or below 32%
+at each level.
+
+8.5 Outline
+-----------
+
+The slice keeps its height of 77.760 um (9 x 8.64 um), so that the mirrored
+rows keep their track grid, and every pin keeps the layer and height that it
+has in release 1.1. Its width comes from the grade's measured area by the
+method of section 2.6: the synthesized netlist at 1.052 ns has 2,613.8 um2
+of cells with every flop at the size of its scan twin, 218.7 um2 of hold
+room for 600 register-file pins and 1,357.7 um2 of macros, 4,190.2 um2 in
+all, which at 53% and 77.760 um gives 101.67 um, rounded up to the 0.432 um
+step. The top die widens by twice the slice's growth of 3.024 um, with its
+channels, strips and spine as before. The grade's south strip holds the
+output stage, so both strips keep their 25.92 um at 42% of cell area
+instead of 40%.
+
++-----------+---------------------+-----------+---------------------+-----------+
+| Level     | Release 1.2         | Area      | 950 MHz grade       | Area      |
++===========+=====================+===========+=====================+===========+
+| rop_slice | 98.928 x 77.760 um  | 7,692.6   | 101.952 x 77.760 um | 7,927.8   |
+|           |                     | um2       |                     | um2       |
++-----------+---------------------+-----------+---------------------+-----------+
+| rop_top   | 246.510 x 388.800   | 95,843.1  | 252.558 x 388.800   | 98,194.6  |
+|           | um                  | um2       | um                  | um2       |
++-----------+---------------------+-----------+---------------------+-----------+
+
+The top's floorplan scripts place every object by query, so the slices, pins
+and strips follow the new width. At this width the grid stops the M6 straps
+that meet a shader pin on the east edge 0.07 um short of it, and the grade
+cuts those straps back to 0.4 um inside the edge.
+
+8.6 Power and IR drop
+---------------------
+
+Dynamic power rises with the clock by about 12%, and the register files are
+taken at 1.12 mW each at full access. From release 1.2's figures the
+slice's drop is estimated near 0.44% against its share of 0.5%, the top's
+near 2.3% against 2.5%, and their sum near 2.7% against 3% a rail. The
+shares of 0.5% and 2.5% are kept. Where the slice's own drop nears its
+share, its straps are made denser and the top's grid follows.
+
+8.7 RTL freeze
+--------------
+
+The grade's RTL is release 1.2's RTL with the patches of grade950/ applied
+after release 1.2's (make g950-sources). It is frozen with the L2 output
+stage of section 8.3, grade950/rop_top_950_rtl.patch, which changes
+rop_flush_gather.sv and rop_tile_scheduler.sv and leaves the slice's RTL as
+in release 1.2. The outlines of section 8.5 are fixed with it, and join the
+grade's configurations as die-size goals.

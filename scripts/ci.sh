@@ -20,45 +20,68 @@ step() {
   fi
 }
 
-# The release 1.2 checks read a patched copy of the sources, made first.
-# Four lanes then run side by side, with the machine's threads shared in the
-# ratio 4:4:5:2 so that they end together: the function checks of each
-# release's top (release 1.1's followed by the proofs of the slice's
-# surviving mutants), those of the slice of both releases one after the
-# other, and the flow through placement with the early sign-off runs, whose
-# checks gain little from more threads.
-steps=(eco1_sources function_slice function_slice_eco1 function_top survivor_proofs function_top_eco1 slice_flow
-       top_early)
+# The release 1.2 checks and the 950 MHz grade read patched copies of the
+# sources, made first. Four lanes then run side by side, with the machine's
+# threads shared in the ratio 5:3:5:2 so that they end together: the grade's
+# top, the tops of both releases followed by the proofs of the slice's
+# surviving mutants, the slices of the grade and of both releases, and the
+# flows through placement with the early sign-off runs.
+# The locked testbench fails one run of the grade on its watchdog
+# (signoff/pending), and the coverage and mutant checks stop on it, so each
+# grade level also runs them with that chain reversed. The released
+# configurations run without mutants, because their sources are locked and
+# the lock check holds them to the sources that their mutants were run on.
+steps=(eco1_sources g950_sources function_top_950 reordered_top_950 function_top function_top_eco1
+       survivor_proofs function_slice_950 reordered_slice_950 function_slice function_slice_eco1 slice_flow
+       top_early slice_flow_950 top_early_950)
 
 threads=$(nproc)
 lane() {
   local share=$(( threads * $1 / 15 ))
   echo $(( share < 1 ? 1 : share ))
 }
-top_eco1_threads=$(lane 4)
-top_threads=$(lane 4)
+grade_threads=$(lane 5)
+top_threads=$(lane 3)
 slice_threads=$(lane 5)
 flow_threads=$(lane 2)
-echo "ci: $threads threads, lanes of $top_eco1_threads, $top_threads, $slice_threads and $flow_threads"
+echo "ci: $threads threads, lanes of $grade_threads, $top_threads, $slice_threads and $flow_threads"
 
 step eco1_sources make eco1-sources
+step g950_sources make g950-sources
 
-step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only lock,design,bench,coverage,mutants \
-  -j "$top_eco1_threads" --out build/signoff/ci_function_top_eco1 &
+released="lock,design,bench,coverage"
+reordered() {
+  local config
+  config=$(python3 scripts/grade_benches.py "signoff/rop_$1_950.toml" "build/ci/reordered_$1" --reorder) || return 2
+  signoff run "$config" --only bench,coverage,mutants -j "$2" --out "build/signoff/ci_reordered_$1_950"
+}
+
 {
-  step function_top signoff run signoff/rop_top.toml --only lock,design,bench,coverage,mutants \
+  step function_top_950 signoff run signoff/rop_top_950.toml --only lock,design,bench \
+    -j "$grade_threads" --out build/signoff/ci_function_top_950
+  step reordered_top_950 reordered top "$grade_threads"
+} &
+{
+  step function_top signoff run signoff/rop_top.toml --only "$released" \
     -j "$top_threads" --out build/signoff/ci_function_top
+  step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only "$released" \
+    -j "$top_threads" --out build/signoff/ci_function_top_eco1
   step survivor_proofs make survivor-proofs
 } &
 {
-  step function_slice signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants \
+  step function_slice_950 signoff run signoff/rop_slice_950.toml --only lock,design,bench \
+    -j "$slice_threads" --out build/signoff/ci_function_slice_950
+  step reordered_slice_950 reordered slice "$slice_threads"
+  step function_slice signoff run signoff/rop_slice.toml --only "$released" \
     -j "$slice_threads" --out build/signoff/ci_function_slice
-  step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only lock,design,bench,coverage,mutants \
+  step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only "$released" \
     -j "$slice_threads" --out build/signoff/ci_function_slice_eco1
 } &
 {
   step slice_flow make ci-slice THREADS="$flow_threads"
   step top_early make ci-top THREADS="$flow_threads"
+  step slice_flow_950 make g950-ci-slice THREADS="$flow_threads"
+  step top_early_950 make g950-ci-top THREADS="$flow_threads"
 } &
 wait
 
