@@ -38,20 +38,22 @@ G950_TOP_VARS = TOP_DIR=$(G950_TOP) TOP_SDC=$(G950_TOP_SDC) TOP_SHIFT_SDC=constr
 
 .PHONY: g950-slice-synth g950-slice-place g950-slice-gds g950-slice-equivalence g950-slice-check \
         g950-slice-early g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets \
-        g950-top-early g950-top-power-sources g950-top-power-sources-check g950 signoff-slice-950 \
+        g950-top-early g950-top-power-sources g950-top-power-sources-check g950-ci-slice g950-ci-top g950 \
+        signoff-slice-950 \
         signoff-top-950 flat-timing-950 checks-950
 
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
-g950-slice-synth g950-slice-place g950-slice-gds g950-slice-equivalence g950-slice-check g950-slice-early: g950-sources
+g950-slice-synth g950-slice-place g950-slice-gds g950-slice-equivalence g950-slice-check g950-slice-early \
+g950-ci-slice: g950-sources
 	@$(MAKE) --no-print-directory $(patsubst g950-%,%,$@) $(G950_SLICE_VARS)
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets g950-top-early \
-g950-top-power-sources g950-top-power-sources-check: g950-sources
+g950-top-power-sources g950-top-power-sources-check g950-ci-top: g950-sources
 	@$(MAKE) --no-print-directory $(patsubst g950-%,%,$@) $(G950_TOP_VARS)
 
 g950:
@@ -63,11 +65,14 @@ g950:
 # ----------------------------------------------------------------------------
 # Sign-off, flat timing and own checks
 # ----------------------------------------------------------------------------
+# G950_SIGNOFF_FLAGS=--record writes the grade's figures to runs/signoff.csv.
+G950_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff-slice-950:
-	signoff run signoff/rop_slice_950.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_slice_950
+	signoff run signoff/rop_slice_950.toml $(G950_SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_slice_950
 
 signoff-top-950:
-	signoff run signoff/rop_top_950.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_top_950
+	signoff run signoff/rop_top_950.toml $(G950_SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rop_top_950
 
 flat-timing-950:
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(G950_FLAT) \
