@@ -47,7 +47,7 @@ def main():
         if re.match(r"\s*- sh_req_valid \+ NET", line):
             in_pin = True
             continue
-        if in_pin and "+ PLACED" in line:
+        if in_pin and ("+ PLACED" in line or "+ FIXED" in line):
             lines[number] = re.sub(r"\( -?\d+ (-?\d+) \)", lambda m: f"( {die_width - 35} {m.group(1)} )", line)
             in_pin = False
             done.add("pin_sides")
