@@ -29,8 +29,13 @@ G950_SLICE_VARS = SLICE_BUILD=$(G950_SLICE) SLICE_DESIGN=designs/rop_slice_950.j
   SLICE_GRADE="flow/slice/grade_950.tcl flow/slice/grade_950_pins.tcl" SLICE_PICTURE=runs/rop_slice_950_layout.png \
   SLICE_LEFS="$(G950_SLICE_LEFS)" SLICE_CELL_GDS="$(G950_SLICE_GDS)" SLICE_LIBERTY="$(G950_LIBERTY)"
 
+# The top reads the routed slice's views once it exists, and the placed
+# slice's before, as release 1.1's top does.
+G950_ABSTRACT_FROM = $(firstword $(wildcard $(G950_SLICE)/final/rop_slice.odb) $(G950_SLICE)/place/rop_slice.odb)
+
 G950_TOP_VARS = TOP_DIR=$(G950_TOP) TOP_SDC=$(G950_TOP_SDC) TOP_SHIFT_SDC=constraints/rop_top_shift.sdc \
   TOP_DESIGN=designs/rop_top_950.json TOP_GRADE=flow/top/grade_950.tcl SLICE_FINAL_DB=$(G950_SLICE)/final/rop_slice.odb \
+  SLICE_ABSTRACT_FROM=$(G950_ABSTRACT_FROM) SLICE_ABSTRACT_TREE=$(if $(wildcard $(G950_SLICE)/final/rop_slice.odb),1,0) \
   SLICE_ABSTRACT_DIR=$(G950_SLICE)/abstract SLICE_ABSTRACT_SDC=$(G950_SLICE_SDC) \
   SLICE_GDS=$(G950_SLICE)/final/rop_slice.gds TOP_READ_ONLY="$(G950_SLICE)/final/% $(G950_SLICE)/place/%" \
   TOP_LAYOUT_PICTURE=runs/rop_top_950_layout.png TOP_POWER_SOURCES=signoff/rop_top_950_power.toml \
