@@ -1407,3 +1407,149 @@ runs the target after the function checks of rop_top.
 +--------------------+-------------------+-------------------+
 | planted_enable     | counterexample    | counterexample    |
 +--------------------+-------------------+-------------------+
+
+11 Release 1.3: the 950 MHz grade
+=================================
+
+11.1 Sources and runs
+---------------------
+
+The grade's RTL is release 1.2's with the L2 output stage
+(grade950/rop_top_950_rtl.patch), and its testbench is release 1.2's,
+locked. The design files of rop_slice_950 and rop_top_950 carry the twelve
+runs of rop_slice_eco1 and rop_top_eco1, and the slice's configuration the
+twelve runs of rop_slice_tb of release 1.2. The sign-off command adds the
+first clock's period, 1.052 ns, to every run.
+
+11.2 The watchdog at 1.052 ns
+-----------------------------
+
+One run fails on the grade: +test=reset_ring +then=ring_reset_commit, at
+29,225,086 ps, with "watchdog: no beat or line for 20000 cycles, 4 tiles
+outstanding". The design is idle as specified at that edge. Probes in a
+scratch copy of the testbench showed the last line of reset_ring taken at
+clk cycle 5,987, the ring-only work of walk_shadows and of
+ring_reset_commit's setup_config after it (the commit handshake completed
+normally within it), and the four tiles queued at cycle 27,780, 21,793
+cycles later. The watchdog fired at the next clk edge, with every slot
+free, the commit state idle and no beat presented. The testbench restarts
+its watchdog only on a beat, a line or a clk reset, so it counts the cycles
+in which nothing is outstanding, while section 3 of this document defines
+it over cycles with tiles outstanding. The stretch is fixed in time, so it
+grows in cycles as the period shrinks.
+
++-----------+------------------------------+------------------------------+
+| Period    | Idle cycles, release 1.2 RTL | Run                          |
++===========+==============================+==============================+
+| 1.000 ns  | 22,940                       | fails                        |
++-----------+------------------------------+------------------------------+
+| 1.052 ns  | 21,793                       | fails                        |
++-----------+------------------------------+------------------------------+
+| 1.140 ns  | 20,060                       | fails                        |
++-----------+------------------------------+------------------------------+
+| 1.145 ns  | 19,953                       | passes                       |
++-----------+------------------------------+------------------------------+
+| 1.176 ns  | 19,429                       | passes                       |
++-----------+------------------------------+------------------------------+
+
+The same run fails on release 1.1's RTL below about 1.06 ns, and passes on
+both releases' RTL at every period tried from 1.145 to 1.200 ns. Each half
+passes alone at 1.052 ns, and the chain in the other order,
++test=ring_reset_commit +then=reset_ring, passes. A copy of the testbench
+that restarts the watchdog when a tile is queued with nothing outstanding
+passed every period from 1.0 to 1.2 ns on the grade's RTL, but the
+testbench is locked and keeps its fault. At 1.176 ns the release 1.2 run
+passes with 571 cycles to spare.
+
+The run, its two gate-level runs, and the coverage and mutation checks that
+stop on it stand in signoff/pending. make function-950-reordered stands in
+for the last two: it runs bench, coverage and mutants of both grade
+configurations with the one chain reversed, and CI runs the same.
+
+11.3 Results
+------------
+
+The table gives the results of the function checks on the grade, from the
+runs of commit 9e2206e's sources.
+
++---------------------------------------+---------------------------+---------------------------+
+| Check                                 | rop_slice_950             | rop_top_950               |
++=======================================+===========================+===========================+
+| Bench, locked run list                | 15 of 16, the pending one | 16 of 17, the pending one |
+|                                       | fails                     | fails                     |
++---------------------------------------+---------------------------+---------------------------+
+| Bench, chain reversed                 | 16 of 16                  | 17 of 17                  |
++---------------------------------------+---------------------------+---------------------------+
+| Pixels a cycle, flush latency         | 16, 9 in every slice      | 16, 9 in every slice      |
++---------------------------------------+---------------------------+---------------------------+
+| Coverage, lines and branches, chain   | 100% and 100%             | 100% and 100%             |
+| reversed                              |                           |                           |
++---------------------------------------+---------------------------+---------------------------+
+| Mutants, all and control, chain       | 29 of 30, 19 of 20        | 29 of 30, 19 of 20 (3     |
+| reversed                              |                           | proved equal)             |
++---------------------------------------+---------------------------+---------------------------+
+
+The slice's survivors are 25 and 101 of section 7.2, in rop_tile_buffer.sv,
+whose text the grade does not change, so the proofs of section 10.10 on
+release 1.2's RTL hold for the grade. The top's survivors are 15, the write
+clock of a register file inverted, which section 7.1 covers with the
+register-file assertion and static timing, and 112, product_valid stuck at
+1 as the condition of the tile buffer's write in u_slice_2, the same
+statement as the slice's survivor 101. Two of the top's mutants fell in the
+output stage (a pin mux input stuck at 1, caught by the workload, and the
+age saturation of the latency monitor stuck, caught by ready_drops), and
+three in the scheduler, all caught or proved equal.
+
+11.4 Faults of the output stage
+-------------------------------
+
+make stage-faults writes nine copies of the grade's rop_flush_gather.sv,
+each with one fault in the output stage (tests/cases/make_stage_faults.py),
+and runs the locked testbench on each with the grade's runs. A fault counts
+as caught when a run other than the pending one fails. The unchanged stage
+goes through the same steps first and must come out not caught. The table
+gives the runs that caught each fault in the first such run.
+
++-------------------+--------------------------------------------+------------------------------+
+| Fault             | Change                                     | Caught by                    |
++===================+============================================+==============================+
+| select_frozen     | the select copies do not move on a pop     | all twelve runs              |
++-------------------+--------------------------------------------+------------------------------+
+| write_when_full   | an entry is written while the stage is     | ready_drops, random +seed=2  |
+|                   | full                                       |                              |
++-------------------+--------------------------------------------+------------------------------+
+| push_meets_pop    | a push in the cycle of a pop is not        | ready_drops, random_masks,   |
+|                   | counted                                    | random, constant_factors     |
++-------------------+--------------------------------------------+------------------------------+
+| select_copy_reset | one select copy leaves reset on the other  | all twelve runs              |
+|                   | entry                                      |                              |
++-------------------+--------------------------------------------+------------------------------+
+| valid_withdrawn   | l2_valid falls while a line waits          | ready_drops, random_masks,   |
+|                   |                                            | random, constant_factors     |
++-------------------+--------------------------------------------+------------------------------+
+| full_at_one       | the stage counts itself full with one line | all twelve runs              |
++-------------------+--------------------------------------------+------------------------------+
+| credit_early      | the credit returns when a line shows       | ready_drops                  |
++-------------------+--------------------------------------------+------------------------------+
+| credit_lost       | the credit of a line that empties the      | all twelve runs (watchdog)   |
+|                   | stage is lost                              |                              |
++-------------------+--------------------------------------------+------------------------------+
+| monitor_missed    | the latency monitor misses a line that     | ready_drops, random +seed=2  |
+|                   | shows behind a pop                         |                              |
++-------------------+--------------------------------------------+------------------------------+
+
+credit_early is caught by the FIFO overflow assertion of the patch, and
+with that assertion removed ready_drops still failed on a line out of
+order.
+
+11.5 CI
+-------
+
+CI runs lock, design and bench at both grade configurations, where the
+pending run leaves the verdict open, and bench, coverage and mutants with
+the chain reversed. The released configurations run lock, design, bench
+and coverage without mutants. Their sources are locked, the lock check in
+the same run holds them to the files that their mutants were run on at
+release (sections 7 and 10.6). The last CI run with the four released
+mutant checks took 1,060 s (section 10.8), so six of them would not end
+within 20 minutes.

@@ -135,6 +135,30 @@ typical-only timing views and are estimates.
 | T22 | rop_top   | release 1.2.1, clean release run  | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | 68810  | sign-off of both      |
 |     |           |                                   |            |        |       |       |    |       |        | levels, 6             |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S20 | slice 950 | first synthesis and placement at  | place      | +72.8  | 0     | -1.8  | \- | \-    | \-     | 950 MHz first pass, 1 |
+|     |           | 1.052 ns                          |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S21 | slice 950 | first route and sign-off, pins by | sign-off   | +14.9  | 0     | +8.3  | 0  | 0     | \-     | 950 MHz first pass, 1 |
+|     |           | the pin placer                    |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T23 | top 950   | release 1.2's L2 register         | groute     | -74.4  | \-    | -15.4 | 0  | \-    | \-     | 950 MHz first pass,   |
+|     |           |                                   |            |        |       |       |    |       |        | 2.1                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T24 | top 950   | L2 output stage, strips at 42%    | groute     | -71.3  | -1452 | +2.1  | 0  | \-    | \-     | 950 MHz first pass,   |
+|     |           |                                   |            |        |       |       |    |       |        | 2.1                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T25 | top 950   | route gate of -100 ps             | route      | \-     | \-    | \-    | 0  | 28    | \-     | 950 MHz first pass,   |
+|     |           |                                   |            |        |       |       |    |       |        | 2.2                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S22 | slice 950 | every pin at release 1.1's layer  | final      | +16.3  | 0     | +10.0 | 0  | 0     | \-     | 950 MHz first pass,   |
+|     |           | and height                        |            |        |       |       |    |       |        | 2.2                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T26 | top 950   | slice of S22                      | route      | \-     | \-    | \-    | 0  | 20    | \-     | 950 MHz first pass,   |
+|     |           |                                   |            |        |       |       |    |       |        | 2.3                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T27 | top 950   | M6 straps cut back from the east  | sign-off   | -17.8  | -116  | -5.2  | 0  | 0     | \-     | 950 MHz first pass,   |
+|     |           | shader pins                       |            |        |       |       |    |       |        | 2.4                   |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
