@@ -221,8 +221,10 @@ slice-check: $(SLICE_PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed DEF
 # ----------------------------------------------------------------------------
+SLICE_CONFIG ?= signoff/$(SLICE).toml
+
 slice-early: $(SLICE_PLACED_DEF)
-	signoff run signoff/$(SLICE).toml --early $(SLICE_PLACED_DEF) -j $(SLICE_THREADS) \
+	signoff run $(SLICE_CONFIG) --early $(SLICE_PLACED_DEF) -j $(SLICE_THREADS) \
 	  --out $(SLICE_BUILD)/early
 
 # ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ G950_LIBERTY    := $(SLICE_LIBERTY) \
                    $(G950_NLDM)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
                    $(foreach group,SIMPLE AO OA,$(G950_NLDM)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz)
 
-G950_SLICE_VARS = SLICE_BUILD=$(G950_SLICE) SLICE_DESIGN=designs/rop_slice_950.json \
+G950_SLICE_VARS = SLICE_BUILD=$(G950_SLICE) SLICE_DESIGN=designs/rop_slice_950.json SLICE_CONFIG=signoff/rop_slice_950.toml \
   SLICE_SDC=$(G950_SLICE_SDC) SLICE_SHIFT=constraints/rop_slice_950_shift.sdc \
   SLICE_GRADE="flow/slice/grade_950.tcl flow/slice/grade_950_pins.tcl" SLICE_PICTURE=runs/rop_slice_950_layout.png \
   SLICE_LEFS="$(G950_SLICE_LEFS)" SLICE_CELL_GDS="$(G950_SLICE_GDS)" SLICE_LIBERTY="$(G950_LIBERTY)"
@@ -34,7 +34,7 @@ G950_SLICE_VARS = SLICE_BUILD=$(G950_SLICE) SLICE_DESIGN=designs/rop_slice_950.j
 G950_ABSTRACT_FROM = $(firstword $(wildcard $(G950_SLICE)/final/rop_slice.odb) $(G950_SLICE)/place/rop_slice.odb)
 
 G950_TOP_VARS = TOP_DIR=$(G950_TOP) TOP_SDC=$(G950_TOP_SDC) TOP_SHIFT_SDC=constraints/rop_top_shift.sdc \
-  TOP_DESIGN=designs/rop_top_950.json TOP_GRADE=flow/top/grade_950.tcl SLICE_FINAL_DB=$(G950_SLICE)/final/rop_slice.odb \
+  TOP_DESIGN=designs/rop_top_950.json TOP_CONFIG=signoff/rop_top_950.toml TOP_GRADE=flow/top/grade_950.tcl SLICE_FINAL_DB=$(G950_SLICE)/final/rop_slice.odb \
   SLICE_ABSTRACT_FROM=$(G950_ABSTRACT_FROM) SLICE_ABSTRACT_TREE=$(if $(wildcard $(G950_SLICE)/final/rop_slice.odb),1,0) \
   SLICE_ABSTRACT_DIR=$(G950_SLICE)/abstract SLICE_ABSTRACT_SDC=$(G950_SLICE_SDC) \
   SLICE_GDS=$(G950_SLICE)/final/rop_slice.gds TOP_READ_ONLY="$(G950_SLICE)/final/% $(G950_SLICE)/place/%" \

@@ -18,6 +18,7 @@ TOP_SHIFT_SDC  := constraints/rop_top_shift.sdc
 TOP_SETUP      := flow/top/setup.tcl
 TOP_VERSIONS   := $(shell $(LAYPNR) --version 2>/dev/null; $(GATESYN) --version 2>/dev/null)
 TOP_DESIGN     := designs/rop_top.json
+TOP_CONFIG     ?= signoff/rop_top.toml
 TOP_RTL        ?= $(shell python3 -c 'import json, sys; \
                     print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 
@@ -241,10 +242,10 @@ $(TOP_LAYOUT_PICTURE): $(TOP_LAYOUT_PICTURE_SUM)
 # Sign-off of the routed top
 # ----------------------------------------------------------------------------
 top-timing: $(TOP_DIR)/final/rop_top.odb
-	signoff run signoff/rop_top.toml --only timing --out $(BUILD)/signoff/top_timing -j $(THREADS)
+	signoff run $(TOP_CONFIG) --only timing --out $(BUILD)/signoff/top_timing -j $(THREADS)
 
 top-layout: $(TOP_DIR)/final/rop_top.gds
-	signoff run signoff/rop_top.toml --only layout --out $(BUILD)/signoff/top_layout -j $(THREADS)
+	signoff run $(TOP_CONFIG) --only layout --out $(BUILD)/signoff/top_layout -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Slice port budgets from the eight placed contexts
@@ -288,7 +289,7 @@ $(TOP_DIR)/place/rop_top.png: $(TOP_PICTURE_SUM)
 # ----------------------------------------------------------------------------
 # The placed top has its scan chains stitched, which the scan exceptions need.
 top-early: $(TOP_DIR)/place/rop_top.odb
-	signoff run signoff/rop_top.toml --early $(TOP_DIR)/place/rop_top.def -j $(THREADS) \
+	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/place/rop_top.def -j $(THREADS) \
 	  --out $(TOP_DIR)/early
 
 ci-top: top-early
