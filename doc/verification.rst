@@ -1508,12 +1508,15 @@ each with one fault in the output stage (tests/cases/make_stage_faults.py),
 and runs the locked testbench on each with the grade's runs. A fault counts
 as caught when a run other than the pending one fails. The unchanged stage
 goes through the same steps first and must come out not caught. The table
-gives the runs that caught each fault in the first such run.
+gives the runs that caught each fault in make stage-faults on commit
+0848848's sources (1,117 s with 5 threads), where the unchanged stage came
+out not caught and every fault caught. Every run means the eleven runs
+besides the pending one.
 
 +-------------------+--------------------------------------------+------------------------------+
 | Fault             | Change                                     | Caught by                    |
 +===================+============================================+==============================+
-| select_frozen     | the select copies do not move on a pop     | all twelve runs              |
+| select_frozen     | the select copies do not move on a pop     | every run                    |
 +-------------------+--------------------------------------------+------------------------------+
 | write_when_full   | an entry is written while the stage is     | ready_drops, random +seed=2  |
 |                   | full                                       |                              |
@@ -1521,25 +1524,26 @@ gives the runs that caught each fault in the first such run.
 | push_meets_pop    | a push in the cycle of a pop is not        | ready_drops, random_masks,   |
 |                   | counted                                    | random, constant_factors     |
 +-------------------+--------------------------------------------+------------------------------+
-| select_copy_reset | one select copy leaves reset on the other  | all twelve runs              |
+| select_copy_reset | one select copy leaves reset on the other  | every run                    |
 |                   | entry                                      |                              |
 +-------------------+--------------------------------------------+------------------------------+
 | valid_withdrawn   | l2_valid falls while a line waits          | ready_drops, random_masks,   |
 |                   |                                            | random, constant_factors     |
 +-------------------+--------------------------------------------+------------------------------+
-| full_at_one       | the stage counts itself full with one line | all twelve runs              |
+| full_at_one       | the stage counts itself full with one line | every run                    |
 +-------------------+--------------------------------------------+------------------------------+
 | credit_early      | the credit returns when a line shows       | ready_drops                  |
 +-------------------+--------------------------------------------+------------------------------+
-| credit_lost       | the credit of a line that empties the      | all twelve runs (watchdog)   |
+| credit_lost       | the credit of a line that empties the      | every run                    |
 |                   | stage is lost                              |                              |
 +-------------------+--------------------------------------------+------------------------------+
 | monitor_missed    | the latency monitor misses a line that     | ready_drops, random +seed=2  |
 |                   | shows behind a pop                         |                              |
 +-------------------+--------------------------------------------+------------------------------+
 
-credit_early is caught by the FIFO overflow assertion of the patch, and
-with that assertion removed ready_drops still failed on a line out of
+credit_early is caught by the FIFO overflow assertion of the patch. In a
+run of the same steps before the script was written, with that assertion
+taken out of the faulty copy, ready_drops still failed on a line out of
 order.
 
 11.5 CI
