@@ -224,3 +224,26 @@ the runs named in section 5.
   ECO'd slice's own sign-off run is in the build, which make signoff runs
   first. Run T18 needed its power taken again for that reason (runs table,
   section 1).
+
+7 Release 1.3 (open)
+====================
+
+Release 1.3 is a 950 MHz speed grade of release 1.2's function
+(specification, section 8). Its first part runs from the lock to the
+grade's RTL freeze and a first full pass, and closure follows.
+
+* The locked limits of rop_slice_950 and rop_top_950 are in, with the
+  locked testbench, patches and release design files, which were already
+  equal to the lock.
+* The spine has a two-entry L2 output stage (grade950/rop_top_950_rtl.patch),
+  with l2_ready reaching 19 flops instead of about 560, and ten FIFO credits.
+* The slice is 101.952 x 77.760 um and the top 252.558 x 388.800 um, each
+  pin of the slice at its release 1.1 layer and height.
+* The slice's port budgets come from the grade's eight contexts.
+* make signoff builds and signs off the grade after releases 1.1 and 1.2,
+  and CI runs the grade's function checks and flows through placement.
+
+The first pass (runs S23 and T28) left two items open, listed in
+signoff/pending: the top's hold on l2_ready to the output stage, and one
+run of the locked testbench whose watchdog counts idle cycles. Every own
+check passed on the grade.

@@ -119,3 +119,50 @@ of the same build gave the top -25.8 ps at SS setup and -0.9 ps at FF hold,
 and the slices +39.7 ps and +26.2 ps. Every other check that ran on the
 layout passed: DRC, LVS, routing, grid, IR drop, power, placement,
 equivalence and crossings.
+
+3 The clean pass
+================
+
+One ``make signoff`` ran from an empty build folder in a fresh clone of the
+tree of commit a8772ed, with 8 threads, in 7,760 s. It built releases 1.1
+and 1.2 and signed them off again (SIGNOFF PASS at all four, with the
+slacks of runs S18 to T22), then built the grade from synthesis at both
+levels with the slice budgets of the grade's contexts (runs S23 and T28).
+The grade's sign-off runs wrote their figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rop_slice_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN rop_top_950 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, levels
+   FAIL flat SS: 3 negative slacks / FAIL flat FF: 2 negative slacks
+   === checks failed: none
+
+Placed timing at SS, with ideal clocks, had +65.5 ps in the slice and
++32.4 ps in the top. The slice then met setup and hold in both modes at
+every corner (+33.6 ps and +5.8 ps). The top met setup (+39.3 ps) and
+missed hold on the 19 endpoints that l2_ready reaches, by 35.3 ps in mode
+shift at SS and 24.9 ps in mode func at FF. Against T27 setup gained 57 ps
+and hold lost 30 ps on the same paths, so the window between them is what
+is short, not either check. The top's levels check is open only because
+the slice's own run is open. Every own check passed on the grade, and flat
+timing reported the top's hold on the same paths (-25.7 ps at SS, -24.0 ps
+at FF) and setup -3.7 ps at SS, with the slices at +49.7 ps and +9.2 ps.
+
++--------------------------+--------------------------+--------------------------+
+| Figure                   | rop_slice_950 (S23)      | rop_top_950 (T28)        |
++==========================+==========================+==========================+
+| Setup, SS                | +33.6 ps                 | +39.3 ps                 |
++--------------------------+--------------------------+--------------------------+
+| Hold, worst mode and     | +5.8 ps (shift, FF)      | -35.3 ps (shift, SS)     |
+| corner                   |                          |                          |
++--------------------------+--------------------------+--------------------------+
+| Cells                    | 15,564                   | 26,516                   |
++--------------------------+--------------------------+--------------------------+
+| IR drop                  | 0.435%                   | 2.133%                   |
++--------------------------+--------------------------+--------------------------+
+| Power at SS              | 37.3 mW                  | 309.6 mW                 |
++--------------------------+--------------------------+--------------------------+
+| Utilization, SLVT share  | 56.6%, 0.5%              | 6.9% SLVT                |
++--------------------------+--------------------------+--------------------------+
+
+Not run on the grade: the hand-off views, and the release bars.

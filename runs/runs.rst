@@ -159,6 +159,10 @@ typical-only timing views and are estimates.
 | T27 | top 950   | M6 straps cut back from the east  | sign-off   | -17.8  | -116  | -5.2  | 0  | 0     | \-     | 950 MHz first pass,   |
 |     |           | shader pins                       |            |        |       |       |    |       |        | 2.4                   |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S23 | slice 950 | grade budgets, clean make signoff | sign-off   | +33.6  | 0     | +5.8  | 0  | 0     | 4488   | 950 MHz first pass, 3 |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T28 | top 950   | clean make signoff                | sign-off   | +39.3  | 0     | -35.3 | 0  | 0     | \-     | 950 MHz first pass, 3 |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -197,6 +201,13 @@ the four sign-off runs of one ``make signoff SIGNOFF_FLAGS=--release`` from
 an empty build folder in a fresh clone of commit ab0ba83, so each is also
 the release run of its configuration. Their layouts are those of S16, T19,
 S17 and T20.
+
+S20 to S23 and T23 to T28 are the runs of the 950 MHz grade, whose record
+is runs/rop_950_first_pass.rst. S23 and T28 are the grade's sign-off runs
+in one ``make signoff`` from an empty build folder in a fresh clone of the
+tree of commit a8772ed, which also ran releases 1.1 and 1.2 again with the
+slacks of S18 to T22. The area of S23 is that of the utilization check
+(cells, taps and register files).
 
 2 Sizes
 =======

@@ -23,6 +23,30 @@ rop_slice,setup_slack_ns,0.076265
 rop_slice,synth_cells,14845
 rop_slice,timed_endpoints,16159
 rop_slice,wire_length_um,104248
+rop_slice_950,bench_flush_latency_max,9
+rop_slice_950,bench_flush_latency_min,9
+rop_slice_950,bench_flush_latency_slice_0,9
+rop_slice_950,bench_flush_latency_slice_1,9
+rop_slice_950,bench_flush_latency_slice_2,9
+rop_slice_950,bench_flush_latency_slice_3,9
+rop_slice_950,bench_flush_latency_slice_4,9
+rop_slice_950,bench_flush_latency_slice_5,9
+rop_slice_950,bench_flush_latency_slice_6,9
+rop_slice_950,bench_flush_latency_slice_7,9
+rop_slice_950,bench_pixels_per_cycle,16
+rop_slice_950,cell_area_um2,3073.25
+rop_slice_950,core_area_um2,7927.79
+rop_slice_950,die_area_um2,7927.79
+rop_slice_950,excepted_endpoints,747
+rop_slice_950,exceptions,8
+rop_slice_950,hold_slack_ns,0.005811
+rop_slice_950,max_delays_ns,1.052
+rop_slice_950,period_ns,1.052
+rop_slice_950,power_mw,37.2657
+rop_slice_950,setup_slack_ns,0.033628
+rop_slice_950,synth_cells,15569
+rop_slice_950,timed_endpoints,16801
+rop_slice_950,wire_length_um,105282
 rop_slice_eco1,bench_flush_latency_max,9
 rop_slice_eco1,bench_flush_latency_min,9
 rop_slice_eco1,bench_flush_latency_slice_0,9
@@ -72,6 +96,31 @@ rop_top,setup_slack_ns,0.088268
 rop_top,synth_cells,23855
 rop_top,timed_endpoints,47098
 rop_top,wire_length_um,547766
+rop_top_950,bench_flush_latency_max,9
+rop_top_950,bench_flush_latency_min,9
+rop_top_950,bench_flush_latency_slice_0,9
+rop_top_950,bench_flush_latency_slice_1,9
+rop_top_950,bench_flush_latency_slice_2,9
+rop_top_950,bench_flush_latency_slice_3,9
+rop_top_950,bench_flush_latency_slice_4,9
+rop_top_950,bench_flush_latency_slice_5,9
+rop_top_950,bench_flush_latency_slice_6,9
+rop_top_950,bench_flush_latency_slice_7,9
+rop_top_950,bench_pixels_per_cycle,16
+rop_top_950,cell_area_um2,7628.05
+rop_top_950,core_area_um2,98194.6
+rop_top_950,die_area_um2,98194.6
+rop_top_950,excepted_endpoints,162
+rop_top_950,exceptions,17
+rop_top_950,flush_latency_spread,0
+rop_top_950,hold_slack_ns,-0.035318
+rop_top_950,max_delays_ns,11.052
+rop_top_950,period_ns,1.052
+rop_top_950,power_mw,309.599
+rop_top_950,setup_slack_ns,0.039286
+rop_top_950,synth_cells,26657
+rop_top_950,timed_endpoints,49598
+rop_top_950,wire_length_um,559473
 rop_top_eco1,bench_flush_latency_max,9
 rop_top_eco1,bench_flush_latency_min,9
 rop_top_eco1,bench_flush_latency_slice_0,9

@@ -6,7 +6,9 @@ queue, blend unit and tile buffer, five two-port register files) is placed
 eight times in mirrored pairs around a spine (rop_top) that steers
 rasterizer quads, schedules the four tile slots with their flush barrier and
 gathers flushed lines onto the 512-bit L2 write link. The die is
-246.510 x 388.800 um, each slice 98.928 x 77.760 um.
+246.510 x 388.800 um, each slice 98.928 x 77.760 um. Release 1.3, a
+950 MHz speed grade (clk 1.052 ns), is open: its die is 252.558 x 388.800
+um and each slice 101.952 x 77.760 um.
 
 <img src="runs/rop_top_layout.png" alt="routed rop_top" width="260">
 
@@ -50,10 +52,62 @@ check passing at both releases (runs/signoff_both_levels.rst, section 6).
 The run saturate_window catches the saturate-compare mutant that survived
 release 1.2. `make survivor-proofs` (commit 6aa3022, run in CI) proves
 that the slice's two surviving mutants change no register-file write at
-either release. signoff/pending is empty.
+either release. The same checkout's `make signoff` (runs S23
+and T28) gave SIGNOFF PASS again at rop_slice, rop_top, rop_slice_eco1 and
+rop_top_eco1, with flat timing and every own check of both releases
+passing.
 
-Open: nothing is pending. The known weaknesses are listed in the release
-notes.
+Open: nothing of release 1.2.1. signoff/pending holds rows of the grade
+alone. The known weaknesses are listed in the release notes.
+
+## Release 1.3: 950 MHz grade (open)
+
+The grade is release 1.2's function with a two-entry L2 output stage in
+the spine (grade950/rop_top_950_rtl.patch), built from synthesis at
+1.052 ns at both levels as rop_slice_950 and rop_top_950 (specification,
+section 8). Its first full pass ran in one `make signoff` from an empty build folder in
+a fresh clone of the tree of commit a8772ed (7,760 s with 8 threads, runs
+S23 and T28), after releases 1.1 and 1.2, which passed again.
+
+| Target | Limit | rop_slice_950 | rop_top_950 |
+|---|---|---|---|
+| Sign-off verdict | PASS | OPEN: the pending bench run and the checks that stop on it | OPEN: the same, and hold |
+| Setup, SS, extracted | >= 0 | +33.6 ps | +39.3 ps |
+| Hold, SS to FF, both modes | >= 0 | +5.8 ps | -35.3 ps (shift, SS), -24.9 ps (func, FF) |
+| Flat timing, 8 contexts and top | >= 0 | slices +49.7 / +9.2 ps | top -3.7 / -25.7 ps |
+| Slice port budgets, 8 contexts | both sides within | 48 of 48 rows | |
+| Sustained rate, flush latency | 16, equal and at most 10 | 16, 9 in every slice | 16, 9 in every slice |
+| Coverage, mutants (chain reversed) | 90%, 85% / 70% | 100%, 29/30, 19/20 | 100%, 29/30, 19/20 |
+| IR drop, own and sum per rail | 0.5% / 2.5%, 3% | 0.435% | 2.133%; sum VDD 2.57%, VSS 2.17% |
+| Utilization | 53%, window 52 to 58% | 56.6% | |
+| SLVT share | at most 32% | 0.5% | 6.9% |
+| Cells | 46,000 / 32,000 own | 15,564 | 26,516 |
+| Skew at port registers | 60 ps | 16.4 ps | 25.2 ps, slices against spine 54.8 ps |
+| Outline | goals | 101.952 x 77.760 um | 252.558 x 388.800 um |
+| Power at SS, workload | none | 37.3 mW | 309.6 mW |
+| DRC, LVS, routing, scan, four-state | clean | pass | pass, 40 chains |
+
+Figures that touch the register files rest on their typical-only timing
+views and are estimates.
+
+Closed: the locked limits, testbench, patches and design files are in and
+`signoff run --only lock` passes at all six configurations. The grade's RTL
+is frozen with the output stage, and the outlines with their die areas are
+goals of both grade configurations. Placed timing at SS, with ideal clocks,
+had +65.5 ps in the slice and +32.4 ps in the top in runs S23 and T28. The slice's port budgets
+were derived again from the grade's eight contexts, and the grade was routed,
+signed off, timed flat and checked from one `make signoff`.
+
+Open, each in signoff/pending with its figure:
+- rop_top_950 hold on l2_ready to the output stage's select copies
+  (-35.3 ps in mode shift at SS, 19 endpoints), and the same paths in flat timing. The stage's flops sit at
+  the south end of the clock tree, early at SS and late at FF against the
+  input delay's reference (runs/rop_950_first_pass.rst, section 2.1).
+- The locked testbench fails +test=reset_ring +then=ring_reset_commit at
+  1.052 ns on its watchdog, which counts idle cycles with no tile
+  outstanding (verification, section 11.2). Coverage and mutants stop on
+  it, and `make function-950-reordered` runs them with that chain reversed:
+  100% lines and branches, mutants 29/30 and 19/20 at both levels.
 
 ## Releases
 
@@ -63,6 +117,7 @@ notes.
 | 1.1 | 14c9154 | S11, T16 | slice port budgets met in every context, routed DEFs, scan chains and clock insertion in the hand-off |
 | 1.2 | 6ab771c | S17, T20 | constant blend factors (codes 11 to 14) and BLEND_CONSTANT by a functional ECO on the routed slice |
 | 1.2.1 | ab0ba83 | S19, T22 | the layouts of 1.2, with the run saturate_window in both testbenches |
+| 1.3 | open | S20 to S23, T23 to T28 | 950 MHz grade: L2 output stage, new outlines, first full pass |
 
 The changes of each release, the own checks' results of both releases and
 the known weaknesses are in the release notes (doc/release_notes.rst). The
@@ -70,11 +125,12 @@ documents start at doc/index.rst and the runs at runs/runs.rst.
 
 ## Build
 
-    make ci             # the test command: function checks of all four
-                        # configurations, slice flow through placement,
+    make ci             # the test command: function checks of all six
+                        # configurations, flows through placement,
                         # early sign-off and the floorplan check
     make signoff        # release 1.1 to GDS, then the ECO of release 1.2,
-                        # each with sign-off, flat timing and own checks
+                        # then the 950 MHz grade from synthesis, each with
+                        # sign-off, flat timing and own checks
     make signoff SIGNOFF_FLAGS=--release   # the same against the release bars
     make handoff        # release 1.1's views in build/handoff
     make handoff-eco1   # release 1.2's views in build/handoff_eco1
@@ -82,6 +138,10 @@ documents start at doc/index.rst and the runs at runs/runs.rst.
     make eco1-tests-on-1.1   # release 1.2's new runs, each failing on 1.1
     make survivor-proofs     # proofs of the slice's surviving mutants
     make model          # the protocol models
+    make g950           # the 950 MHz grade to GDS (g950-slice-gds, g950-top-gds)
+    make function-950-reordered   # the grade's bench, coverage and mutants
+                                  # with the watchdog's chain reversed
+    make stage-faults   # the testbench on nine faulty L2 output stages
 
 Each stage also has its own target (slice-synth to slice-gds, top-synth to
 top-gds, slice-eco1-synth to slice-eco1 and top-eco1-gds). build/ holds
