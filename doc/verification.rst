@@ -1556,4 +1556,5 @@ and coverage without mutants. Their sources are locked, the lock check in
 the same run holds them to the files that their mutants were run on at
 release (sections 7 and 10.6). The last CI run with the four released
 mutant checks took 1,060 s (section 10.8), so six of them would not end
-within 20 minutes.
+within 20 minutes. With the lanes above, CI on a clean clone of commit
+f83f488 with 15 threads passed all 15 steps in 739 s.
