@@ -51,13 +51,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # The flow's timer and sign-off's choose the reference register each on its
-# own and take its edge differently. On the routed top, the flow saw the
-# inputs' edge 8 to 42 ps earlier than sign-off at the slow corner, and about
-# 18 ps earlier at the fast corner. The flow sets port_guard, which moves the
-# input edges 60 ps later at setup and 10 ps later at hold, and the output
-# edges 10 ps earlier at hold. It then repairs the inputs to sign-off's setup
-# view with some 20 ps to spare, and leaves the delay on them that the shift
-# mode needs for hold. Sign-off reads the budgets as they stand.
+# own and take its edge differently. The flow sets port_guard, which moves
+# the input edges later at setup and hold and the output edges earlier at
+# hold. Up to placement the guards are 60 ps at setup and 10 ps at hold.
+# From the clock tree on the grade's roots are AO22, and the two views of
+# the l2_ready paths then agreed within 1 ps (run T29), so the grade's flow
+# takes 20 ps at setup and 10 ps at hold. Sign-off reads the budgets as they stand.
 set setup_guard 0
 set hold_guard  0
 if {[info exists port_guard]} {

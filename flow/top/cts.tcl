@@ -36,6 +36,10 @@ foreach {port name} {clk u_clk_mux ring_clk u_ring_clk_mux} {
   puts "cts: $name is [[$root getMaster] getName] at [$root getLocation]"
 }
 
+if {[llength [info procs ::grade_before_tree]]} {
+  grade_before_tree
+}
+
 # ----------------------------------------------------------------------------
 # clock trees
 # ----------------------------------------------------------------------------
@@ -122,6 +126,9 @@ foreach clock {clk ring_clk} {
     }
     puts [format "cts: %s %d delay buffers, mean %.1f ps behind the spine's" $pin $added $gap]
   }
+}
+if {[llength [info procs ::grade_after_alignment]]} {
+  grade_after_alignment
 }
 report_clock_skew > $result/skew.rpt
 report_clock_latency -include_internal_latency > $result/latency.rpt

@@ -77,6 +77,9 @@ proc read_mode {arguments} {
 proc read_constraints {} {
   set ::free_scan_en 1
   set ::port_guard {60 10}
+  if {[info exists ::grade_port_guard]} {
+    set ::port_guard $::grade_port_guard
+  }
   if {[info exists ::both_corners]} {
     read_mode [list -mode func $::env(STAGE_SDC)]
     read_mode [list -mode shift $::env(STAGE_SHIFT_SDC)]
