@@ -99,3 +99,23 @@ checks-950: g950-sources
 	  CHECKS_SLICE_SDC=$(G950_SLICE_SDC) CHECKS_TOP_SDC=$(G950_TOP_SDC) \
 	  CHECKS_SLICE_CONFIG=signoff/rop_slice_950.toml \
 	  CHECKS_TB=$(G950_TB) CHECKS_BENCH="$(G950_BENCH)"
+
+# ----------------------------------------------------------------------------
+# l2_ready window
+# ----------------------------------------------------------------------------
+# The window of the registers that l2_ready reaches, one mode and corner a
+# session, on the routed top and its parasitics.
+G950_WINDOW := $(BUILD)/l2_window
+
+.PHONY: l2-window-950
+l2-window-950:
+	@mkdir -p $(G950_WINDOW)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  sdc=$(G950_TOP_SDC); [ $$mode = func ] || sdc=constraints/rop_top_shift.sdc; \
+	  WINDOW_CORNER=$$corner WINDOW_MODE=$$mode WINDOW_OUT=$(G950_WINDOW) WINDOW_SDC=$$sdc \
+	  WINDOW_SLICE_LIB=$(G950_SLICE)/abstract/rop_slice_$$corner.lib WINDOW_DB=$(G950_TOP)/final/rop_top.odb \
+	  WINDOW_SPEF=$(G950_TOP)/final/rop_top.spef \
+	  $(LAYPNR) -threads 2 -exit flow/top/l2_window.tcl > $(G950_WINDOW)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(G950_WINDOW)/$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	for file in $(G950_WINDOW)/window_*.txt; do head -2 $$file; done; exit $$status
