@@ -7,7 +7,7 @@ BUILD        := build
 THREADS      ?= 4
 
 .PHONY: all ci bench mutants survivor-proofs model signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
-        handoff handoff-eco1 handoff-views handoff-selftest clean
+        handoff handoff-eco1 handoff-950 handoff-views handoff-selftest clean
 
 all: bench
 
@@ -158,6 +158,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-950 || status=1; \
 	$(MAKE) --no-print-directory flat-timing-950 || status=1; \
 	$(MAKE) --no-print-directory checks-950 || status=1; \
+	$(MAKE) --no-print-directory l2-window-950 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # SIGNOFF_FLAGS=--release runs each configuration against the release bars,
@@ -188,13 +189,24 @@ HANDOFF_SLICE   := $(BUILD)/rop_slice
 HANDOFF_TOP     := $(BUILD)/rop_top
 HANDOFF_CHAINS  := $(firstword $(wildcard $(HANDOFF_SLICE)/final/scan_chains.txt) $(HANDOFF_SLICE)/place/scan_chains.txt)
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     := $(addprefix constraints/,rop_slice_func.sdc rop_slice_shift.sdc rop_top_func.sdc rop_top_shift.sdc)
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_SLICE)/final/,rop_slice.gds rop_slice.def rop_slice.v rop_slice.spef) \
                    $(addprefix $(HANDOFF_SLICE)/abstract/,rop_slice.lef $(foreach corner,$(HANDOFF_CORNERS),rop_slice_$(corner).lib)) \
                    $(addprefix $(HANDOFF_TOP)/final/,rop_top.gds rop_top.def rop_top.v rop_top.spef) \
-                   $(addprefix constraints/,rop_slice_func.sdc rop_slice_shift.sdc rop_top_func.sdc rop_top_shift.sdc)
+                   $(HANDOFF_SDC)
 HANDOFF_MADE    := rop_slice_scan_chains.txt rop_slice.scandef rop_top_scan_chains.txt rop_top.scandef \
                    rop_slice_clock_insertion.txt
-HANDOFF_NAMES   := $(notdir $(HANDOFF_VIEWS)) $(HANDOFF_MADE)
+
+# Results handed off beside the views: reports copied under names of their
+# own (SOURCE:NAME), the slice budgets from its SDC, and the IR drop sum of
+# both levels from their sign-off reports. Releases 1.1 and 1.2 hand off
+# none of them.
+HANDOFF_RESULTS    :=
+HANDOFF_BUDGET_SDC :=
+HANDOFF_IR_REPORTS :=
+HANDOFF_NAMES   := $(strip $(notdir $(HANDOFF_VIEWS)) $(HANDOFF_MADE) \
+                   $(foreach result,$(HANDOFF_RESULTS),$(lastword $(subst :, ,$(result)))) \
+                   $(if $(HANDOFF_BUDGET_SDC),rop_slice_budgets.txt) $(if $(HANDOFF_IR_REPORTS),ir_drop_sum.txt))
 
 handoff:
 	$(MAKE) --no-print-directory slice-gds
@@ -210,8 +222,33 @@ handoff-eco1:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco1 \
 	  HANDOFF_SLICE=$(BUILD)/rop_slice_eco1 HANDOFF_TOP=$(BUILD)/rop_top_eco1
 
+# The 950 MHz grade hands off its own views, constraints and budgets with
+# its flat timing and IR results. g950-top-gds writes the slice abstract on
+# its way to the top. g950 is not used, because it also redraws the
+# committed picture of the top.
+HANDOFF_950     := $(BUILD)/handoff_950
+HANDOFF_950_RESULTS := $(G950_FLAT)/summary.txt:flat_timing_summary.txt \
+                   $(foreach corner,SS FF,$(G950_FLAT)/ports_$(corner).txt:flat_timing_ports_$(corner).txt \
+                     $(foreach mode,func shift,$(G950_FLAT)/$(corner)/paths_$(mode).rpt:flat_timing_paths_$(corner)_$(mode).rpt)) \
+                   $(foreach level,slice top,$(foreach rail,VDD VSS, \
+                     $(BUILD)/signoff/rop_$(level)_950/ir/$(rail).log:rop_$(level)_ir_$(rail).log)) \
+                   $(G950_CHECKS)/summary.txt:own_checks_summary.txt
+
+handoff-950:
+	$(MAKE) --no-print-directory g950-slice-gds
+	$(MAKE) --no-print-directory g950-top-gds
+	@rm -rf $(HANDOFF_950)
+	@grep -q "^ *SYMMETRY Y ;" $(G950_SLICE)/abstract/rop_slice.lef \
+	  || { echo "FAIL  rop_slice.lef has no SYMMETRY Y, so the east slices cannot be placed MY"; exit 1; }
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_950) HANDOFF_SLICE=$(G950_SLICE) HANDOFF_TOP=$(G950_TOP) \
+	  HANDOFF_SDC="$(G950_SLICE_SDC) constraints/rop_slice_950_shift.sdc $(G950_TOP_SDC) constraints/rop_top_shift.sdc" \
+	  HANDOFF_RESULTS="$(HANDOFF_950_RESULTS)" HANDOFF_BUDGET_SDC="$(G950_SLICE_SDC) constraints/rop_slice_950_shift.sdc" \
+	  HANDOFF_IR_REPORTS="$(foreach level,slice top,$(BUILD)/signoff/rop_$(level)_950/report.json)"
+
 # A view that is not there is left for the manifest, which fails on every
 # required view that it does not find, so that one run lists all misses.
+# The IR drop sum is handed off whether it passes or misses (exit 1), like
+# flat timing, and only a report that cannot be read stops the target.
 handoff-views:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do if [ -e $$view ]; then cp $$view $(HANDOFF)/; fi; done
@@ -221,6 +258,11 @@ handoff-views:
 	  $(HANDOFF)/rop_top_scan_chains.txt $(HANDOFF)/rop_top.scandef
 	$(PYTHON_EXE) scripts/clock_insertion_table.py $(HANDOFF)/rop_slice_clock_insertion.txt \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_SLICE)/abstract/rop_slice_$(corner),.lib .latency))
+	$(if $(HANDOFF_RESULTS),@for result in $(HANDOFF_RESULTS); do \
+	  if [ -e $${result%%:*} ]; then cp $${result%%:*} $(HANDOFF)/$${result##*:}; fi; done)
+	$(if $(HANDOFF_BUDGET_SDC),$(PYTHON_EXE) scripts/slice_budget_table.py $(HANDOFF)/rop_slice_budgets.txt $(HANDOFF_BUDGET_SDC))
+	$(if $(HANDOFF_IR_REPORTS),$(PYTHON_EXE) scripts/check_ir_drop.py $(HANDOFF_IR_REPORTS) | tee $(HANDOFF)/ir_drop_sum.txt \
+	  || [ $$? -eq 1 ])
 	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST.txt --require $(HANDOFF_NAMES) \
 	  -- $(HANDOFF)/*
 
@@ -251,7 +293,7 @@ endef
 HANDOFF_SS_LIB  := $(HANDOFF_SLICE)/abstract/rop_slice_SS.lib
 
 handoff-selftest:
-	@rm -rf $(HANDOFF_CASES) && mkdir -p $(addprefix $(HANDOFF_CASES)/,missing empty unreadable tops wrong_top required scan clock)
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(addprefix $(HANDOFF_CASES)/,missing empty unreadable tops wrong_top required scan clock budgets)
 	@test -s $(HANDOFF_KIT_GDS) && test -s $(BUILD)/rop_slice/final/rop_slice.gds
 	@for view in $(HANDOFF_VIEWS) $(HANDOFF_CHAINS); do test -s $$view || { echo "selftest: $$view is not built"; exit 1; }; done
 	@cp constraints/rop_slice_func.sdc $(HANDOFF_CASES)/missing/
@@ -264,6 +306,7 @@ handoff-selftest:
 	@sed '3s/^  [0-9].*$$/  0 x/' $(HANDOFF_CHAINS) > $(HANDOFF_CASES)/scan/scan_chains.txt
 	@sed 's/max_clock_tree_path/max_clock_path/' $(HANDOFF_SS_LIB) > $(HANDOFF_CASES)/clock/rop_slice_SS.lib
 	@cp $(HANDOFF_SLICE)/abstract/rop_slice_SS.latency $(HANDOFF_CASES)/clock/
+	@sed '/^set budgets {/,/^}/d' constraints/rop_slice_func.sdc > $(HANDOFF_CASES)/budgets/rop_slice_func.sdc
 	$(call handoff_expect_miss,missing,$(addprefix $(HANDOFF_CASES)/missing/,rop_slice_func.sdc rop_slice.v))
 	$(call handoff_expect_miss,empty,$(HANDOFF_CASES)/empty/rop_slice.lef)
 	$(call handoff_expect_miss,unreadable,$(HANDOFF_CASES)/unreadable/rop_slice.gds)
@@ -276,6 +319,8 @@ handoff-selftest:
 	  $(HANDOFF_SLICE)/final/rop_slice.def $(HANDOFF_CASES)/scan/bad.txt $(HANDOFF_CASES)/scan/bad.scandef,$(HANDOFF_CASES)/scan/bad.txt)
 	$(call handoff_expect_fail,clock,$(PYTHON_EXE) scripts/clock_insertion_table.py $(HANDOFF_CASES)/clock/table.txt \
 	  $(HANDOFF_CASES)/clock/rop_slice_SS.lib $(HANDOFF_CASES)/clock/rop_slice_SS.latency,$(HANDOFF_CASES)/clock/table.txt)
+	$(call handoff_expect_fail,budgets,$(PYTHON_EXE) scripts/slice_budget_table.py $(HANDOFF_CASES)/budgets/table.txt \
+	  $(HANDOFF_CASES)/budgets/rop_slice_func.sdc,$(HANDOFF_CASES)/budgets/table.txt)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -22,6 +22,9 @@ supply pins.
 Release 1.2 (commit 6ab771c) adds the constant blend factors by a
 functional ECO on the slice and hands off new slice views with the top of
 release 1.1; section 11 says which views change and gives its figures.
+Release 1.3, a 950 MHz speed grade built afresh from synthesis, is not yet
+signed off, and section 12 gives its views and the figures of its first
+full pass.
 Sections 1 to 10 describe release 1.1, whose views are built by runs S11
 and T16 of the runs table (commit 14c9154). The whole sign-off run that made
 them gave SIGNOFF PASS at both levels, and flat timing and every one of the
@@ -891,3 +894,319 @@ sign-off slacks equal release 1.1's to the tenth of a picosecond (section
 port rows hold on both sides in all eight contexts and both modes (rop_slice
 port budgets, section 6). The slice's utilization is 58.4% after the ECO
 against 56.7% before, with the outline unchanged.
+
+12 Release 1.3: the 950 MHz grade
+=================================
+
+Release 1.3 runs release 1.2's function with clk at 950 MHz (1.052 ns). Both
+levels are built afresh from synthesis as rop_slice_950 and rop_top_950,
+and the spine gains the two-entry L2 output stage (Damghan ROP
+specification, sections 8.3 and 8.7). The slice's RTL, the scan chains, the
+clock structure, the resets and the ring are those of release 1.2. The grade
+is not signed off (section 12.8). Its layout figures come from runs S23 and
+T28 of the runs table, the clean ``make signoff`` on the tree of commit
+a8772ed, and will be renewed from the closure build.
+
+12.1 Views
+----------
+
+``make handoff-950`` collects the grade's views in build/handoff_950/, with
+the names and contents of section 1.1 and a manifest of its own. It first
+makes the routed slice and its GDS (make g950-slice-gds), then, in a second
+make, the top to its merged GDS (make g950-top-gds), which writes the
+slice's abstract on its way. make g950 is not used, because it also redraws
+the committed picture of the top. The files below are added to those of
+section 1.1 or take the grade's names.
+
++-------------------------------+-----------+------------------------------------------------+
+| File                          | Level     | Contents                                       |
++===============================+===========+================================================+
+| rop_slice_950_func.sdc,       | rop_slice | the grade's slice constraints in modes func    |
+| rop_slice_950_shift.sdc       |           | and shift, with its port budgets               |
++-------------------------------+-----------+------------------------------------------------+
+| rop_top_950_func.sdc,         | rop_top   | the grade's top constraints in mode func, and  |
+| rop_top_shift.sdc             |           | those of mode shift, shared with release 1.1   |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_budgets.txt         | rop_slice | the slice's port budgets in both modes,        |
+|                               |           | generated from its two constraint files by     |
+|                               |           | scripts/slice_budget_table.py (section 12.4)   |
++-------------------------------+-----------+------------------------------------------------+
+| flat_timing_summary.txt       | both      | slack of every context, mode and corner in     |
+|                               |           | flat timing, with the checksums of the         |
+|                               |           | netlists, parasitics and constraints it read   |
++-------------------------------+-----------+------------------------------------------------+
+| flat_timing_ports_SS.txt,     | both      | each slice port group split at the slice's     |
+| flat_timing_ports_FF.txt      |           | edge into the top's and the slice's side, in   |
+|                               |           | all eight contexts                             |
++-------------------------------+-----------+------------------------------------------------+
+| flat_timing_paths_SS_func.rpt | both      | worst path of each context and check, one file |
+| and three more, for each      |           | for each corner and mode                       |
+| corner and mode               |           |                                                |
++-------------------------------+-----------+------------------------------------------------+
+| rop_slice_ir_VDD.log,         | each      | IR report of each rail from the level's        |
+| rop_slice_ir_VSS.log,         |           | sign-off run                                   |
+| rop_top_ir_VDD.log,           |           |                                                |
+| rop_top_ir_VSS.log            |           |                                                |
++-------------------------------+-----------+------------------------------------------------+
+| ir_drop_sum.txt               | both      | drop of each level and rail and their sum, as  |
+|                               |           | checks-ir-drop prints them from the two        |
+|                               |           | sign-off reports                               |
++-------------------------------+-----------+------------------------------------------------+
+| own_checks_summary.txt        | both      | time of the last make checks-950 and the       |
+|                               |           | checks that failed in it                       |
++-------------------------------+-----------+------------------------------------------------+
+
+The flat timing files are copies from build/flat_950/, the IR reports from
+build/signoff/rop_slice_950/ir/ and build/signoff/rop_top_950/ir/, and the
+own checks' summary from build/checks_950/. The manifest requires every
+file, so a missing one fails the target and no manifest is written. The
+target also fails before the manifest when the slice's LEF lacks SYMMETRY
+Y, which the east slices need to be placed MY. The IR sum is handed off
+whether it passes or misses, as flat timing is, and only a report that
+cannot be read stops the target. ``make handoff-selftest`` also runs the
+budget table on a slice constraint file without its budget list, which
+must exit with 1 and a FAIL line.
+
+The top's synthesis counts the thread count among its inputs, so
+make handoff-950 rebuilds nothing only with the THREADS of the build, which
+was 8 for runs S23 and T28. ``make handoff-950 THREADS=8`` on that build,
+run on the working tree of commit 45de837 with the target added, rebuilt
+nothing and collected the 35 views with their manifest (2026-12-24 03:01
+UTC). make handoff-views with the grade's variables and a slice folder
+that does not exist stopped at the slice's chain list. With the flat
+timing folder missing instead, the manifest listed the seven flat timing
+files as required views that are not in the hand-off and was not
+written.
+
+12.2 Outline
+------------
+
+The slice keeps its height of 77.760 um, and its width is derived from the
+grade's measured area at 53% (specification, section 8.5). The top widens by
+twice the slice's growth of 3.024 um and keeps the channels, strips, halos
+and spine of section 2.1. The outlines and the slice origins below were read
+from the final DEFs of runs S23 and T28.
+
++------------------------+---------------------+---------------------+-------------------------------------+
+| Quantity               | Releases 1.1, 1.2   | 950 MHz grade       | Derivation                          |
++========================+=====================+=====================+=====================================+
+| Slice outline          | 98.928 x 77.760 um  | 101.952 x 77.760 um | width from the grade's area at 53%, |
+|                        |                     |                     | height 9 x 8.64 um                  |
++------------------------+---------------------+---------------------+-------------------------------------+
+| Top outline            | 246.510 x           | 252.558 x           | 2 x (3.24 + 1.08 + 101.952) +       |
+|                        | 388.800 um          | 388.800 um          | 40.014 wide, height as before       |
++------------------------+---------------------+---------------------+-------------------------------------+
+| West slice origins, x  | 4.320 um            | 4.320 um            | port strip and halo                 |
++------------------------+---------------------+---------------------+-------------------------------------+
+| East slice origins, x  | 143.262 um          | 146.286 um          | west origin, slice width and spine  |
++------------------------+---------------------+---------------------+-------------------------------------+
+| Slice origins, y       | 285.120, 198.720,   | the same            | rows 0 to 3 on the 8.64 um grid     |
+|                        | 112.320, 25.920 um  |                     |                                     |
++------------------------+---------------------+---------------------+-------------------------------------+
+
+Each slice keeps its row, side and orientation of section 2.2. At the new
+width 28 of the top's M6 straps end within 0.4 um of the east edge, where
+the grid stopped them 0.07 um short of the shader pins at a spacing
+violation, so the grade's grid stage cuts them back to 0.4 um inside the
+edge (run record 950 MHz grade, first pass, section 2.3).
+
+12.3 Pins
+---------
+
+Every slice pin keeps the layer and height that it has in release 1.1, so
+the top's pins and tracks of section 3 still apply. The grade's pin stage
+places them from the table in flow/slice/grade_950_pins.tcl, which
+scripts/slice_pin_table.py generated from release 1.1's placed slice. In
+the master the spine edge is x = 101.952 um, and the outer edge x = 0.
+
+The abstract of run S23 was compared pin by pin with release 1.1's abstract
+from the same ``make signoff`` (build/rop_slice_950/abstract/rop_slice.lef
+against build/rop_slice/abstract/rop_slice.lef). Both have the same 454
+signal pins with one shape each. Every pin has the same direction, edge,
+layer and y extent, and its centre equals its entry in the table. The 158
+M6 pins reach 0.070 um in from the edge where release 1.1's reach 0.069
+um, and the 296 M4 pins reach 0.084 um as before. VDD and VSS keep their
+621 and 625 shapes on M1, M2 and M6 at the same y. In the final DEFs of T28
+and of release 1.1's top from the same run, all 1,424 shader-link ports of
+rop_top have the same layer and y. The north and south ports keep their
+layers and order and lie 0 to 6.016 um further east, spread over the wider
+edges.
+
+12.4 Port budgets
+-----------------
+
+The top's port budgets of section 8 keep their picoseconds
+(constraints/rop_top_950_func.sdc). The slice's budgets are derived again
+from the grade's eight contexts (rop_slice port budgets, section 7) and
+set by constraints/rop_slice_950_func.sdc and
+constraints/rop_slice_950_shift.sdc, from which rop_slice_budgets.txt is
+generated. They are listed below in ps, counted from the mean clock
+arrival inside the slice (section 8), on clk in mode func (ring_clk for
+ring_*) and on scan_clk in mode shift.
+
++---------+-----------+-----------+-----------+------------+------------+
+| Ports   | Direction | Func max  | Func min  | Shift max  | Shift min  |
++=========+===========+===========+===========+============+============+
+| sh_*    | input     | 640       | -35       | 5180       | -35        |
++---------+-----------+-----------+-----------+------------+------------+
+| sh_*    | output    | 750       | -15       | 5270       | -25        |
++---------+-----------+-----------+-----------+------------+------------+
+| disp_*  | input     | 526       | -5        | 5000       | -5         |
++---------+-----------+-----------+-----------+------------+------------+
+| disp_*  | output    | 526       | -15       | 5000       | -20        |
++---------+-----------+-----------+-----------+------------+------------+
+| flush_* | input     | 526       | -15       | 5000       | -15        |
++---------+-----------+-----------+-----------+------------+------------+
+| flush_* | output    | 690       | -25       | 5000       | -30        |
++---------+-----------+-----------+-----------+------------+------------+
+| done_*  | output    | 526       | -20       | 5000       | -25        |
++---------+-----------+-----------+-----------+------------+------------+
+| rst_n   | input     | 526       | 0         | 5000       | 0          |
++---------+-----------+-----------+-----------+------------+------------+
+| ring_*  | input     | 5000      | -5        | 5000       | -20        |
++---------+-----------+-----------+-----------+------------+------------+
+| ring_*  | output    | 5000      | 0         | 5000       | 0          |
++---------+-----------+-----------+-----------+------------+------------+
+| scan_*  | input     | 526       | 0         | 6010       | 0          |
++---------+-----------+-----------+-----------+------------+------------+
+| scan_*  | output    | 526       | 0         | 5800       | 0          |
++---------+-----------+-----------+-----------+------------+------------+
+
+In mode func the scan ports carry no data, and their paths within clk are
+false. On the build of runs S23 and T28, checks-port-budgets found both
+sides of all 48 budgeted rows within their shares in all eight contexts
+(Damghan ROP own checks, section 7).
+
+12.5 Clock insertion
+--------------------
+
+The figures below are those of rop_slice_clock_insertion.txt of the
+grade's hand-off, from the views of run S23, in ps, with the mean arrivals
+of release 1.2 (section 11.3) beside them. The last slew of each view's
+table is 311.6 to 312.9 ps.
+
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| Corner | Pin      | Min path  | Max path  | Max path at  | Mean arrival | Mean arrival,|
+|        |          |           |           | last slew    |              | 1.2          |
++========+==========+===========+===========+==============+==============+==============+
+| SS     | clk      | 112.9     | 154.8     | 184.7        | 125.0        | 135.1        |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| SS     | ring_clk | 84.7      | 114.9     | 144.1        | 103.2        | 104.6        |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| TT     | clk      | 84.8      | 114.9     | 134.3        | 93.0         | 100.6        |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| TT     | ring_clk | 63.2      | 84.3      | 103.5        | 76.2         | 76.7         |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| FF     | clk      | 67.5      | 92.5      | 105.0        | 75.0         | 81.4         |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+| FF     | ring_clk | 51.0      | 67.5      | 79.9         | 61.1         | 61.3         |
++--------+----------+-----------+-----------+--------------+--------------+--------------+
+
+On the build of runs S23 and T28, checks-port-clock measured 54.8 ps of skew between slice
+and spine port registers, 25.2 ps among the top's own port registers and
+16.4 ps inside the slice, against 60 ps.
+
+12.6 Scan chains
+----------------
+
+The chains keep the structure of section 5 with the grade's lengths, as
+listed below from the chain lists of the hand-off. Lengths are in shift
+cycles, and the lock-up latch of chain 4s takes none.
+
++-----------------+--------+----------+---------------------------------------------+
+| Chains          | Length | Output   | Contents                                    |
++=================+========+==========+=============================================+
+| 4s, slice s     | 945    | inverted | 457 ring_clk flops, the lock-up latch, 488  |
+|                 |        |          | clk flops                                   |
++-----------------+--------+----------+---------------------------------------------+
+| 4s + 1          | 945    | inverted | clk flops                                   |
++-----------------+--------+----------+---------------------------------------------+
+| 4s + 2, 4s + 3  | 944    | true     | clk flops                                   |
++-----------------+--------+----------+---------------------------------------------+
+| 32 to 37        | 1541   | inverted | the spine's clk flops                       |
++-----------------+--------+----------+---------------------------------------------+
+| 38              | 1539   | inverted | the spine's clk flops                       |
++-----------------+--------+----------+---------------------------------------------+
+| 39              | 188    | true     | the spine's ring_clk flops                  |
++-----------------+--------+----------+---------------------------------------------+
+
+In mode shift the longest chain loads in 1541 cycles of 10 ns.
+checks-scan-slice and checks-scan-top shifted a pattern through all 4
+chains of the slice and all 40 of the top on the build of runs S23 and
+T28.
+
+12.7 IR drop and macro power
+----------------------------
+
+The IR shares of the specification (section 2.7) stand, 0.5% inside the
+slice and 2.5% in the top, whose drops add to at most 3% a rail. Each level's sign-off run
+measures its own drop with ideal supplies, the slice at its M6 pins and the
+top at the 162 feed points of signoff/rop_top_950_power.toml, and
+checks-ir-drop adds the two (ir_drop_sum.txt). The slice's analysis takes
+each register file at 1.12 mW at full access, release 1.1's 1.0 mW scaled
+with the clock, as the slice's locked limits of the grade state
+(signoff/rop_slice_950.limits.toml, and specification, section 8.6). The
+sum check itself takes no power figure. The drops of runs S23 and T28 are
+listed below, in % of the 0.63 V supply.
+
++------+---------------------+---------------------+-------+-------+----------------------------------------+
+| Rail | rop_slice           | rop_top             | Sum   | Limit | Worst points                           |
++======+=====================+=====================+=======+=======+========================================+
+| VDD  | 0.435 (at most 0.5) | 2.133 (at most 2.5) | 2.568 | 3.0   | u_dispatch_ram.u_macro (25.78, 39.84); |
+|      |                     |                     |       |       | u_slice_3 (197.262, 237.586)           |
++------+---------------------+---------------------+-------+-------+----------------------------------------+
+| VSS  | 0.415 (at most 0.5) | 1.753 (at most 2.5) | 2.168 | 3.0   | u_dispatch_ram.u_macro (25.78, 39.84); |
+|      |                     |                     |       |       | u_slice_1 (55.296, 237.559)            |
++------+---------------------+---------------------+-------+-------+----------------------------------------+
+
+The plan estimated 0.44% in the slice and 2.3% in the top. The slice's drop
+uses 87% of its share, so a denser slice grid is the lever if it grows.
+The drops rest on the register files' power figure and on the modeled feed
+points, so they are estimates.
+
+12.8 Results at hand-off
+------------------------
+
+The sign-off and flat timing figures of the grade are listed below, from
+runs S23 and T28, with release 1.2's of section 11.4 beside them.
+Estimates are marked as in section 9.
+
++---------------------------------------+-----------------+---------------+------------+-----------+
+| Figure                                | 950 MHz grade   | Release 1.2   | Limit      | Estimate  |
++=======================================+=================+===============+============+===========+
+| rop_slice setup, func SS              | +33.6 ps        | +45.9 ps      | >= 0       | yes       |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| rop_slice hold, worst mode, FF        | +5.8 ps         | +8.2 ps       | >= 0       | yes       |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| rop_top setup, func SS                | +39.3 ps        | +88.3 ps      | >= 0       | no        |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| rop_top hold, worst mode and corner   | -35.3 ps (shift,| +7.3 ps       | >= 0       | yes       |
+|                                       | SS)             |               |            |           |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| Flat setup, func SS, slices / top     | +49.7 / -3.7 ps | +35.3 / +70.3 | >= 0       | yes       |
+|                                       |                 | ps            |            |           |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| Flat hold, worst corner, slices / top | +9.2 / -25.7 ps | +7.9 / +8.1   | >= 0       | yes       |
+|                                       |                 | ps            |            |           |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| Power at SS, workload, a slice / all  | 37.3 / 309.6 mW | 33.4 / 276.6  | none       | yes       |
+|                                       |                 | mW            |            |           |
++---------------------------------------+-----------------+---------------+------------+-----------+
+| Static IR drop, slice plus top, worst | 2.57%           | 2.42%         | 3%         | yes       |
+| rail                                  |                 |               |            |           |
++---------------------------------------+-----------------+---------------+------------+-----------+
+
+Both sign-off runs ended SIGNOFF OPEN. Each is open on the locked
+testbench's ring reset run, whose watchdog trips at 1.052 ns, on the same
+run at gate level, and on the coverage and mutant checks that stop on it.
+rop_top_950 is also open on its levels check, which waits for the slice,
+and on hold from l2_ready into the select copies of the L2 output stage, 19 endpoints that miss by 35.3 ps in mode shift at SS and by
+24.9 ps in mode func at FF. These flops sit at the south end of the clock
+tree, early at SS and late at FF against the reference of the input delay
+(run record 950 MHz grade, first pass, section 2.1). Flat timing shows the
+same hold paths (-25.7 ps at SS, -24.0 ps at FF), and the top's worst
+setup there, -3.7 ps at SS, runs from the select copy
+u_gather.stage_select[10] to l2_data[331]. Inside the slices flat timing
+passes in all eight contexts. Every own check passed on the grade. An
+integrator can take the grade's views for floorplanning and early timing,
+but not as signed-off views, until the closure build replaces them.

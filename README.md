@@ -134,6 +134,7 @@ documents start at doc/index.rst and the runs at runs/runs.rst.
     make signoff SIGNOFF_FLAGS=--release   # the same against the release bars
     make handoff        # release 1.1's views in build/handoff
     make handoff-eco1   # release 1.2's views in build/handoff_eco1
+    make handoff-950    # the 950 MHz grade's views and results in build/handoff_950
     make checks         # own checks; checks-selftest runs each on a bad input
     make eco1-tests-on-1.1   # release 1.2's new runs, each failing on 1.1
     make survivor-proofs     # proofs of the slice's surviving mutants
