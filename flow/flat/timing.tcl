@@ -335,6 +335,43 @@ foreach scene {func shift} {
 close $summary
 
 # ----------------------------------------------------------------------------
+# registers of one input port
+# ----------------------------------------------------------------------------
+# With FLAT_WINDOW_PORT set, the worst setup and hold into the registers that
+# the port reaches and out of them are added to the summary, in each mode.
+if {[info exists ::env(FLAT_WINDOW_PORT)] && $::env(FLAT_WINDOW_PORT) ne ""} {
+  set window_port [get_ports -quiet $::env(FLAT_WINDOW_PORT)]
+  if {$window_port eq ""} {
+    stop "FLAT_WINDOW_PORT $::env(FLAT_WINDOW_PORT) matches no port"
+  }
+  set summary [open $result/summary.txt a]
+  puts $summary [format "%-10s %-6s %-6s %9s %9s %13s %13s %9s" registers mode corner \
+    "setup in" "hold in" "setup out" "hold out" count]
+  foreach scene {func shift} {
+    set registers {}
+    foreach end [find_timing_paths -from $window_port -scenes $scene -path_delay min \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set cell [get_cells -of_objects [$end endpoint]]
+      if {[get_property $cell is_sequential]} { lappend registers $cell }
+    }
+    if {![llength $registers]} {
+      stop "$::env(FLAT_WINDOW_PORT) reaches no register in mode $scene"
+    }
+    set row {}
+    foreach query [list [list -from $window_port -to $registers] [list -from $registers]] {
+      foreach side {max min} {
+        lappend row [figure [worst_end [list $query] $scene $side]]
+      }
+    }
+    set line [format "%-10s %-6s %-6s %9s %9s %13s %13s %9d" $::env(FLAT_WINDOW_PORT) $scene $corner {*}$row \
+      [llength $registers]]
+    puts $summary $line
+    puts "flat: $line"
+  }
+  close $summary
+}
+
+# ----------------------------------------------------------------------------
 # slice ports
 # ----------------------------------------------------------------------------
 # The budgets count a port's outside delay from the mean clock arrival at the
