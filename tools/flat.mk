@@ -12,6 +12,7 @@ FLAT_THREADS       ?= 4
 FLAT_CORNERS       := SS FF
 FLAT_SLICES        := $(addprefix u_slice_,0 1 2 3 4 5 6 7)
 FLAT_PORT_GROUPS   ?= sh_* disp_* flush_* done_* rst_n ring_* scan_*
+FLAT_WINDOW_PORT   ?=
 FLAT_TOP_NETLIST   ?= $(BUILD)/rop_top/final/rop_top.v
 FLAT_TOP_SPEF      ?= $(BUILD)/rop_top/final/rop_top.spef
 FLAT_SLICE_NETLIST ?= $(BUILD)/rop_slice/final/rop_slice.v
@@ -23,9 +24,10 @@ FLAT_INPUTS         = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST)
 
 .PHONY: flat-timing flat-timing-selftest
 
-# $(call flat_run,corner,folder,top SPEF,slice SPEF,slice instances[,port groups])
+# $(call flat_run,corner,folder,top SPEF,slice SPEF,slice instances[,port groups[,window port]])
 flat_run = mkdir -p $(2) && \
   FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SLICES="$(5)" FLAT_PORT_GROUPS="$(or $(6),$(FLAT_PORT_GROUPS))" \
+  FLAT_WINDOW_PORT="$(or $(7),$(FLAT_WINDOW_PORT))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(4) \
   FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC) \
@@ -77,10 +79,11 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Each case must end with exit 2 and name its fault: an absent top SPEF, a
 # slice instance that does not exist, a slice SPEF cut to half its nets, and
-# a port group that names no slice pin.
-# $(call flat_expect_stop,name,text of the FAIL line,top SPEF,slice SPEF,slice instances[,port groups])
+# a port group that names no slice pin, and a window port that names no
+# port of the top.
+# $(call flat_expect_stop,name,text of the FAIL line,top SPEF,slice SPEF,slice instances[,port groups[,window port]])
 define flat_expect_stop
-	@status=0; $(call flat_run,SS,$(FLAT_CASES)/$(1),$(3),$(4),$(5),$(6)) || status=$$?; \
+	@status=0; $(call flat_run,SS,$(FLAT_CASES)/$(1),$(3),$(4),$(5),$(6),$(7)) || status=$$?; \
 	if [ $$status -ne 2 ]; then \
 	  echo "selftest $(1): exit $$status, expected 2"; tail -n 5 $(FLAT_CASES)/$(1)/log; exit 1; \
 	fi; \
@@ -98,3 +101,4 @@ flat-timing-selftest:
 	$(call flat_expect_stop,wrong_instance,no instance u_slice_8,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(filter-out u_slice_7,$(FLAT_SLICES)) u_slice_8)
 	$(call flat_expect_stop,half_spef,without full parasitics,$(FLAT_TOP_SPEF),$(FLAT_CASES)/rop_slice_half.spef,$(FLAT_SLICES))
 	$(call flat_expect_stop,renamed_port,port group shader_\* matches no pin,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_SLICES),shader_* disp_*)
+	$(call flat_expect_stop,window_port,FLAT_WINDOW_PORT l3_ready matches no port,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_SLICES),,l3_ready)

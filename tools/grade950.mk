@@ -83,7 +83,7 @@ flat-timing-950:
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(G950_FLAT) \
 	  FLAT_TOP_NETLIST=$(G950_TOP)/final/rop_top.v FLAT_TOP_SPEF=$(G950_TOP)/final/rop_top.spef \
 	  FLAT_SLICE_NETLIST=$(G950_SLICE)/final/rop_slice.v FLAT_SLICE_SPEF=$(G950_SLICE)/final/rop_slice.spef \
-	  FLAT_FUNC_SDC=$(G950_TOP_SDC)
+	  FLAT_FUNC_SDC=$(G950_TOP_SDC) FLAT_WINDOW_PORT=l2_ready
 
 G950_RTL         := $(shell python3 -c 'import json, sys; \
                       print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rop_top_950.json)
