@@ -56,17 +56,24 @@ set outside [at_mean_arrival clk]
 # hold. Up to placement the guards are 60 ps at setup and 10 ps at hold.
 # From the clock tree on the grade's roots are AO22, and the two views of
 # the l2_ready paths then agreed within 1 ps (run T29), so the grade's flow
-# takes 20 ps at setup and 10 ps at hold. Sign-off reads the budgets as they stand.
-set setup_guard 0
-set hold_guard  0
+# takes 20 ps at setup and 10 ps at hold. A third guard moves the L2
+# outputs' edge earlier at setup. Flat timing, which takes its reference
+# among the slices' registers too, read +7.1 ps on these outputs at run T31,
+# where sign-off read at least +25.8 ps, and the guard of 20 ps lets the
+# flow repair them to the flat view.
+# Sign-off reads the budgets as they stand.
+set setup_guard  0
+set hold_guard   0
+set output_guard 0
 if {[info exists port_guard]} {
-  lassign $port_guard setup_guard hold_guard
+  lassign $port_guard setup_guard hold_guard output_guard
+  if {$output_guard eq ""} { set output_guard 0 }
 }
 
 # L2 write
 set_input_delay  {*}$outside -max [expr {765 + $setup_guard}] [get_ports l2_ready]
 set_input_delay  {*}$outside -min $hold_guard [get_ports l2_ready]
-set_output_delay {*}$outside -max 765 [get_ports {l2_valid l2_addr* l2_data*}]
+set_output_delay {*}$outside -max [expr {765 + $output_guard}] [get_ports {l2_valid l2_addr* l2_data*}]
 set_output_delay {*}$outside -min [expr {-$hold_guard}] [get_ports {l2_valid l2_addr* l2_data*}]
 
 # rasterizer dispatch and tile list

@@ -113,8 +113,9 @@ proc grade_before_tree {} {
 # With the roots as AO22 the flow's view of the l2_ready paths and sign-off's
 # agreed within 1 ps at the slow corner (run T29), so from the clock tree on
 # the inputs are guarded by 20 ps at setup in place of 60, and by 10 ps at
-# hold as before.
-set grade_port_guard {20 10}
+# hold as before. The L2 outputs are guarded by 20 ps at setup, for flat
+# timing's view of them (grade constraints).
+set grade_port_guard {20 10 20}
 
 # ----------------------------------------------------------------------------
 # L2 input branch
