@@ -23,22 +23,36 @@ from ``make flat-timing-950`` on the run's netlist and parasitics.
 |     |                               |          | setup SS / hold SS /  | timing of the top     |
 |     |                               |          | hold FF               |                       |
 +=====+===============================+==========+=======================+=======================+
-| T28 | first pass (clean build)      | sign-off | +47.2 / -30.0 /       | hold -35.3 (shift,    |
-|     |                               |          | -25.4 ps              | SS); flat setup -3.7, |
+| T28 | first pass (clean build)      | sign-off | +47.2 / -43.8 /       | hold -35.3 (shift,    |
+|     |                               |          | -33.3 ps              | SS); flat setup -3.7, |
 |     |                               |          |                       | hold -25.7 / -24.0    |
 +-----+-------------------------------+----------+-----------------------+-----------------------+
 | T29 | roots as AO22, L2 branch      | cts      | \-                    | branch fed 251 um     |
 |     | 30 ps ahead, port guard 60    |          |                       | away; flow setup      |
 |     |                               |          |                       | -51.9 ps (guard 60)   |
 +-----+-------------------------------+----------+-----------------------+-----------------------+
-| T30 | branch from a tree net within | final    | +10.2 / +39.7 /       | not run               |
-|     | 60 um, port guard 20 / 10     |          | +20.5 ps              |                       |
+| T30 | branch from a tree net within | final    | +10.2 / +33.1 /       | not run               |
+|     | 60 um, port guard 20 / 10     |          | +19.5 ps              |                       |
 +-----+-------------------------------+----------+-----------------------+-----------------------+
-| T31 | branch 20 ps ahead            | final    | +23.3 / +24.2 /       | setup +25.8, hold     |
+| T31 | branch 20 ps ahead            | final    | +23.3 / +22.4 /       | setup +25.8, hold     |
 |     |                               |          | +12.5 ps              | +6.1 (FF, not l2);    |
-|     |                               |          |                       | flat setup +7.1,      |
-|     |                               |          |                       | hold +26.7 / +8.0     |
+|     |                               |          |                       | flat out of the       |
+|     |                               |          |                       | registers +7.1        |
 +-----+-------------------------------+----------+-----------------------+-----------------------+
+| T32 | branch 25 ps ahead            | final    | as T31                | as T31 (same tree     |
+|     |                               |          |                       | net, no delay buffer) |
++-----+-------------------------------+----------+-----------------------+-----------------------+
+| T33 | hold guard 5 ps               | final    | +23.9 / +17.0 /       | flat out +5.1         |
+|     |                               |          | +15.2 ps              |                       |
++-----+-------------------------------+----------+-----------------------+-----------------------+
+| T34 | hold guard 10 ps, L2 outputs  | final    | +24.1 / +15.4 /       | flat in +18.1 /       |
+|     | guarded 20 ps at setup        |          | +13.6 ps              | +22.8 / +13.5, out    |
+|     |                               |          |                       | +24.5 / +20.7 (FF)    |
++-----+-------------------------------+----------+-----------------------+-----------------------+
+
+The window columns take the worst of both modes. Flat figures of T31 to
+T34 are those of the rows that flat timing writes for the registers of
+l2_ready (setup in, hold in at SS and FF, setup out, hold out at FF).
 
 2 Diagnosis
 ===========
@@ -129,40 +143,70 @@ arrival at SS.
 3 Results
 =========
 
-Run T31 met setup and hold on the 19 endpoints in both modes at both
-corners at sign-off, and flat timing passed at both corners. The worst
-endpoint of run T28 reads, at T31:
+Run T34 carries the committed settings. It met setup and hold on the 19
+endpoints in both modes at both corners at sign-off (``--only slack``:
+setup +23.7 ps on l2_ready to stage_select[1], hold +16.7 ps on l2_ready in
+mode shift at SS, and the worst hold of the top, +7.7 ps at FF, inside the
+gather's entries), and flat timing passed at both corners. The worst
+endpoint of run T28 reads, at T34:
 
 .. code-block:: text
 
-   u_gather.stage_select[12]$_DFFE_PP_   441.5   +34.3   -26.9   +18.8   +42.5    78.0   879.9    30.8    29.3   (func, SS)
-   u_gather.stage_select[12]$_DFFE_PP_   261.6   +16.9   -19.4   +10.9   +25.3    46.5   829.4    17.4   121.5   (func, FF)
+   u_gather.stage_select[12]$_DFFE_PP_   442.9   +31.3   -27.9   +16.4   +42.8    79.9   880.9    26.8    28.3   (func, SS)
+   u_gather.stage_select[12]$_DFFE_PP_   261.2   +12.9   -20.8    +8.2   +25.5    46.8   834.1    17.7   116.2   (func, FF)
 
 +------------------------------+--------------+-------------+
-| Figure, 19 endpoints         | T28          | T31         |
+| Figure, 19 endpoints         | T28          | T34         |
 +==============================+==============+=============+
-| Trees' offset at SS / FF     | -3.6 to +6.7 | -29.4 to    |
-|                              | / -8.5 to    | -22.8 /     |
-|                              | +9.5 ps      | -21.8 to    |
-|                              |              | -15.7 ps    |
+| Trees' offset at SS / FF     | -3.6 to +6.7 | -31.8 to    |
+|                              | / -8.5 to    | -25.3 /     |
+|                              | +9.5 ps      | -24.6 to    |
+|                              |              | -18.4 ps    |
 +------------------------------+--------------+-------------+
-| Arcs at SS / FF              | +29.5 /      | +18.8 /     |
-|                              | +16.1 ps     | +10.9 ps    |
+| Arcs, func SS / FF           | +29.5 /      | +16.4 /     |
+|                              | +16.1 ps     | +8.2 ps     |
 +------------------------------+--------------+-------------+
-| Worst setup, func SS         | +47.2 ps     | +23.3 ps    |
+| Worst setup, func SS         | +47.2 ps     | +24.1 ps    |
 +------------------------------+--------------+-------------+
-| Worst hold, func SS / FF     | -30.0 /      | +24.2 /     |
-|                              | -25.4 ps     | +12.5 ps    |
+| Worst hold, func SS / FF     | -30.0 /      | +22.2 /     |
+|                              | -25.4 ps     | +15.6 ps    |
 +------------------------------+--------------+-------------+
-| Worst hold, shift SS / FF    | -43.8 /      | +22.4 /     |
-|                              | -33.3 ps     | +12.8 ps    |
+| Worst hold, shift SS / FF    | -43.8 /      | +15.4 /     |
+|                              | -33.3 ps     | +13.6 ps    |
++------------------------------+--------------+-------------+
+| Flat, into the registers:    | \-           | +18.1 /     |
+| setup SS / hold SS / hold FF |              | +22.8 /     |
+|                              |              | +13.5 ps    |
++------------------------------+--------------+-------------+
+| Flat, out of the registers:  | -3.7 ps      | +24.5 /     |
+| setup SS / hold FF           | (setup)      | +20.7 ps    |
++------------------------------+--------------+-------------+
+| Port skew at FF, clk         | 16.7 ps      | not run     |
+|                              |              | (T31: 21.0) |
 +------------------------------+--------------+-------------+
 
-The arcs that remain, 18.8 ps at SS, are the early and late slews that the
+The arcs that remain, 16.4 ps at SS, are the early and late slews that the
 timer carries from the clock port down every tree. They are common to every
 register and were not pursued.
 
-At T31 flat timing read +7.1 ps of setup at SS on the output side of the
-stage (stage_select[6] to l2_data[216]), short of the 10 ps asked of these
-registers, while sign-off read at least +25.8 ps on every setup path of the
-top.
+3.1 The output side
+-------------------
+
+Moving the registers ahead moves their outputs' window too. At T31 flat
+timing read +7.1 ps out of them at SS (stage_select[6] to l2_data[216]),
+short of the 10 ps asked, where sign-off read at least +25.8 ps on every
+setup path of the top. Flat timing takes its reference among the slices'
+registers as well, and the flow repairs to sign-off's view. Lowering the
+hold guard to 5 ps (T33) left the hold buffer on that path and read
++5.1 ps. A guard of 20 ps at setup on the L2 outputs (T34) made the flow
+repair them to the flat view, and flat timing then read +24.5 ps out of
+the registers, while sign-off's setup on l2_ready went from +25.8 ps to
++23.7 ps.
+
+3.2 Not run or not checked
+--------------------------
+
+The runs T29 to T34 started from the placed top of T28 and were not signed
+off whole. Only the slack items ran on T31 and T34, and the clocks items on
+T31. Hold paths at FF inside the top's other registers, +6.1 ps at T31 and
++7.7 ps at T34, were left as the flow repaired them.

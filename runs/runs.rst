@@ -163,6 +163,23 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T28 | top 950   | clean make signoff                | sign-off   | +39.3  | 0     | -35.3 | 0  | 0     | \-     | 950 MHz first pass, 3 |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T29 | top 950   | AO22 roots, L2 branch 30 ps ahead | cts        | -51.9  | -708  | +2.3  | \- | \-    | \-     | 950 MHz closure, 1    |
+|     |           | from a net 251 um away, guard 60  |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T30 | top 950   | branch from a tree net within 60  | final      | -13.0  | -62   | +8.1  | 0  | 0     | \-     | 950 MHz closure, 1    |
+|     |           | um, port guard 20 / 10            |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T31 | top 950   | branch 20 ps ahead                | sign-off   | +25.8  | 0     | +6.1  | 0  | 0     | \-     | 950 MHz closure, 1    |
+|     |           |                                   | slack      |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T32 | top 950   | branch 25 ps ahead (same net as   | final      | +3.1   | 0     | +8.0  | 0  | 0     | \-     | 950 MHz closure, 1    |
+|     |           | T31)                              |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T33 | top 950   | hold guard 5 ps                   | final      | +1.5   | 0     | +8.1  | 0  | 0     | \-     | 950 MHz closure, 3.1  |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T34 | top 950   | L2 outputs guarded 20 ps at       | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz closure, 3    |
+|     |           | setup, hold guard 10 ps           | slack      |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -208,6 +225,13 @@ in one ``make signoff`` from an empty build folder in a fresh clone of the
 tree of commit a8772ed, which also ran releases 1.1 and 1.2 again with the
 slacks of S18 to T22. The area of S23 is that of the utilization check
 (cells, taps and register files).
+
+T29 to T34 close the grade's l2_ready window from the placed top of T28,
+and their record is runs/rop_950_closure.rst. Rows that reached the final
+stage give the flow's own slacks there, with the grade's guards of 20 ps
+at setup on the inputs (and on the L2 outputs from T34). Rows that reached
+sign-off slack give the slack items of a sign-off run on that layout. The
+hold column is the worst of both modes and corners.
 
 2 Sizes
 =======
