@@ -114,7 +114,7 @@ survivor-proofs: eco1-sources
 # other order, which passes.
 GRADE_REORDERED := $(BUILD)/grade_reordered
 
-.PHONY: function-950-reordered stage-faults
+.PHONY: function-950-reordered stage-faults watchdog-fix
 function-950-reordered: g950-sources
 	@status=0; for level in slice top; do \
 	  config=$$(python3 scripts/grade_benches.py signoff/rop_$${level}_950.toml $(GRADE_REORDERED)/$$level --reorder) \
@@ -127,6 +127,12 @@ function-950-reordered: g950-sources
 # other than the pending one must fail.
 stage-faults: g950-sources
 	THREADS=$(THREADS) scripts/stage_faults.sh
+
+# The watchdog patch on copies of each release's testbench: every bench run
+# of the grade's and the released configurations at 1.052 and 1.176 ns, and
+# each watchdog on a fault that hangs the design.
+watchdog-fix: eco1-sources g950-sources
+	THREADS=$(THREADS) scripts/watchdog_runs.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from the sources

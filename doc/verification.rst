@@ -1558,3 +1558,132 @@ release (sections 7 and 10.6). The last CI run with the four released
 mutant checks took 1,060 s (section 10.8), so six of them would not end
 within 20 minutes. With the lanes above, CI on a clean clone of commit
 f83f488 with 15 threads passed all 15 steps in 739 s.
+
+11.6 Watchdog fix
+-----------------
+
+tbfix/rop_tb_watchdog.patch makes both testbench watchdogs count only the
+cycles with work outstanding, as sections 3 and 9.1 define them. In
+rop_top_tb the watchdog restarts in every clk cycle in which no tile and no
+beat is outstanding. Its limit of 20,000 cycles, its condition and its
+message are unchanged, and the patch adds four lines before the check.
+
+rop_slice_tb has the same fault in a smaller measure, so the patch changes
+it too. Its watchdog is checked only inside wait_idle, at each falling edge
+while the bench waits for work, but it measures from the last record,
+request, answer or report, or from the end of a clk reset. The first checks
+after a stretch of ring words or other idle cycles therefore count that
+stretch as well. The patch restarts it in every clk cycle in which busy()
+is false, the rule of rop_top_tb. A scratch copy of the grade's testbench
+with a probe on both counts gave, over the twelve runs of rop_slice_tb, at
+most 526 cycles at a check with the locked rule (constant_register at
+1.052 ns) and 194 with the patched one (markers), against 5,000, so no run
+has failed on it. The same probe gave at most 3,155 cycles with tiles
+outstanding in the grade's twelve runs of rop_top_tb with the patch
+(constant_refused at 1.052 ns), and 1,560 in +test=reset_ring
++then=ring_reset_commit.
+
+The patch applies without fuzz to tb/, to release 1.2's testbench after
+eco/rop_slice_eco1_tb.patch (build/eco1/src/tb, with an offset of one line
+in rop_slice_tb.sv) and to the grade's (build/g950/src/tb), which
+grade950/rop_top_950_rtl.patch leaves as release 1.2's. make watchdog-fix
+applies it with patch -F0 to copies of all three under
+build/watchdog_fix/src and never to tb/. Before that it applies a copy of
+the patch with one context line changed to another copy of tb/, which must
+be refused. Given a stale copy of the patch (WATCHDOG_PATCH), the target
+stopped at once with "FAIL watchdog_fix: ... does not apply to tb" and make
+failed.
+
+The design file of each configuration gives the period of clk, and the
+sign-off command adds it to every run as +period_ns. For every configuration
+and period, the target writes a copy of the configuration and its design
+file with the patched testbench and the period (scripts/grade_benches.py
+--tb and --period) and runs signoff run CONFIG --only bench with a folder
+of its own under build/signoff/watchdog_fix_*. The bench check does not run
+the extra bench of a slice configuration, so a second copy makes
+rop_slice_tb the design's bench (--slice-bench). The target prints one line
+for each configuration and period, and fails when any run fails. The
+patched testbench was run on RTL only, not on the netlists.
+
+The table gives the results of make watchdog-fix THREADS=4 on the working
+tree of commit 45de837 (1,378 s, with the machine carrying other jobs).
+
++----------------+----------+-----------------+-------------------+---------------+
+| Configuration  | Period   | rop_top_tb runs | rop_slice_tb runs | Result        |
++================+==========+=================+===================+===============+
+| rop_slice_950  | 1.052 ns | 12 of 12        | 12 of 12          | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top_950    | 1.052 ns | 12 of 12        | none              | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_slice      | 1.052 ns | 11 of 12        | 9 of 9            | fails, hazard |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top        | 1.052 ns | 11 of 12        | none              | fails, hazard |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_slice_eco1 | 1.052 ns | 12 of 12        | 12 of 12          | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top_eco1   | 1.052 ns | 12 of 12        | none              | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_slice_950  | 1.176 ns | 12 of 12        | 12 of 12          | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top_950    | 1.176 ns | 12 of 12        | none              | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_slice      | 1.176 ns | 12 of 12        | 9 of 9            | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top        | 1.176 ns | 12 of 12        | none              | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_slice_eco1 | 1.176 ns | 12 of 12        | 12 of 12          | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+| rop_top_eco1   | 1.176 ns | 12 of 12        | none              | passes        |
++----------------+----------+-----------------+-------------------+---------------+
+
++test=reset_ring +then=ring_reset_commit, the run of signoff/pending,
+passes at both periods in the grade's and release 1.2's configurations.
+The two rows that fail are release 1.1 at 1.052 ns, which is not a period of
+that release, and make watchdog-fix therefore fails. Their one failing run
+is +test=hazard, with "15.979 pixels a cycle with three quads of one slice
+in a beat, below the sustained 16". The locked testbench fails it in the
+same way (scripts/grade_benches.py signoff/rop_top.toml
+build/watchdog_fix/locked_rop_top_1052 --period 1.052, then signoff run of
+the written configuration --only bench), so the patch does not cause it.
+One tile boundary of the skewed tiles took 194 cycles instead of 192. The
+rate of the skewed tiles depends on the stimulus, and the period moves the
+cycle at which they start. With +test=hazard built as in section 5,
+release 1.1 read 15.979 pixels a cycle for seeds 2 to 8 at 1.176 ns, and
+the grade for seeds 2, 4, 5, 6 and 8 at 1.052 ns and 2 and 4 to 8 at
+1.176 ns. Seed 1, the one in the run lists, gave 16.000 for release 1.1 at
+1.176 ns and for the grade at both periods. The cause has not been found,
+and it stands as a miss of this target.
+
+Each watchdog still fires on a hang. The target plants credit_lost of
+section 11.4 in the grade's gather, so that the output FIFO runs out of
+credits and tiles stay outstanding, and requests_stopped, written by
+tests/cases/make_hang_faults.py, in the grade's rop_reorder.sv, so that
+sh_req_valid never rises and no quad reaches its core. It runs the patched
+testbench on each at 1.052 ns. A fault passes when the bench check fails
+and the named run fails on the watchdog's message rather than on its run
+limit. The same judgement on the grade's unchanged workload run above must
+fail, and did. The table gives the results of the same make watchdog-fix.
+
++------------------+-----------------+-------------+------------------------------------------+
+| Fault            | Bench           | Runs ended  | Report of the named run                  |
+|                  |                 | by the      |                                          |
+|                  |                 | watchdog    |                                          |
++==================+=================+=============+==========================================+
+| credit_lost      | rop_top_tb on   | 11 of 12    | workload at 23,896,706 ps, "watchdog: no |
+|                  | rop_top_950     |             | beat or line for 20000 cycles, 16 tiles  |
+|                  |                 |             | outstanding"                             |
++------------------+-----------------+-------------+------------------------------------------+
+| requests_stopped | rop_slice_tb on | 10 of 12    | flush at 5,874,368 ps, "watchdog: no     |
+|                  | rop_slice_950   |             | progress for 5000 cycles, 0 records, 24  |
+|                  |                 |             | requests, 1 reports, 0 flushes waiting"  |
++------------------+-----------------+-------------+------------------------------------------+
+
+With credit_lost, constant_refused failed at its end on two tiles not
+flushed. With requests_stopped, markers and constant_refused reached the
+100 us limit of the run instead, because they wait for requests outside
+wait_idle.
+
+The lock takes the patched testbench after this release. Until then the
+grade's sign-off runs the locked testbench unchanged, the watchdog rows stay
+in signoff/pending, and make function-950-reordered stands in for the
+coverage and mutant checks that stop on the failing run.

@@ -1,15 +1,22 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# grade_benches.py : grade configurations with changed sources or runs
+# grade_benches.py : configurations with changed sources, runs or period
 # ----------------------------------------------------------------------------
-"""Writes a copy of a grade configuration and its design file under a build
-folder, with one of two changes:
+"""Writes a copy of a sign-off configuration and its design file under a
+build folder, with one or more of these changes:
 
   --reorder       the run "+test=reset_ring +then=ring_reset_commit" becomes
                   "+test=ring_reset_commit +then=reset_ring"
-  --gather FILE   the sources are copied and FILE replaces the gather unit
+  --gather FILE   the grade's sources are copied and FILE replaces the
+                  gather unit
+  --rtl FILE      the grade's sources are copied and FILE replaces the RTL
+                  file of its name
+  --tb DIR        the testbench files are taken from DIR
+  --period NS     the period of clk, which every bench run applies
+  --slice-bench   the configuration's extra bench becomes the design's
+                  bench, so that --only bench runs rop_slice_tb
 
-Usage: grade_benches.py CONFIG.toml OUT_DIR (--reorder | --gather FILE)
+Usage: grade_benches.py CONFIG.toml OUT_DIR CHANGE...
 Prints the path of the configuration that it wrote.
 """
 import argparse
@@ -18,6 +25,7 @@ import os
 import re
 import shutil
 import sys
+import tomllib
 
 FAILING_RUN = "+test=reset_ring +then=ring_reset_commit"
 REORDERED_RUN = "+test=ring_reset_commit +then=reset_ring"
@@ -33,10 +41,19 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("config")
     parser.add_argument("out")
-    change = parser.add_mutually_exclusive_group(required=True)
-    change.add_argument("--reorder", action="store_true")
-    change.add_argument("--gather")
+    parser.add_argument("--reorder", action="store_true")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--gather")
+    source.add_argument("--rtl")
+    parser.add_argument("--tb")
+    parser.add_argument("--period", type=float)
+    parser.add_argument("--slice-bench", action="store_true")
     options = parser.parse_args()
+    replacement = options.gather or options.rtl
+    if not (options.reorder or replacement or options.tb or options.period or options.slice_bench):
+        fail("no change given")
+    if options.reorder and replacement:
+        fail("--reorder takes no changed source")
 
     config = open(options.config).read()
     match = re.search(r'^design\s*=\s*"([^"]+)"', config, re.M)
@@ -50,22 +67,61 @@ def main():
         if runs.count(FAILING_RUN) != 1:
             fail(f"{match.group(1)} does not hold the run '{FAILING_RUN}' once")
         runs[runs.index(FAILING_RUN)] = REORDERED_RUN
-    else:
+
+    if replacement:
         sources = os.path.join(options.out, "src")
         shutil.rmtree(sources, ignore_errors=True)
         for part in ("rtl", "tb"):
             shutil.copytree(os.path.join(SOURCES, part), os.path.join(sources, part))
-        shutil.copy(options.gather, os.path.join(sources, "rtl", "rop_flush_gather.sv"))
+        name = "rop_flush_gather.sv" if options.gather else os.path.basename(options.rtl)
+        target = os.path.join(sources, "rtl", name)
+        if not os.path.exists(target):
+            fail(f"{name} is not a source of the grade")
+        shutil.copy(replacement, target)
         text = json.dumps(design).replace(SOURCES, sources)
         design = json.loads(text)
         config = config.replace(SOURCES, sources)
+
+    # every path in the folder of rop_top_tb.sv moves to DIR
+    if options.tb:
+        benches = [path for path in design["bench"]["files"] if os.path.basename(path) == "rop_top_tb.sv"]
+        if len(benches) != 1:
+            fail(f"{match.group(1)} does not name rop_top_tb.sv once in its bench")
+        old = os.path.dirname(benches[0]) + "/"
+        new = options.tb.rstrip("/") + "/"
+        design = json.loads(json.dumps(design).replace(f'"{old}', f'"{new}'))
+        config = config.replace(f'"{old}', f'"{new}')
+
+    if options.period:
+        clock = design["clocks"][0]
+        if clock["port"] != "clk":
+            fail(f"the first clock of {match.group(1)} is {clock['port']}, not clk")
+        clock["period_ns"] = options.period
+
+    if options.slice_bench:
+        extra = tomllib.loads(config).get("extra_bench", [])
+        if len(extra) != 1:
+            fail(f"{options.config} has {len(extra)} extra benches, not one")
+        bench = design["bench"]
+        bench.pop("instance", None)
+        bench["top"] = extra[0]["top"]
+        bench["files"] = extra[0]["files"]
+        bench["inc"] = extra[0].get("inc", [])
+        bench["timescale"] = extra[0].get("timescale", bench["timescale"])
+        bench["plusargs"] = extra[0]["plusargs"]
+
+    named = design["bench"]["files"] + [file for extra in tomllib.loads(config).get("extra_bench", [])
+                                        for file in extra["files"]]
+    missing = [path for path in named if not os.path.exists(path)]
+    if missing:
+        fail(f"bench files not found: {', '.join(missing)}")
 
     design_path = os.path.join(options.out, "design.json")
     with open(design_path, "w") as target:
         json.dump(design, target, indent=2)
     config = config.replace(match.group(0), f'design = "{design_path}"')
     name = os.path.splitext(os.path.basename(options.config))[0]
-    suffix = "reordered" if options.reorder else "fault"
+    suffix = "reordered" if options.reorder else "fault" if replacement else "bench"
     config_path = os.path.join(options.out, f"{name}_{suffix}.toml")
     with open(config_path, "w") as target:
         target.write(config)

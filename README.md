@@ -143,6 +143,8 @@ documents start at doc/index.rst and the runs at runs/runs.rst.
     make function-950-reordered   # the grade's bench, coverage and mutants
                                   # with the watchdog's chain reversed
     make stage-faults   # the testbench on nine faulty L2 output stages
+    make watchdog-fix   # the watchdog patch on every bench run at 1.052
+                        # and 1.176 ns, and on two faults that hang
 
 Each stage also has its own target (slice-synth to slice-gds, top-synth to
 top-gds, slice-eco1-synth to slice-eco1 and top-eco1-gds). build/ holds
