@@ -43,7 +43,8 @@ G950_TOP_VARS = TOP_DIR=$(G950_TOP) TOP_SDC=$(G950_TOP_SDC) TOP_SHIFT_SDC=constr
 
 .PHONY: g950-slice-synth g950-slice-place g950-slice-gds g950-slice-equivalence g950-slice-check \
         g950-slice-early g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets \
-        g950-top-early g950-top-power-sources g950-top-power-sources-check g950-ci-slice g950-ci-top g950 \
+        g950-top-early g950-top-power-sources g950-top-power-sources-check g950-top-layout-picture \
+        g950-ci-slice g950-ci-top g950 \
         signoff-slice-950 \
         signoff-top-950 flat-timing-950 checks-950
 
@@ -58,14 +59,17 @@ g950-ci-slice: g950-sources
 # Top
 # ----------------------------------------------------------------------------
 g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets g950-top-early \
-g950-top-power-sources g950-top-power-sources-check g950-ci-top: g950-sources
+g950-top-power-sources g950-top-power-sources-check g950-top-layout-picture g950-ci-top: g950-sources
 	@$(MAKE) --no-print-directory $(patsubst g950-%,%,$@) $(G950_TOP_VARS)
 
+# Each step is a make of its own, so that the top's variables are read once
+# the routed slice exists. Expanded here, they would name the placed slice's
+# views, which rebuilds the top on them.
 g950:
 	$(MAKE) --no-print-directory g950-slice-gds
 	$(MAKE) --no-print-directory g950-top-gds
 	$(MAKE) --no-print-directory g950-top-power-sources-check
-	$(MAKE) --no-print-directory $(G950_TOP_VARS) top-layout-picture
+	$(MAKE) --no-print-directory g950-top-layout-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off, flat timing and own checks
