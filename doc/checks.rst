@@ -498,21 +498,24 @@ routed slice and top, with the grade's constraints, its slice budgets
 (signoff/rop_slice_950.toml) and the IR drops of its own sign-off runs, and
 make flat-timing-950 times the grade flat. The utilization check keeps the
 53% target, since the grade is a new layout from synthesis and not an ECO.
-In the clean pass of runs S23 and T28 every check passed, with the figures
-below. Flat timing failed on the top's hold from l2_ready, which stands in
-signoff/pending.
+Flat timing of the grade also writes the worst setup and hold into the
+registers that l2_ready reaches and out of them (FLAT_WINDOW_PORT), and
+make l2-window-950 writes the window of each of those registers, one mode
+and corner a session. Neither adds a verdict of its own, and a window port
+that names no port stops flat timing (flat-timing-selftest). In the closure
+run of runs S24 and T35 every check passed, with the figures below.
 
 +----------------------+------------------------------------------------------+
 | Check                | Result on the grade                                  |
 +======================+======================================================+
 | Utilization          | 56.6% of 101.952 x 77.760 um                         |
 +----------------------+------------------------------------------------------+
-| Vt mix               | slice 0.5% SLVT, top 6.9%                            |
+| Vt mix               | slice 0.5% SLVT, top 7.5%                            |
 +----------------------+------------------------------------------------------+
-| Channels             | 8.64 um                                              |
+| Channels             | 8.640 um                                             |
 +----------------------+------------------------------------------------------+
-| Port clock           | slice 16.4 ps, top 25.2 ps, slices against spine     |
-|                      | 54.8 ps                                              |
+| Port clock           | slice 16.4 ps, top 53.2 ps, slices against spine     |
+|                      | 56.4 ps                                              |
 +----------------------+------------------------------------------------------+
 | Flush latency        | 9 cycles in every slice                              |
 +----------------------+------------------------------------------------------+
@@ -524,5 +527,9 @@ signoff/pending.
 +----------------------+------------------------------------------------------+
 | Four-state           | pass                                                 |
 +----------------------+------------------------------------------------------+
+| Flat timing          | slices +49.7 / +9.2 ps, top +18.1 / +8.0 ps          |
++----------------------+------------------------------------------------------+
 
 The bad-input runs of checks-selftest were not run on the grade's layouts.
+flat-timing-selftest ran on release 1.1's build, where the window port case
+stopped as it must.

@@ -903,9 +903,13 @@ levels are built afresh from synthesis as rop_slice_950 and rop_top_950,
 and the spine gains the two-entry L2 output stage (Damghan ROP
 specification, sections 8.3 and 8.7). The slice's RTL, the scan chains, the
 clock structure, the resets and the ring are those of release 1.2. The grade
-is not signed off (section 12.8). Its layout figures come from runs S23 and
-T28 of the runs table, the clean ``make signoff`` on the tree of commit
-a8772ed, and will be renewed from the closure build.
+is not signed off (section 12.8). Its results come from runs S24 and T35
+of the runs table, the closure ``make signoff`` from an empty build folder
+on commit a4827e1. Sections 12.2 to 12.7 give the figures of the first
+pass, runs S23 and T28 on the tree of commit a8772ed, where they were not
+measured again. The closure build's slice is built from the same inputs as
+S23, and its top differs from T28 in the clock tree and the repair behind
+it.
 
 12.1 Views
 ----------
@@ -1102,9 +1106,18 @@ table is 311.6 to 312.9 ps.
 | FF     | ring_clk | 51.0      | 67.5      | 79.9         | 61.1         | 61.3         |
 +--------+----------+-----------+-----------+--------------+--------------+--------------+
 
-On the build of runs S23 and T28, checks-port-clock measured 54.8 ps of skew between slice
-and spine port registers, 25.2 ps among the top's own port registers and
-16.4 ps inside the slice, against 60 ps.
+The grade's top differs from release 1.1's in two places of its clock.
+Each root mux (u_clk_mux, u_ring_clk_mux) is an AO22 in which each clock
+enters on one pin, since an OA222 with the consensus term lets the timer
+take different pins for early and late arrivals. The 19 registers that
+l2_ready reaches (u_gather.stage_select[0] to [16], l2_valid and
+stage_full) hang on a branch of their own, l2_branch, which clocks them
+about 25 ps ahead of the mean arrival of the spine's registers at SS. An
+integrator who times the top flat sees them early, within the port skew
+limit, and that offset is intended (run record 950 MHz grade, the l2_ready
+input window).
+
+On the closure build (runs S24 and T35), checks-port-clock measured 56.4 ps of skew between slice and spine port registers, 53.2 ps among the top's own port registers and 16.4 ps inside the slice, against 60 ps.
 
 12.6 Scan chains
 ----------------
@@ -1159,6 +1172,8 @@ listed below, in % of the 0.63 V supply.
 |      |                     |                     |       |       | u_slice_1 (55.296, 237.559)            |
 +------+---------------------+---------------------+-------+-------+----------------------------------------+
 
+On the closure build (runs S24 and T35) checks-ir-drop read VDD 2.568% (slice 0.435% plus top 2.133%) and VSS 2.168% (slice 0.415% plus top 1.753%).
+
 The plan estimated 0.44% in the slice and 2.3% in the top. The slice's drop
 uses 87% of its share, so a denser slice grid is the lever if it grows.
 The drops rest on the register files' power figure and on the modeled feed
@@ -1168,8 +1183,8 @@ points, so they are estimates.
 ------------------------
 
 The sign-off and flat timing figures of the grade are listed below, from
-runs S23 and T28, with release 1.2's of section 11.4 beside them.
-Estimates are marked as in section 9.
+runs S24 and T35 (closure run, commit a4827e1), with release 1.2's of section
+11.4 beside them. Estimates are marked as in section 9.
 
 +---------------------------------------+-----------------+---------------+------------+-----------+
 | Figure                                | 950 MHz grade   | Release 1.2   | Limit      | Estimate  |
@@ -1178,35 +1193,30 @@ Estimates are marked as in section 9.
 +---------------------------------------+-----------------+---------------+------------+-----------+
 | rop_slice hold, worst mode, FF        | +5.8 ps         | +8.2 ps       | >= 0       | yes       |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| rop_top setup, func SS                | +39.3 ps        | +88.3 ps      | >= 0       | no        |
+| rop_top setup, func SS                | +23.7 ps        | +88.3 ps      | >= 0       | no        |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| rop_top hold, worst mode and corner   | -35.3 ps (shift,| +7.3 ps       | >= 0       | yes       |
-|                                       | SS)             |               |            |           |
+| rop_top hold, worst mode and corner   | +7.7 ps         | +7.3 ps       | >= 0       | yes       |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| Flat setup, func SS, slices / top     | +49.7 / -3.7 ps | +35.3 / +70.3 | >= 0       | yes       |
+| Flat setup, func SS, slices / top     | +49.7 / +18.1   | +35.3 / +70.3 | >= 0       | yes       |
+|                                       | ps              |               |            |           |
 |                                       |                 | ps            |            |           |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| Flat hold, worst corner, slices / top | +9.2 / -25.7 ps | +7.9 / +8.1   | >= 0       | yes       |
+| Flat hold, worst corner, slices / top | +9.2 / +8.0 ps  | +7.9 / +8.1   | >= 0       | yes       |
 |                                       |                 | ps            |            |           |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| Power at SS, workload, a slice / all  | 37.3 / 309.6 mW | 33.4 / 276.6  | none       | yes       |
+| Power at SS, workload, a slice / all  | 37.3 / 309.5 mW | 33.4 / 276.6  | none       | yes       |
 |                                       |                 | mW            |            |           |
 +---------------------------------------+-----------------+---------------+------------+-----------+
-| Static IR drop, slice plus top, worst | 2.57%           | 2.42%         | 3%         | yes       |
+| Static IR drop, slice plus top, worst | 2.568%          | 2.42%         | 3%         | yes       |
 | rail                                  |                 |               |            |           |
 +---------------------------------------+-----------------+---------------+------------+-----------+
 
-Both sign-off runs ended SIGNOFF OPEN. Each is open on the locked
-testbench's ring reset run, whose watchdog trips at 1.052 ns, on the same
-run at gate level, and on the coverage and mutant checks that stop on it.
-rop_top_950 is also open on its levels check, which waits for the slice,
-and on hold from l2_ready into the select copies of the L2 output stage, 19 endpoints that miss by 35.3 ps in mode shift at SS and by
-24.9 ps in mode func at FF. These flops sit at the south end of the clock
-tree, early at SS and late at FF against the reference of the input delay
-(run record 950 MHz grade, first pass, section 2.1). Flat timing shows the
-same hold paths (-25.7 ps at SS, -24.0 ps at FF), and the top's worst
-setup there, -3.7 ps at SS, runs from the select copy
-u_gather.stage_select[10] to l2_data[331]. Inside the slices flat timing
-passes in all eight contexts. Every own check passed on the grade. An
-integrator can take the grade's views for floorplanning and early timing,
-but not as signed-off views, until the closure build replaces them.
+Both sign-off runs ended SIGNOFF OPEN, each on the locked testbench's ring
+reset run alone, whose watchdog trips at 1.052 ns, on the same run at gate
+level, and on the coverage and mutant checks that stop on it
+(verification, section 11.2). Every other check passed at both levels.
+Flat timing passes in all eight slice contexts and at the top. Into the
+19 registers that l2_ready reaches it reads +18.1 ps of setup and +13.5 ps of hold, and out of them
++24.5 ps of setup and +18.6 ps of hold. Every own check passed on the grade. The views can be taken
+as timed views of the grade. They are not signed off while the watchdog
+rows stand.

@@ -229,21 +229,43 @@ the runs named in section 5.
 ====================
 
 Release 1.3 is a 950 MHz speed grade of release 1.2's function
-(specification, section 8). Its first part runs from the lock to the
-grade's RTL freeze and a first full pass, and closure follows.
+(specification, section 8). It runs from the lock to the grade's RTL freeze,
+a first full pass and closure.
 
 * The locked limits of rop_slice_950 and rop_top_950 are in, with the
   locked testbench, patches and release design files, which were already
-  equal to the lock.
+  equal to the lock, and with the die areas of the grade's outlines.
 * The spine has a two-entry L2 output stage (grade950/rop_top_950_rtl.patch),
   with l2_ready reaching 19 flops instead of about 560, and ten FIFO credits.
 * The slice is 101.952 x 77.760 um and the top 252.558 x 388.800 um, each
   pin of the slice at its release 1.1 layer and height.
 * The slice's port budgets come from the grade's eight contexts.
+* The top's root muxes are AO22 with one pin a clock, and the registers that
+  l2_ready reaches have a clock branch of their own. The flow guards the
+  top's inputs by 20 ps at setup from the clock tree on, and the L2 outputs
+  by 20 ps (runs T29 to T34).
 * make signoff builds and signs off the grade after releases 1.1 and 1.2,
-  and CI runs the grade's function checks and flows through placement.
+  times it flat with the window of the l2_ready registers, and writes the
+  window report. make handoff-950 writes the grade's views.
+* tbfix/rop_tb_watchdog.patch is the watchdog fix for the lock, and make
+  watchdog-fix runs it on copies of every release's testbench.
+* CI runs the grade's function checks and flows through placement.
 
-The first pass (runs S23 and T28) left two items open, listed in
-signoff/pending: the top's hold on l2_ready to the output stage, and one
-run of the locked testbench whose watchdog counts idle cycles. Every own
-check passed on the grade.
+The closure run (runs S24 and T35, commit a4827e1) left one item open, listed
+in signoff/pending: one run of the locked testbench whose watchdog counts
+idle cycles, on RTL and both netlists, and the coverage and mutant checks
+that stop on it. Every other check of both grade configurations passed,
+flat timing passed at SS and FF, and every own check passed on the grade.
+
+Known weaknesses of the grade:
+
+* The rate of +test=hazard depends on the seed and the period: seeds 2 to 8
+  read 15.979 pixels a cycle at release 1.1's period, and release 1.1 at
+  1.052 ns reads it with seed 1 (verification, section 11.6). The cause has
+  not been found.
+* The window of the l2_ready registers rests on their own branch. A change
+  to the top's tree or to the mean arrival needs the window report
+  (make l2-window-950) and flat timing read again.
+* The l2_ready registers run about 25 ps ahead of the mean, so the top's own
+  port registers spread over 53.2 ps in checks-port-clock (run T35), against
+  60 ps, where the first pass read 25.2 ps.

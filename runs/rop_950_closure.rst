@@ -210,3 +210,57 @@ The runs T29 to T34 started from the placed top of T28 and were not signed
 off whole. Only the slack items ran on T31 and T34, and the clocks items on
 T31. Hold paths at FF inside the top's other registers, +6.1 ps at T31 and
 +7.7 ps at T34, were left as the flow repaired them.
+
+4 The closure run
+=================
+
+One ``make signoff`` ran from an empty build folder in a fresh clone of
+commit a4827e1, with 8 threads, in 8,215 s. It built releases 1.1 and 1.2
+and signed them off again (SIGNOFF PASS at all four), then built the grade
+from synthesis at both levels (runs S24 and T35) and wrote the grade's
+figures to runs/signoff.csv. The top's clock-tree stage took the same tree
+net for the branch as T34, and the top's final figures equal those of T34.
+
+.. code-block:: text
+
+   SIGNOFF OPEN rop_slice_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rop_top_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The window report of the clean build (make l2-window-950), worst of the 19
+registers in ps:
+
+.. code-block:: text
+
+   func  SS  hold  +22.2  setup   +24.1
+   func  FF  hold  +15.6  setup  +112.9
+   shift SS  hold  +15.4  setup +4728.8
+   shift FF  hold  +13.6  setup +4823.1
+
++--------------------------------------+-------------------+-------------------+
+| Figure                               | T28, first pass   | T35, closure      |
++======================================+===================+===================+
+| Top setup at sign-off, worst         | +39.3 ps          | +23.7 ps          |
++--------------------------------------+-------------------+-------------------+
+| Top hold at sign-off, worst          | -35.3 ps (shift,  | +7.7 ps (func,    |
+|                                      |                   | FF)               |
+|                                      | SS)               |                   |
++--------------------------------------+-------------------+-------------------+
+| Flat, top setup / hold               | -3.7 / -25.7 ps   | +18.1 / +8.0 ps   |
++--------------------------------------+-------------------+-------------------+
+| Flat, into the l2_ready registers    | not reported      | +18.1 ps of setup |
+|                                      |                   | and +13.5 ps of   |
+|                                      |                   | hold              |
++--------------------------------------+-------------------+-------------------+
+| Flat, out of them                    | -3.7 ps of setup  | +24.5 ps of setup |
+|                                      |                   | and +18.6 ps of   |
+|                                      |                   | hold              |
++--------------------------------------+-------------------+-------------------+
+| Skew at port registers, slices       | 54.8 ps           | 56.4 ps           |
+| against spine                        |                   |                   |
++--------------------------------------+-------------------+-------------------+
+| IR drop sum, VDD / VSS               | 2.568% / 2.168%   | VDD 2.568%, VSS   |
+|                                      |                   | 2.168%            |
++--------------------------------------+-------------------+-------------------+
+| Top cells, power at SS               | 26,516, 309.6 mW  | 26,516,           |
+|                                      |                   | 309.5 mW          |
++--------------------------------------+-------------------+-------------------+

@@ -180,6 +180,10 @@ typical-only timing views and are estimates.
 | T34 | top 950   | L2 outputs guarded 20 ps at       | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz closure, 3    |
 |     |           | setup, hold guard 10 ps           | slack      |        |       |       |    |       |        |                       |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S24 | slice 950 | closure make signoff              | sign-off   | +33.6  | 0     | +5.8  | 0  | 0     | 4488   | 950 MHz closure, 4    |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T35 | top 950   | closure make signoff              | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz closure, 4    |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -227,7 +231,9 @@ slacks of S18 to T22. The area of S23 is that of the utilization check
 (cells, taps and register files).
 
 T29 to T34 close the grade's l2_ready window from the placed top of T28,
-and their record is runs/rop_950_closure.rst. Rows that reached the final
+and their record is runs/rop_950_closure.rst. S24 and T35 are the grade's
+sign-off runs in the closure ``make signoff`` from an empty build folder on
+commit a4827e1. Rows that reached the final
 stage give the flow's own slacks there, with the grade's guards of 20 ps
 at setup on the inputs (and on the L2 outputs from T34). Rows that reached
 sign-off slack give the slack items of a sign-off run on that layout. The

@@ -107,20 +107,20 @@ rop_top_950,bench_flush_latency_slice_5,9
 rop_top_950,bench_flush_latency_slice_6,9
 rop_top_950,bench_flush_latency_slice_7,9
 rop_top_950,bench_pixels_per_cycle,16
-rop_top_950,cell_area_um2,7628.05
+rop_top_950,cell_area_um2,7277.14
 rop_top_950,core_area_um2,98194.6
 rop_top_950,die_area_um2,98194.6
 rop_top_950,excepted_endpoints,162
 rop_top_950,exceptions,17
 rop_top_950,flush_latency_spread,0
-rop_top_950,hold_slack_ns,-0.035318
+rop_top_950,hold_slack_ns,0.007722
 rop_top_950,max_delays_ns,11.052
 rop_top_950,period_ns,1.052
-rop_top_950,power_mw,309.599
-rop_top_950,setup_slack_ns,0.039286
+rop_top_950,power_mw,309.532
+rop_top_950,setup_slack_ns,0.023662
 rop_top_950,synth_cells,26657
 rop_top_950,timed_endpoints,49598
-rop_top_950,wire_length_um,559473
+rop_top_950,wire_length_um,562961
 rop_top_eco1,bench_flush_latency_max,9
 rop_top_eco1,bench_flush_latency_min,9
 rop_top_eco1,bench_flush_latency_slice_0,9

@@ -7,8 +7,9 @@ eight times in mirrored pairs around a spine (rop_top) that steers
 rasterizer quads, schedules the four tile slots with their flush barrier and
 gathers flushed lines onto the 512-bit L2 write link. The die is
 246.510 x 388.800 um, each slice 98.928 x 77.760 um. Release 1.3, a
-950 MHz speed grade (clk 1.052 ns), is open: its die is 252.558 x 388.800
-um and each slice 101.952 x 77.760 um.
+950 MHz speed grade (clk 1.052 ns), has its die at 252.558 x 388.800 um
+and each slice at 101.952 x 77.760 um, and is open only on the locked
+testbench's watchdog.
 
 <img src="runs/rop_top_layout.png" alt="routed rop_top" width="260">
 
@@ -60,54 +61,59 @@ passing.
 Open: nothing of release 1.2.1. signoff/pending holds rows of the grade
 alone. The known weaknesses are listed in the release notes.
 
-## Release 1.3: 950 MHz grade (open)
+## Release 1.3: 950 MHz grade
 
 The grade is release 1.2's function with a two-entry L2 output stage in
 the spine (grade950/rop_top_950_rtl.patch), built from synthesis at
 1.052 ns at both levels as rop_slice_950 and rop_top_950 (specification,
-section 8). Its first full pass ran in one `make signoff` from an empty build folder in
-a fresh clone of the tree of commit a8772ed (7,760 s with 8 threads, runs
-S23 and T28), after releases 1.1 and 1.2, which passed again.
+section 8). Its figures come from one `make signoff` from an empty build
+folder in a fresh clone of commit a4827e1 (8,215 s with 8 threads, runs
+S24 and T35), which also signed off releases 1.1 and 1.2 again.
 
 | Target | Limit | rop_slice_950 | rop_top_950 |
 |---|---|---|---|
-| Sign-off verdict | PASS | OPEN: the pending bench run and the checks that stop on it | OPEN: the same, and hold |
-| Setup, SS, extracted | >= 0 | +33.6 ps | +39.3 ps |
-| Hold, SS to FF, both modes | >= 0 | +5.8 ps | -35.3 ps (shift, SS), -24.9 ps (func, FF) |
-| Flat timing, 8 contexts and top | >= 0 | slices +49.7 / +9.2 ps | top -3.7 / -25.7 ps |
+| Sign-off verdict | PASS | OPEN: the watchdog rows (bench, gatesim, coverage, mutants) | OPEN: the same rows, and levels, which waits for the slice |
+| Setup, SS, extracted | >= 0 | +33.6 ps | +23.7 ps |
+| Hold, SS to FF, both modes | >= 0 | +5.8 ps (shift, FF) | +7.7 ps (func, FF) |
+| l2_ready registers, sign-off and flat | +10 ps setup, +5 ps hold | | report: setup +24.1, hold +13.6 ps; flat in +18.1 / +13.5, out +24.5 / +18.6 ps |
+| Flat timing, 8 contexts and top | >= 0 | slices +49.7 / +9.2 ps | top +18.1 / +8.0 ps |
 | Slice port budgets, 8 contexts | both sides within | 48 of 48 rows | |
 | Sustained rate, flush latency | 16, equal and at most 10 | 16, 9 in every slice | 16, 9 in every slice |
 | Coverage, mutants (chain reversed) | 90%, 85% / 70% | 100%, 29/30, 19/20 | 100%, 29/30, 19/20 |
-| IR drop, own and sum per rail | 0.5% / 2.5%, 3% | 0.435% | 2.133%; sum VDD 2.57%, VSS 2.17% |
+| IR drop, own and sum per rail | 0.5% / 2.5%, 3% | 0.435% | 2.133%; sum VDD 2.568%, VSS 2.168% |
 | Utilization | 53%, window 52 to 58% | 56.6% | |
-| SLVT share | at most 32% | 0.5% | 6.9% |
+| SLVT share | at most 32% | 0.5% | 7.5% |
 | Cells | 46,000 / 32,000 own | 15,564 | 26,516 |
-| Skew at port registers | 60 ps | 16.4 ps | 25.2 ps, slices against spine 54.8 ps |
+| Skew at port registers | 60 ps | 16.4 ps | 53.2 ps, slices against spine 56.4 ps |
 | Outline | goals | 101.952 x 77.760 um | 252.558 x 388.800 um |
-| Power at SS, workload | none | 37.3 mW | 309.6 mW |
+| Power at SS, workload | none | 37.3 mW | 309.5 mW |
 | DRC, LVS, routing, scan, four-state | clean | pass | pass, 40 chains |
 
 Figures that touch the register files rest on their typical-only timing
-views and are estimates.
+views and are estimates. The coverage and mutant figures are those of
+`make function-950-reordered` (CI, commit a4827e1), since the sign-off
+command's own runs stop on the pending bench run.
 
-Closed: the locked limits, testbench, patches and design files are in and
-`signoff run --only lock` passes at all six configurations. The grade's RTL
-is frozen with the output stage, and the outlines with their die areas are
-goals of both grade configurations. Placed timing at SS, with ideal clocks,
-had +65.5 ps in the slice and +32.4 ps in the top in runs S23 and T28. The slice's port budgets
-were derived again from the grade's eight contexts, and the grade was routed,
-signed off, timed flat and checked from one `make signoff`.
+Closed: the locked limits, with the outlines' die areas, are in. The L2
+input window of rop_top_950 is closed at its cause
+(runs/rop_950_closure.rst): the root muxes are AO22 with one pin a clock,
+and the 19 registers that l2_ready reaches hang on a clock branch of their
+own about 25 ps ahead of the mean. The watchdog fix for the lock is
+tbfix/rop_tb_watchdog.patch, and `make watchdog-fix` passes every bench
+run of the grade and of release 1.2 at 1.052 and 1.176 ns with it
+(verification, section 11.6). `make handoff-950` writes the grade's views
+(integration notes, section 12).
 
 Open, each in signoff/pending with its figure:
-- rop_top_950 hold on l2_ready to the output stage's select copies
-  (-35.3 ps in mode shift at SS, 19 endpoints), and the same paths in flat timing. The stage's flops sit at
-  the south end of the clock tree, early at SS and late at FF against the
-  input delay's reference (runs/rop_950_first_pass.rst, section 2.1).
 - The locked testbench fails +test=reset_ring +then=ring_reset_commit at
   1.052 ns on its watchdog, which counts idle cycles with no tile
-  outstanding (verification, section 11.2). Coverage and mutants stop on
-  it, and `make function-950-reordered` runs them with that chain reversed:
-  100% lines and branches, mutants 29/30 and 19/20 at both levels.
+  outstanding (verification, section 11.2), on RTL and both netlists.
+  Coverage and mutants stop on it, and `make function-950-reordered` runs
+  them with that chain reversed. The patch above fixes it once the lock
+  takes it.
+- `make watchdog-fix` fails on release 1.1 at 1.052 ns, a period that
+  release 1.1 does not have: +test=hazard reads 15.979 pixels a cycle, as
+  with the locked testbench (verification, section 11.6).
 
 ## Releases
 
@@ -117,7 +123,7 @@ Open, each in signoff/pending with its figure:
 | 1.1 | 14c9154 | S11, T16 | slice port budgets met in every context, routed DEFs, scan chains and clock insertion in the hand-off |
 | 1.2 | 6ab771c | S17, T20 | constant blend factors (codes 11 to 14) and BLEND_CONSTANT by a functional ECO on the routed slice |
 | 1.2.1 | ab0ba83 | S19, T22 | the layouts of 1.2, with the run saturate_window in both testbenches |
-| 1.3 | open | S20 to S23, T23 to T28 | 950 MHz grade: L2 output stage, new outlines, first full pass |
+| 1.3 | open | S20 to S24, T23 to T35 | 950 MHz grade: L2 output stage, new outlines, the l2_ready window closed; open on the locked testbench's watchdog |
 
 The changes of each release, the own checks' results of both releases and
 the known weaknesses are in the release notes (doc/release_notes.rst). The
