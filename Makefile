@@ -106,33 +106,11 @@ survivor-proofs: eco1-sources
 	for release in 1.1 1.2; do echo "release $$release"; cat $(BUILD)/survivor_proofs/release_$$release.log; done; \
 	exit $$status
 
-# The locked testbench's watchdog counts clk cycles in which no tile is
-# outstanding, and at 1.052 ns the ring-only stretch between reset_ring and
-# ring_reset_commit outlasts it, so that run fails on the grade and the
-# sign-off command's coverage and mutant checks stop on it (signoff/pending).
-# The same checks run on each grade configuration with that one chain in the
-# other order, which passes.
-GRADE_REORDERED := $(BUILD)/grade_reordered
-
-.PHONY: function-950-reordered stage-faults watchdog-fix
-function-950-reordered: g950-sources
-	@status=0; for level in slice top; do \
-	  config=$$(python3 scripts/grade_benches.py signoff/rop_$${level}_950.toml $(GRADE_REORDERED)/$$level --reorder) \
-	    || { status=1; continue; }; \
-	  signoff run $$config --only bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/rop_$${level}_950_reordered \
-	    || status=1; \
-	done; exit $$status
-
-# The locked testbench on nine faulty L2 output stages, each of which a run
-# other than the pending one must fail.
+.PHONY: stage-faults
+# The locked testbench on nine faulty L2 output stages, each of which some
+# run must fail.
 stage-faults: g950-sources
 	THREADS=$(THREADS) scripts/stage_faults.sh
-
-# The watchdog patch on copies of each release's testbench: every bench run
-# of the grade's and the released configurations at 1.052 and 1.176 ns, and
-# each watchdog on a fault that hangs the design.
-watchdog-fix: eco1-sources g950-sources
-	THREADS=$(THREADS) scripts/watchdog_runs.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from the sources

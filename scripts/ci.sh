@@ -26,13 +26,12 @@ step() {
 # top, the tops of both releases followed by the proofs of the slice's
 # surviving mutants, the slices of the grade and of both releases, and the
 # flows through placement with the early sign-off runs.
-# The locked testbench fails one run of the grade on its watchdog
-# (signoff/pending), and the coverage and mutant checks stop on it, so each
-# grade level also runs them with that chain reversed. The released
-# configurations run without mutants, because their sources are locked and
-# the lock check holds them to the sources that their mutants were run on.
-steps=(eco1_sources g950_sources function_top_950 reordered_top_950 function_top function_top_eco1
-       survivor_proofs function_slice_950 reordered_slice_950 function_slice function_slice_eco1 slice_flow
+# The grade runs the sign-off command's bench, coverage and mutant checks at
+# both levels. The released configurations run without mutants, because
+# their sources are locked and the lock check holds them to the sources that
+# their mutants were run on.
+steps=(eco1_sources g950_sources function_top_950 function_top function_top_eco1
+       survivor_proofs function_slice_950 function_slice function_slice_eco1 slice_flow
        top_early slice_flow_950 top_early_950)
 
 threads=$(nproc)
@@ -50,16 +49,11 @@ step eco1_sources make eco1-sources
 step g950_sources make g950-sources
 
 released="lock,design,bench,coverage"
-reordered() {
-  local config
-  config=$(python3 scripts/grade_benches.py "signoff/rop_$1_950.toml" "build/ci/reordered_$1" --reorder) || return 2
-  signoff run "$config" --only bench,coverage,mutants -j "$2" --out "build/signoff/ci_reordered_$1_950"
-}
+grade="lock,design,bench,coverage,mutants"
 
 {
-  step function_top_950 signoff run signoff/rop_top_950.toml --only lock,design,bench \
+  step function_top_950 signoff run signoff/rop_top_950.toml --only "$grade" \
     -j "$grade_threads" --out build/signoff/ci_function_top_950
-  step reordered_top_950 reordered top "$grade_threads"
 } &
 {
   step function_top signoff run signoff/rop_top.toml --only "$released" \
@@ -69,9 +63,8 @@ reordered() {
   step survivor_proofs make survivor-proofs
 } &
 {
-  step function_slice_950 signoff run signoff/rop_slice_950.toml --only lock,design,bench \
+  step function_slice_950 signoff run signoff/rop_slice_950.toml --only "$grade" \
     -j "$slice_threads" --out build/signoff/ci_function_slice_950
-  step reordered_slice_950 reordered slice "$slice_threads"
   step function_slice signoff run signoff/rop_slice.toml --only "$released" \
     -j "$slice_threads" --out build/signoff/ci_function_slice
   step function_slice_eco1 signoff run signoff/rop_slice_eco1.toml --only "$released" \

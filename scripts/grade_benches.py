@@ -5,13 +5,10 @@
 """Writes a copy of a sign-off configuration and its design file under a
 build folder, with one or more of these changes:
 
-  --reorder       the run "+test=reset_ring +then=ring_reset_commit" becomes
-                  "+test=ring_reset_commit +then=reset_ring"
   --gather FILE   the grade's sources are copied and FILE replaces the
                   gather unit
   --rtl FILE      the grade's sources are copied and FILE replaces the RTL
                   file of its name
-  --tb DIR        the testbench files are taken from DIR
   --period NS     the period of clk, which every bench run applies
   --slice-bench   the configuration's extra bench becomes the design's
                   bench, so that --only bench runs rop_slice_tb
@@ -27,8 +24,6 @@ import shutil
 import sys
 import tomllib
 
-FAILING_RUN = "+test=reset_ring +then=ring_reset_commit"
-REORDERED_RUN = "+test=ring_reset_commit +then=reset_ring"
 SOURCES = "build/g950/src"
 
 
@@ -41,19 +36,15 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("config")
     parser.add_argument("out")
-    parser.add_argument("--reorder", action="store_true")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--gather")
     source.add_argument("--rtl")
-    parser.add_argument("--tb")
     parser.add_argument("--period", type=float)
     parser.add_argument("--slice-bench", action="store_true")
     options = parser.parse_args()
     replacement = options.gather or options.rtl
-    if not (options.reorder or replacement or options.tb or options.period or options.slice_bench):
+    if not (replacement or options.period or options.slice_bench):
         fail("no change given")
-    if options.reorder and replacement:
-        fail("--reorder takes no changed source")
 
     config = open(options.config).read()
     match = re.search(r'^design\s*=\s*"([^"]+)"', config, re.M)
@@ -61,12 +52,6 @@ def main():
         fail(f"no design file in {options.config}")
     design = json.load(open(match.group(1)))
     os.makedirs(options.out, exist_ok=True)
-
-    if options.reorder:
-        runs = design["bench"]["plusargs"]
-        if runs.count(FAILING_RUN) != 1:
-            fail(f"{match.group(1)} does not hold the run '{FAILING_RUN}' once")
-        runs[runs.index(FAILING_RUN)] = REORDERED_RUN
 
     if replacement:
         sources = os.path.join(options.out, "src")
@@ -81,16 +66,6 @@ def main():
         text = json.dumps(design).replace(SOURCES, sources)
         design = json.loads(text)
         config = config.replace(SOURCES, sources)
-
-    # every path in the folder of rop_top_tb.sv moves to DIR
-    if options.tb:
-        benches = [path for path in design["bench"]["files"] if os.path.basename(path) == "rop_top_tb.sv"]
-        if len(benches) != 1:
-            fail(f"{match.group(1)} does not name rop_top_tb.sv once in its bench")
-        old = os.path.dirname(benches[0]) + "/"
-        new = options.tb.rstrip("/") + "/"
-        design = json.loads(json.dumps(design).replace(f'"{old}', f'"{new}'))
-        config = config.replace(f'"{old}', f'"{new}')
 
     if options.period:
         clock = design["clocks"][0]
@@ -121,7 +96,7 @@ def main():
         json.dump(design, target, indent=2)
     config = config.replace(match.group(0), f'design = "{design_path}"')
     name = os.path.splitext(os.path.basename(options.config))[0]
-    suffix = "reordered" if options.reorder else "fault" if replacement else "bench"
+    suffix = "fault" if replacement else "bench"
     config_path = os.path.join(options.out, f"{name}_{suffix}.toml")
     with open(config_path, "w") as target:
         target.write(config)

@@ -2,15 +2,13 @@
 # ----------------------------------------------------------------------------
 # stage_faults.sh : top testbench on each faulty L2 output stage
 # ----------------------------------------------------------------------------
-# A fault counts as caught when a run of the testbench other than the one in
-# signoff/pending fails on it. The unchanged gather goes through the same
+# A fault counts as caught when a run of the testbench fails on it. The unchanged gather goes through the same
 # steps first and must be reported as not caught, so that a judgement that
 # could not fail shows.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 out=build/stage_faults
-pending_run="run/test=reset_ring,then=ring_reset_commit"
 rm -rf "$out" build/signoff/stage_faults_*
 mkdir -p "$out"
 
@@ -27,7 +25,7 @@ caught() {
   signoff run "$config" --only bench -j "$threads" --out "build/signoff/stage_faults_$name" \
     > "$out/$name/signoff.log" 2>&1
   grep -q "bench" "$out/$name/signoff.log" || return 2
-  grep -o "fail run/[^:]*" "$out/$name/signoff.log" | sed 's/^fail //' | grep -v "^$pending_run\$"
+  grep -o "fail run/[^:]*" "$out/$name/signoff.log" | sed 's/^fail //'
 }
 
 status=0
