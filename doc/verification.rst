@@ -1416,7 +1416,8 @@ runs the target after the function checks of rop_top.
 
 The grade's RTL is release 1.2's with the L2 output stage
 (grade950/rop_top_950_rtl.patch), and its testbench is release 1.2's,
-locked. The design files of rop_slice_950 and rop_top_950 carry the twelve
+locked. From commit c51536c the locked testbench carries the watchdog fix
+of section 11.6. The design files of rop_slice_950 and rop_top_950 carry the twelve
 runs of rop_slice_eco1 and rop_top_eco1, and the slice's configuration the
 twelve runs of rop_slice_tb of release 1.2. The sign-off command adds the
 first clock's period, 1.052 ns, to every run.
@@ -1461,16 +1462,20 @@ passed every period from 1.0 to 1.2 ns on the grade's RTL, but the
 testbench is locked and keeps its fault. At 1.176 ns the release 1.2 run
 passes with 571 cycles to spare.
 
-The run, its two gate-level runs, and the coverage and mutation checks that
-stop on it stand in signoff/pending. make function-950-reordered stands in
-for the last two: it runs bench, coverage and mutants of both grade
-configurations with the one chain reversed, and CI runs the same.
+Until commit c51536c the run, its two gate-level runs, and the coverage and
+mutation checks that stop on it stood in signoff/pending, and make
+function-950-reordered stood in for the last two: it ran bench, coverage
+and mutants of both grade configurations with the one chain reversed, and
+CI ran the same. The lock then took the testbench with the fix of section
+11.6, and commit e724e02 removed the rows, the stand-in target and its CI
+steps. The run passes at 1.052 ns in the release run (section 11.7).
 
 11.3 Results
 ------------
 
 The table gives the results of the function checks on the grade, from the
-runs of commit 9e2206e's sources.
+runs of commit 9e2206e's sources, with the locked testbench as it was before
+the watchdog fix. Section 11.7 gives those of the release run.
 
 +---------------------------------------+---------------------------+---------------------------+
 | Check                                 | rop_slice_950             | rop_top_950               |
@@ -1506,12 +1511,15 @@ three in the scheduler, all caught or proved equal.
 make stage-faults writes nine copies of the grade's rop_flush_gather.sv,
 each with one fault in the output stage (tests/cases/make_stage_faults.py),
 and runs the locked testbench on each with the grade's runs. A fault counts
-as caught when a run other than the pending one fails. The unchanged stage
-goes through the same steps first and must come out not caught. The table
-gives the runs that caught each fault in make stage-faults on commit
-0848848's sources (1,117 s with 5 threads), where the unchanged stage came
-out not caught and every fault caught. Every run means the eleven runs
-besides the pending one.
+as caught when a run fails. The unchanged stage goes through the same steps
+first and must come out not caught. Until commit e724e02 the ring reset run
+of section 11.2 was left out of the judgement, since it failed on the
+unchanged stage. The table gives the runs that caught each fault in make
+stage-faults THREADS=4 on commit e724e02 (1,282 s, beside a make signoff of
+8 threads), where the unchanged stage passed all 17 items of the bench and
+came out not caught, and every fault was caught. Every run means all
+twelve runs, the ring reset run included. The same runs, less that one,
+caught each fault on commit 0848848's sources.
 
 +-------------------+--------------------------------------------+------------------------------+
 | Fault             | Change                                     | Caught by                    |
@@ -1549,18 +1557,31 @@ order.
 11.5 CI
 -------
 
-CI runs lock, design and bench at both grade configurations, where the
-pending run leaves the verdict open, and bench, coverage and mutants with
-the chain reversed. The released configurations run lock, design, bench
-and coverage without mutants. Their sources are locked, the lock check in
-the same run holds them to the files that their mutants were run on at
-release (sections 7 and 10.6). The last CI run with the four released
+CI runs lock, design, bench, coverage and mutants at both grade
+configurations, through the sign-off command's own bench. Until commit
+e724e02 the grade's steps ran lock, design and bench, where the watchdog
+run left the verdict open, and bench, coverage and mutants with the chain
+reversed (section 11.2). The released configurations run lock, design,
+bench and coverage without mutants. Their sources are locked, the lock
+check in the same run holds them to the files that their mutants were run
+on at release (sections 7 and 10.6). The last CI run with the four released
 mutant checks took 1,060 s (section 10.8), so six of them would not end
-within 20 minutes. With the lanes above, CI on a clean clone of commit
-f83f488 with 15 threads passed all 15 steps in 739 s.
+within 20 minutes. CI on a clean clone of commit f83f488 with 15 threads
+passed all 15 steps in 739 s. On a clean clone of commit e724e02, with 15
+threads and a make signoff of 8 threads running beside it, it passed all
+13 steps in 916 s, and the grade's steps read: rop_top_950 bench 17 of 17,
+coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 (3
+proved equivalent); rop_slice_950 bench 16 of 16, coverage 100% and 100%,
+mutants 29 of 30 and 19 of 20 over both benches, and 90% and 85% by the
+design's own bench alone, which is what binds at a release.
 
 11.6 Watchdog fix
 -----------------
+
+This section records make watchdog-fix, which ran from commit 546f613 until
+commit e724e02 removed it with its patch once the lock had taken the same
+change (commit c51536c). The patch was tbfix/rop_tb_watchdog.patch and the
+runs were scripts/watchdog_runs.sh, both in the history of those commits.
 
 tbfix/rop_tb_watchdog.patch makes both testbench watchdogs count only the
 cycles with work outstanding, as sections 3 and 9.1 define them. In
@@ -1683,7 +1704,9 @@ flushed. With requests_stopped, markers and constant_refused reached the
 100 us limit of the run instead, because they wait for requests outside
 wait_idle.
 
-The lock takes the patched testbench after this release. Until then the
-grade's sign-off runs the locked testbench unchanged, the watchdog rows stay
-in signoff/pending, and make function-950-reordered stands in for the
-coverage and mutant checks that stop on the failing run.
+The lock took the patched testbench at commit c51536c, unchanged, with
+eco/rop_slice_eco1_tb.patch's hunks moved by four lines so that it applies
+to the fixed testbench without an offset. The testbench that release 1.2
+and the grade build from it equals the one that make watchdog-fix ran.
+The hazard rate above is not removed with the target: it stays an open
+weakness of every release, and its cause is still to be found.
