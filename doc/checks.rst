@@ -502,8 +502,10 @@ Flat timing of the grade also writes the worst setup and hold into the
 registers that l2_ready reaches and out of them (FLAT_WINDOW_PORT), and
 make l2-window-950 writes the window of each of those registers, one mode
 and corner a session. Neither adds a verdict of its own, and a window port
-that names no port stops flat timing (flat-timing-selftest). In the closure
-run of runs S24 and T35 every check passed, with the figures below.
+that names no port stops flat timing (flat-timing-selftest). Every check
+passed in the closure run of runs S24 and T35 (commit a4827e1) and again in
+the release run of runs S25 and T36 (commit e724e02), with the figures
+below, which the two runs gave alike.
 
 +----------------------+------------------------------------------------------+
 | Check                | Result on the grade                                  |

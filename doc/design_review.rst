@@ -299,8 +299,8 @@ it in the runs table.
 |     | Held at 765 ps, the block keeps |          | select copies, l2_valid and the  | by the testbench (run); sign-off |
 |     | 252 ps, and l2_ready to the 538 |          | full flag, with the line at the  | timing of rop_top_950 on l2_*    |
 |     | L2 load enables, about 306 ps   |          | pins at edge 9.                  | and flat timing (run, missed by  |
-|     | flat at 850 MHz, ends near -54  |          |                                  | the first pass, met at run T35)  |
-|     | ps.                             |          |                                  |                                  |
+|     | flat at 850 MHz, ends near -54  |          |                                  | the first pass, met at runs T35  |
+|     | ps.                             |          |                                  | and T36)                         |
 +-----+---------------------------------+----------+----------------------------------+----------------------------------+
 | F2  | The slice's shader budget of    | serious  | The slice's budgets are derived  | checks-port-budgets in all eight |
 |     | 421 ps plus about 30 ps lay     |          | from the grade's own eight       | contexts and flat timing of the  |

@@ -903,13 +903,14 @@ levels are built afresh from synthesis as rop_slice_950 and rop_top_950,
 and the spine gains the two-entry L2 output stage (Damghan ROP
 specification, sections 8.3 and 8.7). The slice's RTL, the scan chains, the
 clock structure, the resets and the ring are those of release 1.2. The grade
-is not signed off (section 12.8). Its results come from runs S24 and T35
-of the runs table, the closure ``make signoff`` from an empty build folder
-on commit a4827e1. Sections 12.2 to 12.7 give the figures of the first
-pass, runs S23 and T28 on the tree of commit a8772ed, where they were not
-measured again. The closure build's slice is built from the same inputs as
-S23, and its top differs from T28 in the clock tree and the repair behind
-it.
+is signed off as release 1.3 (section 12.8). Its results come from runs S25
+and T36 of the runs table, the release run: one ``make signoff
+SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=--release`` from an empty build
+folder in a fresh clone of commit e724e02 with 8 threads, followed by
+``make handoff-950 THREADS=8`` on the same build. Sections 12.2 to 12.7 give
+that build's figures. They equal those of the closure build (runs S24 and
+T35, commit a4827e1) and, for the slice, those of the first pass (run S23),
+which was built from the same inputs.
 
 12.1 Views
 ----------
@@ -973,10 +974,11 @@ must exit with 1 and a FAIL line.
 
 The top's synthesis counts the thread count among its inputs, so
 make handoff-950 rebuilds nothing only with the THREADS of the build, which
-was 8 for runs S23 and T28. ``make handoff-950 THREADS=8`` on that build,
-run on the working tree of commit 45de837 with the target added, rebuilt
-nothing and collected the 35 views with their manifest (2026-12-24 03:01
-UTC). make handoff-views with the grade's variables and a slice folder
+was 8 for the release run. ``make handoff-950 THREADS=8`` on the release
+build of commit e724e02 rebuilt nothing and collected the 35 views with
+their manifest ("PASS handoff 35 views, commit e724e02"). On the first
+pass's build, run on the working tree of commit 45de837 with the target
+added, it did the same. make handoff-views with the grade's variables and a slice folder
 that does not exist stopped at the slice's chain list. With the flat
 timing folder missing instead, the manifest listed the seven flat timing
 files as required views that are not in the hand-off and was not
@@ -989,7 +991,7 @@ The slice keeps its height of 77.760 um, and its width is derived from the
 grade's measured area at 53% (specification, section 8.5). The top widens by
 twice the slice's growth of 3.024 um and keeps the channels, strips, halos
 and spine of section 2.1. The outlines and the slice origins below were read
-from the final DEFs of runs S23 and T28.
+from the final DEFs of the release build.
 
 +------------------------+---------------------+---------------------+-------------------------------------+
 | Quantity               | Releases 1.1, 1.2   | 950 MHz grade       | Derivation                          |
@@ -1023,18 +1025,20 @@ places them from the table in flow/slice/grade_950_pins.tcl, which
 scripts/slice_pin_table.py generated from release 1.1's placed slice. In
 the master the spine edge is x = 101.952 um, and the outer edge x = 0.
 
-The abstract of run S23 was compared pin by pin with release 1.1's abstract
-from the same ``make signoff`` (build/rop_slice_950/abstract/rop_slice.lef
-against build/rop_slice/abstract/rop_slice.lef). Both have the same 454
-signal pins with one shape each. Every pin has the same direction, edge,
-layer and y extent, and its centre equals its entry in the table. The 158
-M6 pins reach 0.070 um in from the edge where release 1.1's reach 0.069
-um, and the 296 M4 pins reach 0.084 um as before. VDD and VSS keep their
-621 and 625 shapes on M1, M2 and M6 at the same y. In the final DEFs of T28
-and of release 1.1's top from the same run, all 1,424 shader-link ports of
-rop_top have the same layer and y. The north and south ports keep their
-layers and order and lie 0 to 6.016 um further east, spread over the wider
-edges.
+The abstract of the release build was compared pin by pin with release
+1.1's abstract from the same ``make signoff``
+(build/rop_slice_950/abstract/rop_slice.lef against
+build/rop_slice/abstract/rop_slice.lef). Both have the same 454 signal pins
+with one shape each. Every pin has the same direction, edge, layer and y
+extent. The M6 pins reach 0.070 um in from the edge where release 1.1's
+reach 0.069 um, and the M4 pins reach 0.084 um as before. VDD and VSS keep
+their 621 and 625 shapes on M1, M2 and M6 at the same layers and y. In the
+final DEFs of the grade's top and release 1.1's top from the same run, all
+2,299 ports have the same layer, the 1,424 shader-link ports the same y,
+and the other signal ports the same y and lie 0 to 6.016 um further east,
+spread over the wider edges. Each pin's centre was compared with its
+entry in the pin table on the abstract of run S23 only, whose inputs the
+release build's slice shares.
 
 12.4 Port budgets
 -----------------
@@ -1077,15 +1081,16 @@ ring_*) and on scan_clk in mode shift.
 +---------+-----------+-----------+-----------+------------+------------+
 
 In mode func the scan ports carry no data, and their paths within clk are
-false. On the build of runs S23 and T28, checks-port-budgets found both
-sides of all 48 budgeted rows within their shares in all eight contexts
-(Damghan ROP own checks, section 7).
+false. On the release build, checks-port-budgets found both sides of all 48
+budgeted rows within their shares in all eight contexts (Damghan ROP own
+checks, section 7).
 
 12.5 Clock insertion
 --------------------
 
 The figures below are those of rop_slice_clock_insertion.txt of the
-grade's hand-off, from the views of run S23, in ps, with the mean arrivals
+grade's hand-off from the release build (run S25's views, equal to those of
+run S23), in ps, with the mean arrivals
 of release 1.2 (section 11.3) beside them. The last slew of each view's
 table is 311.6 to 312.9 ps.
 
@@ -1117,13 +1122,16 @@ integrator who times the top flat sees them early, within the port skew
 limit, and that offset is intended (run record 950 MHz grade, the l2_ready
 input window).
 
-On the closure build (runs S24 and T35), checks-port-clock measured 56.4 ps of skew between slice and spine port registers, 53.2 ps among the top's own port registers and 16.4 ps inside the slice, against 60 ps.
+On the release build, as on the closure build, checks-port-clock measured
+56.4 ps of skew between slice and spine port registers (worst at
+u_slice_7), 53.2 ps among the top's 1,326 own port registers and 16.4 ps
+inside the slice, against 60 ps.
 
 12.6 Scan chains
 ----------------
 
 The chains keep the structure of section 5 with the grade's lengths, as
-listed below from the chain lists of the hand-off. Lengths are in shift
+listed below from the chain lists of the release build's hand-off. Lengths are in shift
 cycles, and the lock-up latch of chain 4s takes none.
 
 +-----------------+--------+----------+---------------------------------------------+
@@ -1145,8 +1153,8 @@ cycles, and the lock-up latch of chain 4s takes none.
 
 In mode shift the longest chain loads in 1541 cycles of 10 ns.
 checks-scan-slice and checks-scan-top shifted a pattern through all 4
-chains of the slice and all 40 of the top on the build of runs S23 and
-T28.
+chains of the slice and all 40 of the top on the release build, with each
+of 3,778 and 30,224 flops at its recorded chain and position.
 
 12.7 IR drop and macro power
 ----------------------------
@@ -1159,8 +1167,9 @@ checks-ir-drop adds the two (ir_drop_sum.txt). The slice's analysis takes
 each register file at 1.12 mW at full access, release 1.1's 1.0 mW scaled
 with the clock, as the slice's locked limits of the grade state
 (signoff/rop_slice_950.limits.toml, and specification, section 8.6). The
-sum check itself takes no power figure. The drops of runs S23 and T28 are
-listed below, in % of the 0.63 V supply.
+sum check itself takes no power figure. The drops of runs S25 and T36 are
+listed below, in % of the 0.63 V supply, with the worst points that their
+IR items name.
 
 +------+---------------------+---------------------+-------+-------+----------------------------------------+
 | Rail | rop_slice           | rop_top             | Sum   | Limit | Worst points                           |
@@ -1172,8 +1181,6 @@ listed below, in % of the 0.63 V supply.
 |      |                     |                     |       |       | u_slice_1 (55.296, 237.559)            |
 +------+---------------------+---------------------+-------+-------+----------------------------------------+
 
-On the closure build (runs S24 and T35) checks-ir-drop read VDD 2.568% (slice 0.435% plus top 2.133%) and VSS 2.168% (slice 0.415% plus top 1.753%).
-
 The plan estimated 0.44% in the slice and 2.3% in the top. The slice's drop
 uses 87% of its share, so a denser slice grid is the lever if it grows.
 The drops rest on the register files' power figure and on the modeled feed
@@ -1183,7 +1190,7 @@ points, so they are estimates.
 ------------------------
 
 The sign-off and flat timing figures of the grade are listed below, from
-runs S24 and T35 (closure run, commit a4827e1), with release 1.2's of section
+runs S25 and T36 (release run, commit e724e02), with release 1.2's of section
 11.4 beside them. Estimates are marked as in section 9.
 
 +---------------------------------------+-----------------+---------------+------------+-----------+
@@ -1211,12 +1218,16 @@ runs S24 and T35 (closure run, commit a4827e1), with release 1.2's of section
 | rail                                  |                 |               |            |           |
 +---------------------------------------+-----------------+---------------+------------+-----------+
 
-Both sign-off runs ended SIGNOFF OPEN, each on the locked testbench's ring
-reset run alone, whose watchdog trips at 1.052 ns, on the same run at gate
-level, and on the coverage and mutant checks that stop on it
-(verification, section 11.2). Every other check passed at both levels.
-Flat timing passes in all eight slice contexts and at the top. Into the
-19 registers that l2_ready reaches it reads +18.1 ps of setup and +13.5 ps of hold, and out of them
-+24.5 ps of setup and +18.6 ps of hold. Every own check passed on the grade. The views can be taken
-as timed views of the grade. They are not signed off while the watchdog
-rows stand.
+Both sign-off runs ended SIGNOFF PASS against the release bars, with the
+record check within its bounds of runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_top_950: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing passes in all eight slice contexts and at the top. Into the 19
+registers that l2_ready reaches it reads +18.1 ps of setup and +13.5 ps of
+hold, and out of them +24.5 ps of setup and +18.6 ps of hold. Every own
+check passed on the grade. The views are the signed-off views of release
+1.3.

@@ -30,6 +30,10 @@ the sign-off runs of that clean build (runs table, section 1).
 | 1.2.1   | ab0ba83 | S19, T22       | the layouts of 1.2, with the run saturate_window in   |
 |         |         |                | both testbenches of both releases                     |
 +---------+---------+----------------+-------------------------------------------------------+
+| 1.3     | e724e02 | S25, T36       | 950 MHz speed grade of 1.2's function: L2 output      |
+|         |         |                | stage, new outlines, the l2_ready window closed, the  |
+|         |         |                | testbench watchdog fix taken from the lock            |
++---------+---------+----------------+-------------------------------------------------------+
 
 2 Release 1.1
 =============
@@ -114,6 +118,60 @@ before they are frozen.
   the release bars, so that one clean build is both the sign-off run and
   the release run.
 * CI shares the machine's threads among its four lanes by their weight.
+
+The figures of release 1.2.1 below come from its release run, one
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder in a
+fresh clone of commit ab0ba83 (runs S18, T21, S19 and T22). Figures from
+the layouts equal those of release 1.2 (runs S17 and T20), which has the
+same layouts. Figures that touch the register files rest on their
+typical-only timing views and are estimates.
+
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Target                       | Limit               | Measured                                   | Run                     |
++==============================+=====================+============================================+=========================+
+| Sustained rate               | 16 pixels a cycle   | 16.000                                     | bench, workload run     |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Flush latency, every slice   | equal, at most 10   | 9 in all eight                             | bench,                  |
+|                              |                     |                                            | checks-flush-latency    |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Testbench                    | every run passes    | 12 runs of the top bench at both levels,   | sign-off bench, gatesim |
+|                              |                     | RTL and both netlists                      |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Coverage, lines and branches | 90%                 | 100% and 100% at both levels               | sign-off coverage       |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Mutants, all / control       | 85% / 70%           | top 97% / 100%; slice 90% / 85% at release | sign-off mutants, CI    |
+|                              |                     | (top bench alone), 97% / 95% with the      |                         |
+|                              |                     | slice bench                                |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Slice setup / hold, SS / FF  | >= 0                | +45.9 ps / +8.2 ps                         | sign-off slack, S19     |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Top setup / hold, SS / FF    | >= 0                | +88.3 ps / +7.3 ps                         | sign-off slack, T22     |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Flat setup / hold, 8         | >= 0                | top +70.3 / +8.1 ps, slices +35.3 / +7.9   | make flat-timing-eco1   |
+| contexts and top             |                     | ps                                         |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| IR drop, slice / top         | 0.5% / 2.5%         | 0.39% / 2.04%                              | sign-off ir             |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| IR drop, slice plus top,     | 3%                  | VDD 2.37%, VSS 2.42%                       | checks-ir-drop          |
+| each rail                    |                     |                                            |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Skew at port registers       | 60 ps               | slice 11.4, top 22.0, slices against spine | checks-port-clock       |
+|                              |                     | 54.9 ps                                    |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| ECO cells added / removed /  | 1,536 / 0 / 0,      | 1,053 / 0 / 0, 1,784                       | sign-off goals          |
+| moved, nets rerouted         | 3,072               |                                            |                         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Top changed by the ECO       | nothing             | DEF, netlist, SPEF equal                   | sign-off frozen,        |
+|                              |                     |                                            | checks-top-unchanged    |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| DRC, LVS, routing            | clean               | pass at both levels                        | sign-off drc, lvs,      |
+|                              |                     |                                            | routing                 |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Scan chains                  | every chain flushes | 4 in the slice (3,778 flops), 40 in the    | checks-scan-slice,      |
+|                              |                     | top                                        | checks-scan-top         |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
+| Power at SS, workload        | none                | slice 33.4 mW, top 276.6 mW                | sign-off power          |
++------------------------------+---------------------+--------------------------------------------+-------------------------+
 
 After the release commit, ``make survivor-proofs`` (commit 6aa3022) added
 proofs that the slice's surviving mutants 25 and 101 change no write that a
@@ -225,47 +283,100 @@ the runs named in section 5.
   first. Run T18 needed its power taken again for that reason (runs table,
   section 1).
 
-7 Release 1.3 (open)
-====================
+7 Release 1.3
+=============
 
 Release 1.3 is a 950 MHz speed grade of release 1.2's function
-(specification, section 8). It runs from the lock to the grade's RTL freeze,
-a first full pass and closure.
+(specification, section 8), signed off at commit e724e02 by one ``make
+signoff SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=--release`` from an empty
+build folder in a fresh clone (8 threads, 8,754 s; runs S25 and T36, run
+record 950 MHz grade, the release run). It ran from the lock to the grade's RTL freeze, a
+first full pass, closure and the release run.
 
-* The locked limits of rop_slice_950 and rop_top_950 are in, with the
-  locked testbench, patches and release design files, which were already
-  equal to the lock, and with the die areas of the grade's outlines.
+Changes:
+
+* The locked limits of rop_slice_950 and rop_top_950 are in, with the die
+  areas of the grade's outlines.
 * The spine has a two-entry L2 output stage (grade950/rop_top_950_rtl.patch),
   with l2_ready reaching 19 flops instead of about 560, and ten FIFO credits.
 * The slice is 101.952 x 77.760 um and the top 252.558 x 388.800 um, each
   pin of the slice at its release 1.1 layer and height.
 * The slice's port budgets come from the grade's eight contexts.
 * The top's root muxes are AO22 with one pin a clock, and the registers that
-  l2_ready reaches have a clock branch of their own. The flow guards the
-  top's inputs by 20 ps at setup from the clock tree on, and the L2 outputs
-  by 20 ps (runs T29 to T34).
+  l2_ready reaches have a clock branch of their own, about 25 ps ahead of
+  the mean. The flow guards the top's inputs and the L2 outputs by 20 ps at
+  setup from the clock tree on (runs T29 to T34).
+* Both testbenches, taken from the lock at commit c51536c, count their
+  watchdogs only over cycles with work outstanding, and the test patch of
+  release 1.2 applies to them without an offset. The ring reset run that
+  failed at 1.052 ns passes, signoff/pending is gone, and the stand-ins of
+  the closure (the watchdog patch, make watchdog-fix and make
+  function-950-reordered) were removed at commit e724e02.
 * make signoff builds and signs off the grade after releases 1.1 and 1.2,
   times it flat with the window of the l2_ready registers, and writes the
-  window report. make handoff-950 writes the grade's views.
-* tbfix/rop_tb_watchdog.patch is the watchdog fix for the lock, and make
-  watchdog-fix runs it on copies of every release's testbench.
-* CI runs the grade's function checks and flows through placement.
+  window report. make handoff-950 writes the grade's views (integration
+  notes, section 12).
+* CI runs the grade's lock, design, bench, coverage and mutant checks at
+  both levels, and its flows through placement.
 
-The closure run (runs S24 and T35, commit a4827e1) left one item open, listed
-in signoff/pending: one run of the locked testbench whose watchdog counts
-idle cycles, on RTL and both netlists, and the coverage and mutant checks
-that stop on it. Every other check of both grade configurations passed,
-flat timing passed at SS and FF, and every own check passed on the grade.
+Runs: S20 to S23 and T23 to T28 (first pass), T29 to T35 and S24 (run
+record 950 MHz grade, the l2_ready input window), S25 and T36 (the release
+run).
 
-Known weaknesses of the grade:
+Own check results of the grade in the release run, which equal those of
+the closure run (own checks, section 7):
 
-* The rate of +test=hazard depends on the seed and the period: seeds 2 to 8
-  read 15.979 pixels a cycle at release 1.1's period, and release 1.1 at
-  1.052 ns reads it with seed 1 (verification, section 11.6). The cause has
-  not been found.
++----------------------+-------------------------------+-----------------------------------+
+| Check                | Target                        | Release 1.3                       |
++======================+===============================+===================================+
+| checks-fourstate     | no unknown control output     | 0 unknown events                  |
+|                      | after reset                   |                                   |
++----------------------+-------------------------------+-----------------------------------+
+| checks-scan-slice,   | a pattern through every chain | 4 and 40 chains pass              |
+| checks-scan-top      |                               |                                   |
++----------------------+-------------------------------+-----------------------------------+
+| checks-utilization   | 53% (52 to 58%)               | 56.6%                             |
++----------------------+-------------------------------+-----------------------------------+
+| checks-vt-mix        | SLVT at most 32%              | 0.5% and 7.5%                     |
++----------------------+-------------------------------+-----------------------------------+
+| checks-channels      | at most 10 um                 | 8.640 um                          |
++----------------------+-------------------------------+-----------------------------------+
+| checks-port-clock    | skew at most 60 ps            | slice 16.4, top 53.2, slices      |
+|                      |                               | against spine 56.4 ps             |
++----------------------+-------------------------------+-----------------------------------+
+| checks-flush-latency | equal, at most 10             | 9 in all eight                    |
++----------------------+-------------------------------+-----------------------------------+
+| checks-ir-drop       | 3% a rail                     | VDD 2.568%, VSS 2.168%            |
++----------------------+-------------------------------+-----------------------------------+
+| checks-port-budgets  | both sides within every slice | 48 rows, 8 of 8 each              |
+|                      | port budget, 8 contexts       |                                   |
++----------------------+-------------------------------+-----------------------------------+
+| flat-timing-950      | no negative slack; l2_ready   | slices +49.7 / +9.2, top +18.1 /  |
+|                      | registers +10 setup, +5 hold  | +8.0 ps; l2_ready in +18.1 /      |
+|                      |                               | +13.5, out +24.5 / +18.6 ps       |
++----------------------+-------------------------------+-----------------------------------+
+
+Known weaknesses of the grade, each with its figure from runs S25 and T36:
+
+* The rate of +test=hazard depends on the seed and the period: release
+  1.1 reads 15.979 pixels a cycle in the skewed tiles with seeds 2 to 8 at
+  1.176 ns, the grade with seeds 2, 4, 5, 6 and 8 at 1.052 ns and 2 and 4
+  to 8 at 1.176 ns, and release 1.1 at 1.052 ns, a period it is not built
+  for, with seed 1 (verification, section 11.6). Seed 1, the bench's own,
+  gives 16.000 at every specified period. Release 1.2 was not run with
+  other seeds. The cause has not been found, and it stays open.
 * The window of the l2_ready registers rests on their own branch. A change
   to the top's tree or to the mean arrival needs the window report
   (make l2-window-950) and flat timing read again.
-* The l2_ready registers run about 25 ps ahead of the mean, so the top's own
-  port registers spread over 53.2 ps in checks-port-clock (run T35), against
-  60 ps, where the first pass read 25.2 ps.
+* The l2_ready registers run about 25 ps ahead of the mean, so the top's
+  own port registers spread over 53.2 ps in checks-port-clock, and the
+  slices against the spine over 56.4 ps, against 60 ps; the first pass read
+  25.2 ps for the top's own.
+* The top's setup margin is +23.7 ps at sign-off and +18.1 ps flat, against
+  +88.3 and +70.3 ps at 850 MHz. Slice hold is +5.8 ps at sign-off (shift,
+  FF), and flat timing read +9.2 ps inside the slices.
+* The slice's mutant score at the release bars is 27 of 30 and 17 of 20
+  with the design's own bench, as in release 1.2.1; the slice bench raises
+  it to 29 and 19 but does not count at a release.
+* Figures that touch the register files rest on their typical-only timing
+  views and are estimates.

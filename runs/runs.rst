@@ -184,6 +184,10 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T35 | top 950   | closure make signoff              | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz closure, 4    |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S25 | slice 950 | release 1.3, clean release run    | sign-off   | +33.6  | 0     | +5.8  | 0  | 0     | 4488   | 950 MHz release, 2    |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T36 | top 950   | release 1.3, clean release run    | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz release, 2    |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -238,6 +242,15 @@ stage give the flow's own slacks there, with the grade's guards of 20 ps
 at setup on the inputs (and on the L2 outputs from T34). Rows that reached
 sign-off slack give the slack items of a sign-off run on that layout. The
 hold column is the worst of both modes and corners.
+
+S25 and T36 are the grade's sign-off runs in one ``make signoff
+SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=--release`` from an empty build
+folder in a fresh clone of commit e724e02, so each is also the release run
+of its configuration, and their record is the run record 950 MHz grade,
+the release run. Their
+figures equal those of S24 and T35, and the slice's final netlist and
+parasitics have the checksums of S23's in flat timing's summary. The same run signed off releases 1.1
+and 1.2 again against the release bars with the slacks of S18 to T22.
 
 2 Sizes
 =======
