@@ -82,6 +82,7 @@ g950-sources: $(G950_SRC)/applied
 -include tools/grade950.mk
 
 -include tools/eco_tests.mk
+-include tools/hazard.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of both levels
