@@ -83,8 +83,8 @@
       "+test=reset_ring +then=ring_reset_commit",
       "+test=commit +then=clear_change",
       "+test=random_masks +seed=1",
-      "+test=random +seed=2",
-      "+test=constant_factors",
+      "+test=random +seed=2 +then=hazard",
+      "+test=constant_factors +then=hazard",
       "+test=constant_register",
       "+test=constant_refused",
       "+test=constant_boundary +then=saturate_window"
