@@ -364,7 +364,16 @@ Known weaknesses of the grade, each with its figure from runs S25 and T36:
   to 8 at 1.176 ns, and release 1.1 at 1.052 ns, a period it is not built
   for, with seed 1 (verification, section 11.6). Seed 1, the bench's own,
   gives 16.000 at every specified period. Release 1.2 was not run with
-  other seeds. The cause has not been found, and it stays open.
+  other seeds. After the release, the cause was traced on the grade (run
+  record: the skewed tiles of +test=hazard): the slice that finishes a tile
+  last loses one blend slot when a shader response first comes later than
+  its lead, and the grade retires every quad at the first slot that the
+  retire rule allows, so the test's bound asks more than the rule gives.
+  From commit 8074d1f the grade's run lists hold two runs that start the
+  skewed tiles at such a point; both fail at 15.979 pixels a cycle and stand
+  in signoff/pending with the coverage and mutant checks that stop on them.
+  It stays open until the bound is settled in the test or the design.
+  Releases 1.1 and 1.2 keep their frozen run lists.
 * The window of the l2_ready registers rests on their own branch. A change
   to the top's tree or to the mean arrival needs the window report
   (make l2-window-950) and flat timing read again.

@@ -100,6 +100,25 @@ One layer of quads over a tile blends in 64 cycles and the tile flushes in
 location. The sustained workload is defined with that depth. At
 BLEND_PIXELS = 1 the blend rate halves and so does the pixel rate.
 
+The rate of 16 pixels a cycle leaves no blend slot spare: a slice's slots come
+every two cycles, and at that rate the rasterizer fills every one. A quad
+retires in the first phase-0 cycle in which its response is in and the quad
+before it has retired (interface specification, section 6.2). The rate
+therefore holds over a stretch of tiles when, in every slice that finishes a
+tile last or within one cycle of the last, each quad's response is visible by
+its slot: the slice's lead, from a quad's allocation to its slot, must cover
+that quad's allocation-to-ready time, which is two cycles to the request, the
+core's response time and two cycles to the ready bit. The leads are set by the
+first quads after the slice was idle. Each time a quad misses its slot, the
+slice's later slots move one slot later, which lengthens its leads by two
+cycles, and at the full rate no slot is spare to win that back. A quad that
+first needs more than its lead thus costs its slice one blend slot, and a tile
+boundary two cycles when that slice finishes the tile last (one cycle when it
+finished one cycle ahead, which the flush's two-cycle grid may absorb). No
+bound on the core's response time is specified, so 16 pixels a cycle is
+sustained from the point at which every slice's leads cover the response times
+that follow (run record: the skewed tiles of +test=hazard).
+
 2.2 Credits
 -----------
 

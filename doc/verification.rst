@@ -1710,3 +1710,42 @@ to the fixed testbench without an offset. The testbench that release 1.2
 and the grade build from it equals the one that make watchdog-fix ran.
 The hazard rate above is not removed with the target: it stays an open
 weakness of every release, and its cause is still to be found.
+
+11.7 The skewed tiles of +test=hazard
+-------------------------------------
+
+The rate that section 11.6 found to depend on the seed and the period is
+traced to its cause in the run record "The skewed tiles of +test=hazard":
+one blend slot lost by the slice that finishes a tile last, when a response
+first comes later than the slice's lead, with the grade retiring every quad
+at the first slot that the retire rule allows (make hazard-trace). The
+specification's section on the sustained rate states the condition under
+which 16 pixels a cycle holds.
+
+From commit 8074d1f the grade's design files run +test=hazard behind two
+runs of their lists, so that the skewed tiles start where a slot of a last
+slice is lost, without changing the stimulus of the runs in front:
+
++----------------------------------------------+------------------------------+
+| Run                                          | Result on the grade, 1.052 ns|
++==============================================+==============================+
+| +test=random +seed=2 +then=hazard            | fails, 15.979 pixels a cycle |
++----------------------------------------------+------------------------------+
+| +test=constant_factors +then=hazard          | fails, 15.979 pixels a cycle |
++----------------------------------------------+------------------------------+
+
+Both fail at rop_top_950 and rop_slice_950 in the sign-off command's bench
+(``signoff run --only lock,design,bench,coverage,mutants`` on commit
+8074d1f's design files: 15 of 17 items at the top, 14 of 16 at the
+slice), and in gate-level simulation of
+the release build's synthesized and final netlists (20 of 24 items at each
+level). The coverage and mutant checks stop on the first of them. All of
+these stand in signoff/pending until the bound is settled. Of the other
+chains tried with +then=hazard at 1.052 ns on the bench of the release
+build, those behind random_masks +seed=1, ready_drops, constant_register
+and constant_refused failed the same way, and the one behind commit
+passed.
+
+The trace finds that the test's bound asks more than the retire rule gives,
+and the run record lists the two ways out. Until one is taken, the new runs
+fail as listed.

@@ -49,16 +49,22 @@ rop_top_eco1, rop_slice_950 and rop_top_950, with flat timing at SS and FF
 and every own check passing for both releases and the grade
 (run record 950 MHz grade, the release run). The locked testbenches count their watchdogs
 over cycles with work outstanding, so the ring reset run that stood open
-at 1.052 ns passes, and signoff/pending is gone. The l2_ready window is
+at 1.052 ns passes, and its rows left signoff/pending. The l2_ready window is
 closed at its cause (run record 950 MHz grade, the l2_ready input window). `make handoff-950` wrote
 the grade's 35 views on the release build (integration notes, section 12).
 
 Open, with their figures in the release notes, section 7:
-- +test=hazard reads 15.979 pixels a cycle in the skewed tiles with seeds
-  other than the bench's own (release 1.1: seeds 2 to 8 at 1.176 ns; the
-  grade: five or six of them at each period), and on release 1.1 at
-  1.052 ns with seed 1. Seed 1 gives 16.000 at every specified period.
-  Cause not found (verification, section 11.6).
+- The skewed tiles of +test=hazard read 15.979 pixels a cycle at some
+  seeds and start cycles (seed 1, the bench's own, gives 16.000). Cause
+  found (run record: the skewed tiles of +test=hazard; `make hazard-trace`):
+  a slice that finishes a tile last loses one blend slot when a shader
+  response first comes later than its lead, while every quad retires at the
+  first slot that the retire rule allows. The test's bound asks more than
+  the rule gives; the specification (section 2.1) now states the condition.
+  From commit 8074d1f two runs that start the skewed tiles at such a point
+  stand in the grade's run lists and fail, so the grade's configurations at
+  the head of main are open on them, with coverage and mutants, in
+  signoff/pending, until the bound is settled in the test or the design.
 - Port-register skew is near its limit: the l2_ready registers run about
   25 ps ahead of the spine's mean.
 
@@ -88,6 +94,7 @@ doc/index.rst, and the runs of record list every run named here.
     make g950           # the grade to GDS (g950-slice-gds, g950-top-gds)
     make l2-window-950  # the l2_ready window report
     make stage-faults   # the testbench on nine faulty L2 output stages
+    make hazard-trace   # retire trace of the skewed tiles of +test=hazard
     make survivor-proofs eco1-tests-on-1.1 model   # proofs, ECO tests, protocol models
 
 Each stage has its own target; build/ holds every result and is rebuilt by
