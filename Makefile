@@ -113,6 +113,13 @@ survivor-proofs: eco1-sources
 stage-faults: g950-sources
 	THREADS=$(THREADS) scripts/stage_faults.sh
 
+.PHONY: skew-bound
+# The corrected check of the skewed tiles of +test=hazard on copies of each
+# release's testbench: every bench run of all six configurations, coverage
+# and mutants with it, and a late retire that it must catch.
+skew-bound: eco1-sources g950-sources
+	THREADS=$(THREADS) scripts/skew_bound_runs.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from the sources
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ build folder, with one or more of these changes:
                   gather unit
   --rtl FILE      the grade's sources are copied and FILE replaces the RTL
                   file of its name
+  --tb DIR        the testbench files are taken from DIR
   --period NS     the period of clk, which every bench run applies
   --slice-bench   the configuration's extra bench becomes the design's
                   bench, so that --only bench runs rop_slice_tb
@@ -39,11 +40,12 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--gather")
     source.add_argument("--rtl")
+    parser.add_argument("--tb")
     parser.add_argument("--period", type=float)
     parser.add_argument("--slice-bench", action="store_true")
     options = parser.parse_args()
     replacement = options.gather or options.rtl
-    if not (replacement or options.period or options.slice_bench):
+    if not (replacement or options.tb or options.period or options.slice_bench):
         fail("no change given")
 
     config = open(options.config).read()
@@ -66,6 +68,16 @@ def main():
         text = json.dumps(design).replace(SOURCES, sources)
         design = json.loads(text)
         config = config.replace(SOURCES, sources)
+
+    # every path in the folder of rop_top_tb.sv moves to DIR
+    if options.tb:
+        benches = [path for path in design["bench"]["files"] if os.path.basename(path) == "rop_top_tb.sv"]
+        if len(benches) != 1:
+            fail(f"{match.group(1)} does not name rop_top_tb.sv once in its bench")
+        old = os.path.dirname(benches[0]) + "/"
+        new = options.tb.rstrip("/") + "/"
+        design = json.loads(json.dumps(design).replace(f'"{old}', f'"{new}'))
+        config = config.replace(f'"{old}', f'"{new}')
 
     if options.period:
         clock = design["clocks"][0]
