@@ -30,7 +30,7 @@ step() {
 # both levels. The released configurations run without mutants, because
 # their sources are locked and the lock check holds them to the sources that
 # their mutants were run on.
-steps=(eco1_sources g950_sources function_top_950 function_top function_top_eco1
+steps=(eco1_sources g950_sources skew_bound_patches function_top_950 function_top function_top_eco1
        survivor_proofs function_slice_950 function_slice function_slice_eco1 slice_flow
        top_early slice_flow_950 top_early_950)
 
@@ -47,6 +47,10 @@ echo "ci: $threads threads, lanes of $grade_threads, $top_threads, $slice_thread
 
 step eco1_sources make eco1-sources
 step g950_sources make g950-sources
+# The testbench patches of the skewed tiles and of a chained run's flush
+# latency apply to every release's testbench, and a spoiled copy of each is
+# refused; make skew-bound runs them in full.
+step skew_bound_patches make skew-bound SKEW_STEPS=apply
 
 released="lock,design,bench,coverage"
 grade="lock,design,bench,coverage,mutants"
