@@ -109,15 +109,21 @@ tile last or within one cycle of the last, each quad's response is visible by
 its slot: the slice's lead, from a quad's allocation to its slot, must cover
 that quad's allocation-to-ready time, which is two cycles to the request, the
 core's response time and two cycles to the ready bit. The leads are set by the
-first quads after the slice was idle. Each time a quad misses its slot, the
-slice's later slots move one slot later, which lengthens its leads by two
-cycles, and at the full rate no slot is spare to win that back. A quad that
-first needs more than its lead thus costs its slice one blend slot, and a tile
-boundary two cycles when that slice finishes the tile last (one cycle when it
-finished one cycle ahead, which the flush's two-cycle grid may absorb). No
-bound on the core's response time is specified, so 16 pixels a cycle is
-sustained from the point at which every slice's leads cover the response times
-that follow (run record: the skewed tiles of +test=hazard).
+first quads after the slice was idle, and the rasterizer side can only shorten
+them: a cycle in which the steer holds the rasterizer under its queue-space or
+tile-entry rule (spine microarchitecture, section 3.1) delays every later quad
+by one cycle and so shortens every later lead by one, unless a slot is lost
+for it. Each time a quad misses its slot, the slice's later slots move one
+slot later, which lengthens its leads by two cycles, and at the full rate no
+slot is spare to win that back. A quad that first needs more than its lead
+thus costs its slice one blend slot, and a tile boundary two cycles when that
+slice finishes the tile last (one cycle when it finished one cycle ahead,
+which the flush's two-cycle grid may absorb). No bound on the core's response
+time is specified, so 16 pixels a cycle is sustained from the point at which
+every slice's leads cover the response times that follow (run record: the
+skewed tiles of +test=hazard). The corrected check of those skewed tiles
+judges them by both rules, the steer's hold rule in every cycle and the
+retire rule from the cycle of each response (verification, section 11.8).
 
 2.2 Credits
 -----------

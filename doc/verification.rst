@@ -1746,6 +1746,163 @@ build, those behind random_masks +seed=1, ready_drops, constant_register
 and constant_refused failed the same way, and the one behind commit
 passed.
 
-The trace finds that the test's bound asks more than the retire rule gives,
-and the run record lists the two ways out. Until one is taken, the new runs
-fail as listed.
+The trace finds that the test's bound asks more than the retire rule gives.
+Section 11.8 corrects the bound in a testbench patch for the lock to take.
+Until it does, the new runs fail on the locked testbench as listed.
+
+11.8 Corrected check of the skewed tiles
+----------------------------------------
+
+tbfix/rop_top_tb_skew_bound.patch replaces the bound of run_skew in
+rop_top_tb. The skewed tiles are judged from their start, after the idle
+drain of the hazard tiles before them, by two rules of the specification,
+with the reasons written beside the code:
+
+* Input. rast_ready must equal, in every cycle of the skewed tiles, the
+  steer's rule (spine microarchitecture, sections 3.1 to 3.3) applied by a
+  model that follows the beats and the tile entries that the design takes:
+  the queue-space rule Q(s) + B(s) + P(s) + 4 <= 8 for every slice, and a
+  tile entry remaining (two for a beat that begins a tile). A beat taken at
+  the pins is in the beat register in the next cycle and in the quad
+  queues in the one after, and each slice's dispatcher sends one record a
+  cycle: its begin marker once the tile has begun, its quads of that tile,
+  then its end marker once the tile's last beat has left the beat register.
+  The model takes the slots and the dispatch credits as free: the
+  specification's credits never limit the dispatch rate (section 2.2), and
+  four slots hold four tiles of 192 cycles while one flushes in 128.
+* Retire. The window, from the first line of the second skewed tile to
+  that of the tenth, may be at most one cycle longer than the retire rule
+  gives. The rule (interface specification, section 6.2) is applied to the
+  cycle of each response at the shader port, in request order: a quad
+  retires in the first phase-0 cycle of its slice at or after both the
+  response cycle plus two and the retire before it plus two. A slice's
+  phase follows the release of rst_n at its row (slice microarchitecture,
+  section 2; spine microarchitecture, sections 1 and 9). The latest last
+  retire over the slices ends each tile, and the flush's two-cycle grid can
+  add one cycle to the distance of two first lines.
+
+The run prints both rates, for example "skewed beats: 15.979 pixels a
+cycle over 1538 cycles, 15.979 over 1538 cycles by the retire rule".
+
+In scratch runs of the grade at seeds 1, 2 and 4 at 1.052 ns and of
+release 1.1 at seed 1 at 1.176 ns, the steer held the rasterizer in three
+cycles of the skewed tiles: the first two, while the first tile entry
+enters, and one at the boundary into the fourth skewed tile, where its
+heavy slice 7 still had a quad in its queue and one in the beat register
+when its three quads came to the pins, as a probe of the steer's counts
+showed. A scratch copy of the grade's bench with the retire trace of
+section 11.7 and a print of each modelled retire gave, at seeds 1, 2 and 4
+at 1.052 ns, the traced retire cycle for all 7,680 quads of each seed. The
+patched bench found no cycle in which rast_ready and the model differed in
+those runs or in any run of make skew-bound on the unchanged designs.
+
+tbfix/rop_top_tb_latency_chain.patch corrects check_latency. It required
+LATENCY_MAX to read 9 after any run that kept l2_ready high, but the figure
+holds the largest latency since the clk reset (spine microarchitecture,
+section 7), and a chain has no clk reset between its runs. With the
+corrected bound, +test=random +seed=2 +then=hazard failed on it: the
+random run's waits left a max of 25 in slice 0. The patch keeps the count
+of line waits at the last release of rst_n; a run that kept l2_ready high
+must read 9 as its last figure, and 9 as its max only when no line has
+waited since that release.
+
+make skew-bound (scripts/skew_bound_runs.sh) applies both patches with
+patch -F0 to copies of tb/, of release 1.2's testbench and of the grade's,
+never to tb/, after a copy of each with one context line changed has been
+refused. It then runs, through the sign-off command with a configuration
+written by scripts/grade_benches.py --tb, every bench run of the six
+configurations at their own periods, the slice configurations' extra bench
+included; coverage and mutants of both grade configurations and the
+mutants of rop_top; +test=hazard on the mutant check's own build of rop_top
+with mutants 22 and 29 of section 7.1 and with none; and the grade's top
+bench on late_retire (tests/cases/make_skew_faults.py), a reorder unit in
+which every slice loses the slot after the retire of entry 64. The target
+fails when any step does not give its expected result. CI applies the
+patches and the spoiled copies (make skew-bound SKEW_STEPS=apply).
+
+The table gives the results of make skew-bound THREADS=8 on commit 88800f0
+(36 minutes, with a gate-level run of 6 threads beside it for part of the
+time), in which both spoiled copies were refused and every step gave its
+expected result.
+
++--------------------------------+-------------------------------------------------------+
+| Step                           | Result                                                |
++================================+=======================================================+
+| rop_slice, rop_top, 1.176 ns   | rop_top_tb 12 of 12 at each; rop_slice_tb 9 of 9      |
++--------------------------------+-------------------------------------------------------+
+| rop_slice_eco1, rop_top_eco1,  | rop_top_tb 12 of 12 at each; rop_slice_tb 12 of 12    |
+| 1.176 ns                       |                                                       |
++--------------------------------+-------------------------------------------------------+
+| rop_slice_950, rop_top_950,    | rop_top_tb 12 of 12 at each, the two hazard runs of   |
+| 1.052 ns                       | section 11.7 included; rop_slice_tb 12 of 12          |
++--------------------------------+-------------------------------------------------------+
+| rop_top_950 coverage, mutants  | lines 892 of 892, branches 373 of 373; 29 of 30 and   |
+|                                | 19 of 20 (3 proved equivalent)                        |
++--------------------------------+-------------------------------------------------------+
+| rop_slice_950 coverage,        | lines 400 of 400, branches 188 of 188; 29 of 30 and   |
+| mutants                        | 19 of 20                                              |
++--------------------------------+-------------------------------------------------------+
+| rop_top mutants                | 29 of 30 and 20 of 20 (3 proved equivalent); mutant   |
+|                                | 22 caught first by hazard, 29 by workload             |
++--------------------------------+-------------------------------------------------------+
+| +test=hazard, rop_top, mutant  | fails: rast_ready differs from the steer's rule in 64 |
+| 22                             | cycles, first at cycle 5,791; 15.673 pixels a cycle,  |
+|                                | 15.673 by the retire rule                             |
++--------------------------------+-------------------------------------------------------+
+| +test=hazard, rop_top, mutant  | fails: rast_ready differs in 6 cycles, first at cycle |
+| 29                             | 6,183; 15.917 pixels a cycle, 15.917 by the retire    |
+|                                | rule                                                  |
++--------------------------------+-------------------------------------------------------+
+| +test=hazard, rop_top, no      | passes: 16.000 pixels a cycle, 15.990 by the retire   |
+| mutant                         | rule                                                  |
++--------------------------------+-------------------------------------------------------+
+| late_retire, rop_top_tb on     | 8 of 12 runs pass; the three runs with skewed tiles   |
+| rop_top_950                    | fail on the retire bound (15.876 pixels a cycle over  |
+|                                | 1,548 cycles against 1,537 or 1,538), none on the     |
+|                                | steer rule; workload fails at 15.876                  |
++--------------------------------+-------------------------------------------------------+
+
+The skewed tiles read as below in the ten bench runs that have them. The
+grade's two runs of section 11.7 read the rate that the retire rule gives,
+and the bench's own hazard run reads 16.000 where the rule gives 1,537
+cycles, one more than the tiles took.
+
++------------------------------------------+----------------+--------------------------+
+| Run                                      | Configurations | Window; by the rule      |
++==========================================+================+==========================+
+| +test=random +seed=2 +then=hazard        | grade, both    | 15.979; 15.979           |
++------------------------------------------+----------------+--------------------------+
+| +test=constant_factors +then=hazard      | grade, both    | 15.979; 15.979           |
++------------------------------------------+----------------+--------------------------+
+| +test=hazard +then=empty_tiles           | grade, both    | 16.000; 15.990           |
++------------------------------------------+----------------+--------------------------+
+| +test=hazard +then=empty_tiles           | release 1.2,   | 16.000; 16.000           |
+|                                          | both           |                          |
++------------------------------------------+----------------+--------------------------+
+| +test=hazard                             | release 1.1,   | 16.000; 15.990           |
+|                                          | both           |                          |
++------------------------------------------+----------------+--------------------------+
+
+The target runs the patched testbench on RTL. On the release build's
+netlists (the clean build of commit e724e02, with the grade's design files
+of commit 8074d1f, which equal those of commit 88800f0), the sign-off
+command's gate-level check with the patched grade testbench passed 24 of 24
+items at rop_top_950 (202 s) and at rop_slice_950 (271 s), the two hazard
+runs on both netlists included, with the rates above. That run is not part
+of make skew-bound. The released configurations were not run at gate level
+with the patches.
+
+Known weaknesses of the corrected check:
+
+* The retire bound takes each response cycle from the shader port, so it
+  follows the design's request times. The steer rule holds the arrival of
+  the quads at the slices, but nothing at the ports holds the time from a
+  record's arrival at a slice to its request, so a slice that sent its
+  requests later than its allocation allows would move its own bound.
+* The steer model takes the slots and the dispatch credits as free. A
+  design that held the rasterizer for want of either would fail the check
+  as a difference from the rule, which then needs a look at the slots.
+* The input rule is checked only in the skewed tiles, and the check reads
+  the rate of the window against the rule's; it does not state 16 pixels a
+  cycle, which the specification does not promise for these tiles.
+

@@ -149,14 +149,11 @@ drain, while the leads are still 7 to 8 cycles and the core can take up to
 5, so a first 5-cycle answer on a lead of 8 inside the window costs a blend
 slot of the slice that finishes last.
 
-Two ways out remain, and neither is taken in this record:
-
-* The test computes its bound from the stimulus and the start, as the lost
-  slots that the retire rule forces on the last slice of each tile, from
-  the request and response cycles that it sees at the shader ports.
-* The design holds each slice's first retire after an idle stretch until
-  its lead covers a stated core time, which the specification would then
-  state as a rule.
+Two ways out were open: a test whose bound follows from the stimulus and
+the start, or a design that holds each slice's first retire after an idle
+stretch until its lead covers a stated core time. The specification bounds
+no core time, so the second would only move the point at which a slot is
+lost. Section 6 takes the first.
 
 The runs +test=random +seed=2 +then=hazard and +test=constant_factors
 +then=hazard now stand in the grade's run lists at both levels. Both fail
@@ -164,3 +161,60 @@ at 15.979 pixels a cycle on RTL and on both netlists (sign-off bench and
 gate-level simulation on commit 8074d1f's design files with the release
 build's netlists), and they stand in signoff/pending with the coverage and
 mutant checks that stop on them.
+
+6 The corrected check
+=====================
+
+tbfix/rop_top_tb_skew_bound.patch judges the skewed tiles by the rules of
+the specification from their start (verification, section 11.8):
+
+* rast_ready must equal, in every cycle, the steer's queue-space and
+  tile-entry rule, applied by a model that follows the beats and tile
+  entries that the design takes. The rule holds the rasterizer in three
+  cycles of the skewed tiles: two at their start, while the first tile
+  entry enters, and one at the boundary into the fourth skewed tile (clk
+  cycle 6,859 at seed 1), where the new heavy slice 7 still had one quad in
+  its queue and one in the beat register when its three quads came to the
+  pins. Each held cycle delays every later quad by one cycle.
+* The window may be one cycle longer than the retire rule gives from the
+  response cycle of each request, for the flush's two-cycle grid.
+
+At seeds 1, 2 and 4 at 1.052 ns, the retires that the rule gives from the
+responses equalled the traced retires of all 7,680 quads of each seed, and
+the bound reads:
+
++------+--------------------------+--------------------------+
+| Seed | Window                   | Retire rule              |
++======+==========================+==========================+
+| 1    | 1,536 cycles, 16.000     | 1,537 cycles, 15.990     |
++------+--------------------------+--------------------------+
+| 2    | 1,538 cycles, 15.979     | 1,538 cycles, 15.979     |
++------+--------------------------+--------------------------+
+| 4    | 1,538 cycles, 15.979     | 1,538 cycles, 15.979     |
++------+--------------------------+--------------------------+
+
+At seed 1 the rule's tile ends are 1,537 cycles apart and the first lines
+1,536: the latest tile end moves by one cycle, which the flush's grid
+absorbs (section 3).
+
+make skew-bound on commit 88800f0 ran every bench run of the six
+configurations at their own periods with the patch, and all passed. The
+mutants that the skewed tiles caught with the old bound, 22 and 29 of
+rop_top's list, fail +test=hazard on the steer rule (64 and 6 cycles in
+which rast_ready differs), and late_retire, a reorder unit that loses one
+slot in 128, fails it on the retire bound (1,548 cycles against 1,537 or
+1,538).
+
+7 The flush latency of a chained run
+====================================
+
+With the corrected bound alone, +test=random +seed=2 +then=hazard failed
+next on check_latency: "slice 0 flush latency last 9 max 25, expected 9".
+LATENCY_MAX holds the largest latency since the clk reset (spine
+microarchitecture, section 7), the random run's lines waited, and a chain
+has no clk reset between its runs, so 25 is the figure that the
+specification gives. The locked testbench asks for 9 after any run that
+keeps l2_ready high. tbfix/rop_top_tb_latency_chain.patch asks for 9 as the
+max only when no line has waited since the last release of rst_n. In the
+sign-off command's simulator the $error of a run's first failure ends the
+run, so before the bound was corrected this run failed on the rate alone.

@@ -55,16 +55,24 @@ the grade's 35 views on the release build (integration notes, section 12).
 
 Open, with their figures in the release notes, section 7:
 - The skewed tiles of +test=hazard read 15.979 pixels a cycle at some
-  seeds and start cycles (seed 1, the bench's own, gives 16.000). Cause
-  found (run record: the skewed tiles of +test=hazard; `make hazard-trace`):
-  a slice that finishes a tile last loses one blend slot when a shader
-  response first comes later than its lead, while every quad retires at the
-  first slot that the retire rule allows. The test's bound asks more than
-  the rule gives; the specification (section 2.1) now states the condition.
-  From commit 8074d1f two runs that start the skewed tiles at such a point
-  stand in the grade's run lists and fail, so the grade's configurations at
-  the head of main are open on them, with coverage and mutants, in
-  signoff/pending, until the bound is settled in the test or the design.
+  seeds and start cycles (seed 1, the bench's own, gives 16.000). The cause
+  is found (run record: the skewed tiles of +test=hazard; `make
+  hazard-trace`): a slice that finishes a tile last loses one blend slot
+  when a shader response first comes later than its lead, while every quad
+  retires at the first slot that the retire rule allows, so the test's
+  bound asks more than the specification gives (specification, section
+  2.1). The test is corrected, not the design: two testbench patches in
+  tbfix/ judge the skewed tiles by the steer's hold rule in every cycle and
+  by the retire rule from each response, and let a chained run keep the
+  first run's LATENCY_MAX (verification, section 11.8). `make skew-bound`
+  on commit 88800f0 passed every bench run of all six configurations at
+  their own periods with them, coverage 100% and mutants 29 of 30 and 19
+  of 20 at both grade levels; mutants 22 and 29 of rop_top still fail the
+  skewed tiles, and a late-retire fault fails the bound. The patches wait
+  for the lock. Until it takes them, the grade's two runs that start the
+  skewed tiles at a lost slot (from commit 8074d1f) fail on the locked
+  testbench, and they, coverage and mutants stand in signoff/pending, so
+  the grade's configurations at the head of main are OPEN.
 - Port-register skew is near its limit: the l2_ready registers run about
   25 ps ahead of the spine's mean.
 
@@ -95,6 +103,7 @@ doc/index.rst, and the runs of record list every run named here.
     make l2-window-950  # the l2_ready window report
     make stage-faults   # the testbench on nine faulty L2 output stages
     make hazard-trace   # retire trace of the skewed tiles of +test=hazard
+    make skew-bound     # the corrected testbench on every configuration
     make survivor-proofs eco1-tests-on-1.1 model   # proofs, ECO tests, protocol models
 
 Each stage has its own target; build/ holds every result and is rebuilt by
