@@ -17,9 +17,10 @@
 #      rop_top with mutants 22 and 29 of its list and with none: the two
 #      mutants must fail on the steer rule of the skewed tiles, and the run
 #      without one must pass;
-#   4. runs the grade's top bench on late_retire (tests/cases/
-#      make_skew_faults.py), which must fail on the retire bound of the
-#      skewed tiles and not on the steer rule.
+#   4. runs the grade's top bench on late_retire and late_allocation
+#      (tests/cases/make_skew_faults.py): every run with the skewed tiles
+#      must fail, on the retire bound and on the request rule, and no run on
+#      the steer rule.
 # A run that cannot be written or judged counts as failed. Exit 0 only when
 # every step gives its expected result.
 set -uo pipefail
@@ -188,19 +189,28 @@ EOF
   fi
 fi
 
-# 4. a late retire fails on the retire bound
+# 4. a late retire fails on the retire bound, a late allocation on the
+#    request rule, and neither on the steer rule
 if [[ " $steps " == *" fault "* ]]; then
-  faulty=$(python3 tests/cases/make_skew_faults.py build/g950/src/rtl "$out/faults") \
-    || { echo "FAIL  skew_bound: the fault could not be written"; exit 2; }
-  read -r passed judged listed states <<< "$(check fault_late_retire signoff/rop_top_950.toml bench \
-                                            --rtl "$faulty" --tb "$out/src/grade_950/tb")"
-  logs=build/signoff/skew_bound_fault_late_retire/bench
-  bound=$(grep -l "BENCH FAIL.*below the .* of the retire rule" "$logs"/*.log 2>/dev/null | wc -l)
-  steer=$(grep -l "rast_ready differs from the steer's rule" "$logs"/*.log 2>/dev/null | wc -l)
-  hazard=$(ls "$logs"/*hazard*.log 2>/dev/null | grep -vc '\.again\.' )
-  if [ "$states" = "bench=fail" ] && [ "$bound" -gt 0 ] && [ "$steer" = 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi
-  printf 'late_retire      %s  rop_top_tb on rop_top_950, %s of %s runs pass, %s runs with the skewed tiles, %s fail on the retire bound, %s on the steer rule\n' \
-    "$verdict" "$passed" "$listed" "$hazard" "$bound" "$steer"
+  python3 tests/cases/make_skew_faults.py build/g950/src/rtl "$out/faults" > /dev/null \
+    || { echo "FAIL  skew_bound: the faults could not be written"; exit 2; }
+  declare -A expected=([late_retire]="BENCH FAIL.*below the .* of the retire rule"
+                       [late_allocation]="BENCH FAIL.*not at the cycle of the allocation rule")
+  for fault in late_retire late_allocation; do
+    read -r passed judged listed states <<< "$(check "fault_$fault" signoff/rop_top_950.toml bench \
+                                              --rtl "$out/faults/$fault/rop_reorder.sv" --tb "$out/src/grade_950/tb")"
+    logs=build/signoff/skew_bound_fault_$fault/bench
+    hazard=$(ls "$logs"/*hazard*.log 2>/dev/null | grep -vc '\.again\.')
+    named=$(grep -l "${expected[$fault]}" "$logs"/*hazard*.log 2>/dev/null | grep -vc '\.again\.')
+    steer=$(grep -l "rast_ready differs from the steer's rule" "$logs"/*.log 2>/dev/null | wc -l)
+    if [ "$states" = "bench=fail" ] && [ "$hazard" -gt 0 ] && [ "$named" = "$hazard" ] && [ "$steer" = 0 ]; then
+      verdict=PASS
+    else
+      verdict=FAIL; status=1
+    fi
+    printf '%-16s %s  rop_top_tb on rop_top_950, %s of %s runs pass, %s of %s runs with the skewed tiles fail as expected, %s on the steer rule\n' \
+      "$fault" "$verdict" "$passed" "$listed" "$named" "$hazard" "$steer"
+  done
 fi
 
 [ $status -eq 0 ] && echo "PASS  skew_bound: every step gave its expected result" || echo "FAIL  skew_bound"

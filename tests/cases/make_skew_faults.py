@@ -2,27 +2,35 @@
 # ----------------------------------------------------------------------------
 # make_skew_faults.py : reorder unit with a late retire, for the skewed tiles
 # ----------------------------------------------------------------------------
-"""Writes a copy of rop_reorder.sv with one planted fault, on which the
-corrected check of the skewed tiles (tbfix/rop_top_tb_skew_bound.patch) must
-fail by its retire bound rather than by its steer model:
+"""Writes copies of rop_reorder.sv, each with one planted fault, on which
+the corrected check of the skewed tiles (tbfix/rop_top_tb_skew_bound.patch)
+must fail by the rule named, and by no rule before it in the flow:
 
-  late_retire  in every slice, the phase-0 slot that follows the retire of
-               reorder entry 64 is skipped, so that about one quad in 128
-               retires one slot later than the retire rule allows. The
-               responses and the rasterizer side are unchanged, because the
-               lead grows by two cycles and the queue has room for it.
+  late_retire      retire rule: in every slice, the phase-0 slot that
+                   follows the retire of reorder entry 64 is skipped, so
+                   that about one quad in 128 retires one slot later than
+                   the retire rule allows. The responses and the rasterizer
+                   side are unchanged, because the lead grows by two cycles
+                   and the queue has room for it.
+  late_allocation  request rule: in every slice, the quad for reorder entry
+                   40 waits one cycle at the head of the ingress FIFO, so it
+                   and the records behind it are allocated, and requested,
+                   one cycle later than the allocation rule gives. The
+                   rasterizer side is unchanged.
 
 Usage: make_skew_faults.py RTL_DIR OUT_DIR
-Writes OUT_DIR/late_retire/rop_reorder.sv and exits 2 when the statement to
-change is not found exactly once.
+Writes OUT_DIR/FAULT/rop_reorder.sv for each fault, prints their paths, and
+exits 2 when a statement to change is not found exactly once.
 """
 import os
 import re
 import sys
 
-PATTERN = (r"^(  assign retire_quad   = head_ready && !phase && retire_open && "
-           r"!marker_next_at_head);\n")
-REPLACEMENT = r"""  // planted fault late_retire: the slot after the retire of entry 64 is lost
+FAULTS = {
+    "late_retire": (
+        r"^(  assign retire_quad   = head_ready && !phase && retire_open && "
+        r"!marker_next_at_head);\n",
+        r"""  // planted fault late_retire: the slot after the retire of entry 64 is lost
   logic [1:0] fault_after_64;
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -32,7 +40,23 @@ REPLACEMENT = r"""  // planted fault late_retire: the slot after the retire of e
     end
   end
 \1 && !fault_after_64[1];
-"""
+"""),
+    "late_allocation": (
+        r"^(  assign allocate_quad   = head_valid && head_is_quad && !queue_full &&\n"
+        r"                           request_room && !word_conflict);\n",
+        r"""  // planted fault late_allocation: the quad for entry 40 waits one cycle
+  logic fault_waited;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fault_waited <= 1'b0;
+    end else begin
+      fault_waited <= head_valid && head_is_quad && (tail[6:0] == 7'd40) && !allocate_quad;
+    end
+  end
+\1 &&
+                           ((tail[6:0] != 7'd40) || fault_waited);
+"""),
+}
 
 
 def main():
@@ -46,15 +70,16 @@ def main():
     except OSError as error:
         print(f"FAIL  make_skew_faults: {error}")
         sys.exit(2)
-    text, count = re.subn(PATTERN, REPLACEMENT, text, flags=re.M)
-    if count != 1:
-        print(f"FAIL  make_skew_faults: the retire statement is found {count} times in {source}, not once")
-        sys.exit(2)
-    target = os.path.join(out_dir, "late_retire")
-    os.makedirs(target, exist_ok=True)
-    with open(os.path.join(target, "rop_reorder.sv"), "w") as out:
-        out.write(text)
-    print(os.path.join(target, "rop_reorder.sv"))
+    for fault, (pattern, replacement) in FAULTS.items():
+        changed, count = re.subn(pattern, replacement, text, flags=re.M)
+        if count != 1:
+            print(f"FAIL  make_skew_faults: the statement of {fault} is found {count} times in {source}, not once")
+            sys.exit(2)
+        target = os.path.join(out_dir, fault)
+        os.makedirs(target, exist_ok=True)
+        with open(os.path.join(target, "rop_reorder.sv"), "w") as out:
+            out.write(changed)
+        print(os.path.join(target, "rop_reorder.sv"))
 
 
 if __name__ == "__main__":
