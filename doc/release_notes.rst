@@ -359,28 +359,29 @@ the closure run (own checks, section 7):
 Known weaknesses of the grade, each with its figure from runs S25 and T36:
 
 * The rate of +test=hazard depends on the seed and the period: release
-  1.1 reads 15.979 pixels a cycle in the skewed tiles with seeds 2 to 8 at
-  1.176 ns, the grade with seeds 2, 4, 5, 6 and 8 at 1.052 ns and 2 and 4
-  to 8 at 1.176 ns, and release 1.1 at 1.052 ns, a period it is not built
-  for, with seed 1 (verification, section 11.6). Seed 1, the bench's own,
-  gives 16.000 at every specified period. Release 1.2 was not run with
-  other seeds. After the release, the cause was traced on the grade (run
-  record: the skewed tiles of +test=hazard): the slice that finishes a tile
-  last loses one blend slot when a shader response first comes later than
-  its lead, and the grade retires every quad at the first slot that the
-  retire rule allows, so the test's bound asks more than the rule gives.
-  From commit 8074d1f the grade's run lists hold two runs that start the
-  skewed tiles at such a point; both fail at 15.979 pixels a cycle on the
-  locked testbench and stand in signoff/pending with the coverage and
-  mutant checks that stop on them. Commit 88800f0 corrects the test in two
-  testbench patches outside tb/ (verification, section 11.8): the skewed
-  tiles are judged by the steer's hold rule in every cycle and by the
-  retire rule from each response, and a chained run's LATENCY_MAX may keep
-  the first run's waits. With them every bench run of the six
-  configurations passes at its own period. The weakness stays open until
-  the lock takes the patches. Releases 1.1 and 1.2 keep their frozen run
-  lists, and the locked testbench reads 15.979 for them at the seeds and
-  periods above.
+  1.1 reads 15.979 pixels a cycle in the skewed tiles with seeds 2 to 8
+  at 1.176 ns, the grade with seeds 2, 4, 5, 6 and 8 at 1.052 ns and 2
+  and 4 to 8 at 1.176 ns, and release 1.1 at 1.052 ns, a period it is
+  not built for, with seed 1 (verification, section 11.6). Seed 1, the
+  bench's own, gives 16.000 at every specified period. Release 1.2 was
+  not run with other seeds. After the release, the cause was traced on
+  the grade (run record: the skewed tiles of +test=hazard): the slice
+  that finishes a tile last loses one blend slot when a shader response
+  first comes later than its lead, and the grade retires every quad at
+  the first slot that the retire rule allows, so the test's bound asks
+  more than the rule gives. From commit 8074d1f the grade's run lists
+  hold two runs that start the skewed tiles at such a point; both fail
+  at 15.979 pixels a cycle on the locked testbench and stand in
+  signoff/pending with the coverage and mutant checks that stop on them.
+  Commits 88800f0 and ebcec56 correct the test in two testbench patches
+  outside tb/ (verification, section 11.8): the skewed tiles are judged
+  by the steer's hold rule in every cycle, the allocation rule for each
+  request and the retire rule from each response, and a chained run's
+  LATENCY_MAX may keep the first run's waits. With them every bench run
+  of the six configurations passes at its own period. The weakness stays
+  open until the lock takes the patches. Releases 1.1 and 1.2 keep their
+  frozen run lists, and the locked testbench reads 15.979 for them at
+  the seeds and periods above.
 * The window of the l2_ready registers rests on their own branch. A change
   to the top's tree or to the mean arrival needs the window report
   (make l2-window-950) and flat timing read again.

@@ -122,8 +122,9 @@ which the flush's two-cycle grid may absorb). No bound on the core's response
 time is specified, so 16 pixels a cycle is sustained from the point at which
 every slice's leads cover the response times that follow (run record: the
 skewed tiles of +test=hazard). The corrected check of those skewed tiles
-judges them by both rules, the steer's hold rule in every cycle and the
-retire rule from the cycle of each response (verification, section 11.8).
+judges them by these rules: the steer's hold rule in every cycle, the
+allocation rule for each request, and the retire rule from the cycle of
+each response (verification, section 11.8).
 
 2.2 Credits
 -----------

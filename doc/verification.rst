@@ -1574,6 +1574,11 @@ coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 (3
 proved equivalent); rop_slice_950 bench 16 of 16, coverage 100% and 100%,
 mutants 29 of 30 and 19 of 20 over both benches, and 90% and 85% by the
 design's own bench alone, which is what binds at a release.
+From commit b156b12 CI also applies the two testbench patches of section
+11.8 and sees a spoiled copy of each refused (make skew-bound
+SKEW_STEPS=apply). On a clean clone of commit 6037dbd with 15 threads it
+passed all 14 steps in 902 s, with the grade's configurations OPEN on the
+rows of signoff/pending.
 
 11.6 Watchdog fix
 -----------------
@@ -1755,8 +1760,8 @@ Until it does, the new runs fail on the locked testbench as listed.
 
 tbfix/rop_top_tb_skew_bound.patch replaces the bound of run_skew in
 rop_top_tb. The skewed tiles are judged from their start, after the idle
-drain of the hazard tiles before them, by two rules of the specification,
-with the reasons written beside the code:
+drain of the hazard tiles before them, by three rules of the
+specification, with the reasons written beside the code:
 
 * Input. rast_ready must equal, in every cycle of the skewed tiles, the
   steer's rule (spine microarchitecture, sections 3.1 to 3.3) applied by a
@@ -1770,6 +1775,15 @@ with the reasons written beside the code:
   The model takes the slots and the dispatch credits as free: the
   specification's credits never limit the dispatch rate (section 2.2), and
   four slots hold four tiles of 192 cycles while one flushes in 128.
+* Request. Every request of the skewed tiles must be taken in the cycle
+  that the allocation rule gives from the model's send of its record. A
+  record sent in cycle c reaches the slice's input register in edge 2 + r
+  for row r (spine microarchitecture, section 2) and the head of the
+  ingress FIFO one edge later, so its quad is allocated in cycle c + 4 + r
+  at the earliest, one allocation a cycle, one cycle later when retire
+  reads the same dispatch word in that cycle, and its request is taken two
+  cycles after the allocation with the core always ready (slice
+  microarchitecture, section 5). The retires are those of the next rule.
 * Retire. The window, from the first line of the second skewed tile to
   that of the tenth, may be at most one cycle longer than the retire rule
   gives. The rule (interface specification, section 6.2) is applied to the
@@ -1792,9 +1806,12 @@ heavy slice 7 still had a quad in its queue and one in the beat register
 when its three quads came to the pins, as a probe of the steer's counts
 showed. A scratch copy of the grade's bench with the retire trace of
 section 11.7 and a print of each modelled retire gave, at seeds 1, 2 and 4
-at 1.052 ns, the traced retire cycle for all 7,680 quads of each seed. The
-patched bench found no cycle in which rast_ready and the model differed in
-those runs or in any run of make skew-bound on the unchanged designs.
+at 1.052 ns, the traced retire cycle for all 7,680 quads of each seed. A second scratch copy with the trace showed at
+seed 2 that every quad was allocated 4 + r cycles after the model's send
+of its record and requested two cycles after that. The patched bench found
+no cycle in which rast_ready and the model differed, and no request away
+from the allocation rule, in those runs or in any run of make skew-bound on
+the unchanged designs.
 
 tbfix/rop_top_tb_latency_chain.patch corrects check_latency. It required
 LATENCY_MAX to read 9 after any run that kept l2_ready high, but the figure
@@ -1815,15 +1832,19 @@ configurations at their own periods, the slice configurations' extra bench
 included; coverage and mutants of both grade configurations and the
 mutants of rop_top; +test=hazard on the mutant check's own build of rop_top
 with mutants 22 and 29 of section 7.1 and with none; and the grade's top
-bench on late_retire (tests/cases/make_skew_faults.py), a reorder unit in
-which every slice loses the slot after the retire of entry 64. The target
+bench on two reorder units written by tests/cases/make_skew_faults.py:
+late_retire, in which every slice loses the slot after the retire of entry
+64, must fail every run with skewed tiles on the retire bound, and
+late_allocation, in which the quad for entry 40 waits one cycle before its
+allocation, on the request rule, neither on the steer rule. The target
 fails when any step does not give its expected result. CI applies the
 patches and the spoiled copies (make skew-bound SKEW_STEPS=apply).
 
-The table gives the results of make skew-bound THREADS=8 on commit 88800f0
-(36 minutes, with a gate-level run of 6 threads beside it for part of the
+The table gives the results of make skew-bound THREADS=8 on commit ebcec56
+(40 minutes, with a gate-level run of 6 threads beside it for part of the
 time), in which both spoiled copies were refused and every step gave its
-expected result.
+expected result. The same target on commit 88800f0, before the request
+rule, gave the same results for the steps that it had.
 
 +--------------------------------+-------------------------------------------------------+
 | Step                           | Result                                                |
@@ -1861,6 +1882,13 @@ expected result.
 |                                | 1,548 cycles against 1,537 or 1,538), none on the     |
 |                                | steer rule; workload fails at 15.876                  |
 +--------------------------------+-------------------------------------------------------+
+| late_allocation, rop_top_tb on | 9 of 12 runs pass; the three runs with skewed tiles   |
+| rop_top_950                    | fail on the request rule (85 to 93 requests one cycle |
+|                                | late), none on the steer rule; their windows read     |
+|                                | the retire rule's rate (15.979 over 1,538 cycles in   |
+|                                | +test=hazard +then=empty_tiles), which the retire     |
+|                                | bound alone would pass                                |
++--------------------------------+-------------------------------------------------------+
 
 The skewed tiles read as below in the ten bench runs that have them. The
 grade's two runs of section 11.7 read the rate that the retire rule gives,
@@ -1885,20 +1913,19 @@ cycles, one more than the tiles took.
 
 The target runs the patched testbench on RTL. On the release build's
 netlists (the clean build of commit e724e02, with the grade's design files
-of commit 8074d1f, which equal those of commit 88800f0), the sign-off
-command's gate-level check with the patched grade testbench passed 24 of 24
-items at rop_top_950 (202 s) and at rop_slice_950 (271 s), the two hazard
-runs on both netlists included, with the rates above. That run is not part
-of make skew-bound. The released configurations were not run at gate level
-with the patches.
+of commit 8074d1f, which equal those of commit ebcec56), the sign-off
+command's gate-level check with the grade's testbench and both patches of
+commit ebcec56 passed 24 of 24 items at rop_top_950 (238 s) and at
+rop_slice_950 (284 s), the two hazard runs on both netlists included, with
+the rates above. That run is not part of make skew-bound. The released
+configurations were not run at gate level with the patches.
 
 Known weaknesses of the corrected check:
 
-* The retire bound takes each response cycle from the shader port, so it
-  follows the design's request times. The steer rule holds the arrival of
-  the quads at the slices, but nothing at the ports holds the time from a
-  record's arrival at a slice to its request, so a slice that sent its
-  requests later than its allocation allows would move its own bound.
+* The request rule assumes a core that is always ready, which the skewed
+  tiles keep (the check fails, unjudged, if the core holds a request), and
+  it takes the allocation's wait for a full queue or request FIFO as never
+  due, which the always-ready core and the 128 entries give.
 * The steer model takes the slots and the dispatch credits as free. A
   design that held the rasterizer for want of either would fail the check
   as a difference from the rule, which then needs a look at the slots.

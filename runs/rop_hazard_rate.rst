@@ -165,7 +165,7 @@ mutant checks that stop on them.
 6 The corrected check
 =====================
 
-tbfix/rop_top_tb_skew_bound.patch judges the skewed tiles by the rules of
+tbfix/rop_top_tb_skew_bound.patch judges the skewed tiles by three rules of
 the specification from their start (verification, section 11.8):
 
 * rast_ready must equal, in every cycle, the steer's queue-space and
@@ -176,6 +176,12 @@ the specification from their start (verification, section 11.8):
   cycle 6,859 at seed 1), where the new heavy slice 7 still had one quad in
   its queue and one in the beat register when its three quads came to the
   pins. Each held cycle delays every later quad by one cycle.
+* Every request must leave in the cycle that the allocation rule gives from
+  the model's send of its record: 4 + r cycles for a slice in row r to
+  allocate it, one allocation a cycle, one cycle more when retire reads
+  the same dispatch word, and two cycles to the request. A scratch trace at
+  seed 2 found every quad allocated 4 + r cycles after its send and
+  requested two cycles later.
 * The window may be one cycle longer than the retire rule gives from the
   response cycle of each request, for the flush's two-cycle grid.
 
@@ -197,13 +203,15 @@ At seed 1 the rule's tile ends are 1,537 cycles apart and the first lines
 1,536: the latest tile end moves by one cycle, which the flush's grid
 absorbs (section 3).
 
-make skew-bound on commit 88800f0 ran every bench run of the six
-configurations at their own periods with the patch, and all passed. The
+make skew-bound on commit ebcec56 ran every bench run of the six
+configurations at their own periods with the patches, and all passed. The
 mutants that the skewed tiles caught with the old bound, 22 and 29 of
 rop_top's list, fail +test=hazard on the steer rule (64 and 6 cycles in
-which rast_ready differs), and late_retire, a reorder unit that loses one
-slot in 128, fails it on the retire bound (1,548 cycles against 1,537 or
-1,538).
+which rast_ready differs); late_retire, a reorder unit that loses one slot
+in 128, fails it on the retire bound (1,548 cycles against 1,537 or
+1,538); and late_allocation, whose entry 40 waits one cycle before its
+allocation, fails it on the request rule, with a window that the retire
+bound alone would pass.
 
 7 The flush latency of a chained run
 ====================================

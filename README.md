@@ -62,13 +62,16 @@ Open, with their figures in the release notes, section 7:
   retires at the first slot that the retire rule allows, so the test's
   bound asks more than the specification gives (specification, section
   2.1). The test is corrected, not the design: two testbench patches in
-  tbfix/ judge the skewed tiles by the steer's hold rule in every cycle and
-  by the retire rule from each response, and let a chained run keep the
-  first run's LATENCY_MAX (verification, section 11.8). `make skew-bound`
-  on commit 88800f0 passed every bench run of all six configurations at
+  tbfix/ judge the skewed tiles by the steer's hold rule in every cycle,
+  the allocation rule for each request and the retire rule from each
+  response, and let a chained run keep the first run's LATENCY_MAX
+  (verification, section 11.8). `make skew-bound`
+  on commit ebcec56 passed every bench run of all six configurations at
   their own periods with them, coverage 100% and mutants 29 of 30 and 19
   of 20 at both grade levels; mutants 22 and 29 of rop_top still fail the
-  skewed tiles, and a late-retire fault fails the bound. The patches wait
+  skewed tiles, and faults of a late retire and a late allocation fail
+  them. The grade's netlists of the release build pass 24 of 24
+  gate-level items at each level with the patches. The patches wait
   for the lock. Until it takes them, the grade's two runs that start the
   skewed tiles at a lost slot (from commit 8074d1f) fail on the locked
   testbench, and they, coverage and mutants stand in signoff/pending, so
