@@ -1798,20 +1798,20 @@ specification, with the reasons written beside the code:
 The run prints both rates, for example "skewed beats: 15.979 pixels a
 cycle over 1538 cycles, 15.979 over 1538 cycles by the retire rule".
 
-In scratch runs of the grade at seeds 1, 2 and 4 at 1.052 ns and of
-release 1.1 at seed 1 at 1.176 ns, the steer held the rasterizer in three
-cycles of the skewed tiles: the first two, while the first tile entry
-enters, and one at the boundary into the fourth skewed tile, where its
-heavy slice 7 still had a quad in its queue and one in the beat register
-when its three quads came to the pins, as a probe of the steer's counts
-showed. A scratch copy of the grade's bench with the retire trace of
-section 11.7 and a print of each modelled retire gave, at seeds 1, 2 and 4
-at 1.052 ns, the traced retire cycle for all 7,680 quads of each seed. A second scratch copy with the trace showed at
-seed 2 that every quad was allocated 4 + r cycles after the model's send
-of its record and requested two cycles after that. The patched bench found
-no cycle in which rast_ready and the model differed, and no request away
-from the allocation rule, in those runs or in any run of make skew-bound on
-the unchanged designs.
+In scratch runs of the grade at seeds 1, 2 and 4 at 1.052 ns and of release
+1.1 at seed 1 at 1.176 ns, the steer held the rasterizer in three cycles of
+the skewed tiles: the first two, while the first tile entry enters, and one
+at the boundary into the fourth skewed tile, where its heavy slice 7 still
+had a quad in its queue and one in the beat register when its three quads
+came to the pins, as a probe of the steer's counts showed. A scratch copy
+of the grade's bench with the retire trace of section 11.7 and a print of
+each modelled retire gave, at seeds 1, 2 and 4 at 1.052 ns, the traced
+retire cycle for all 7,680 quads of each seed. A second scratch copy with
+the trace showed at seed 2 that every quad was allocated 4 + r cycles after
+the model's send of its record and requested two cycles after that. The
+patched bench found no cycle in which rast_ready and the model differed,
+and no request away from the allocation rule, in those runs or in any run
+of make skew-bound on the unchanged designs.
 
 tbfix/rop_top_tb_latency_chain.patch corrects check_latency. It required
 LATENCY_MAX to read 9 after any run that kept l2_ready high, but the figure
