@@ -585,12 +585,12 @@ ring_rst_n after 14 ring_clk cycles, which is the power-up order that has
 been simulated. Either reset can later be asserted alone, in mid-traffic.
 
 A reset of clk assumes that the rasterizer, the tile list, the shader cores
-and the L2 port are reset with it. A ring reset that arrives while a commit
-is waiting for the clk side is held until the commit is acknowledged. While
-a domain is in reset its ports refuse transfers (rast_ready, tile_ready and
-l2_valid low, no credit, ring words dropped), so the chip can wait on them
-instead of counting cycles. The exact effects are given in the Damghan ROP
-interface specification, section 2.
+and the L2 port are reset with it. A ring reset that arrives while a commit is
+waiting for the clk side is held until the commit is acknowledged. While a
+domain is in reset its ports refuse transfers (rast_ready, tile_ready and
+l2_valid low, no credit, ring words dropped), so the chip can wait on them for
+the end of a reset instead of counting cycles. The exact effects are given in
+the Damghan ROP interface specification, section 2.
 
 7.4 Mode pins
 -------------

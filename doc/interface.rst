@@ -78,14 +78,21 @@ The table below gives what a reset of one domain alone does.
 |                    | copies are unchanged.                                 |
 +--------------------+-------------------------------------------------------+
 
-While a domain is in reset, every port behind it refuses transfers: rast_ready,
-tile_ready, sh<s>_req_valid, sh<s>_rsp_ready and l2_valid are low, no credit or
-done report is sent, and ring words are dropped. A reset of clk assumes that
-the rasterizer, the tile list, the shader cores and the L2 port are reset with
-it, so no response is expected for a request made before it. The first cycle
-after a reset ends is an ordinary cycle: a port that shows ready in it
-accepts the beat. Software learns that a ring reset has ended when a word
-that it sends is answered.
+When both resets overlap by at least 4 ring cycles, a pending commit is
+cancelled. A shorter overlap may also let it be carried out.
+
+While a domain is in reset, every port behind it refuses transfers:
+rast_ready, tile_ready, sh<s>_req_valid, sh<s>_rsp_ready and l2_valid are low,
+no credit or done report is sent, and ring words are dropped. A reset of clk
+reaches the ports through the synchronizer, the row stages and the slice's
+input register, so they may still show transfers in the first 10 clk cycles
+after rst_n falls, however short the pulse. The rasterizer, tile list, cores
+and L2 port take none of them: they are held in reset for at least those 10
+cycles. A reset of clk assumes that the rasterizer, the tile list, the shader
+cores and the L2 port are reset with it, so no response is expected for a
+request made before it. The first cycle after a reset ends is an ordinary
+cycle: a port that shows ready in it accepts the beat. Software learns that a
+ring reset has ended when a word that it sends is answered.
 
 3 rop_top ports
 ===============
@@ -203,10 +210,11 @@ current beat, so a beat is taken whole.
 
 The first beat after reset, and the first beat after a beat with rast_last,
 begins a tile. Beginning a tile takes one tile list entry and one free slot,
-and rast_ready stays low until both are held. A beat with rast_last ends the
-tile after its valid lanes. A beat with rast_last and no valid lane ends the
-current tile, or begins and ends an empty tile, which is flushed entirely in
-its clear color.
+and rast_ready stays low until both are held. After a reset of clk the first
+tile takes slot 0, and later tiles take the slots in round-robin order. A beat
+with rast_last ends the tile after its valid lanes. A beat with rast_last and
+no valid lane ends the current tile, or begins and ends an empty tile, which
+is flushed entirely in its clear color.
 
 The tile list gives one entry for each tile, in the order in which the
 rasterizer sends the tiles. tile_ready is registered, and the spine takes
@@ -270,15 +278,15 @@ that leaves its ingress FIFO, so the FIFO never overflows.
 6.2 Reorder, shader link and retire
 -----------------------------------
 
-The slice allocates the 128 entries of its reorder queue in order. A quad
-record is written into u_dispatch_ram at its entry and requested from the
-core on sh_req_* with that entry as sh_req_index. Markers take no reorder
-entry. They wait in an 8-entry marker FIFO, each tagged with the entry of the
-next quad, and are never sent to the core. The core answers each
-request once, in any order, with the same index on sh_rsp_index. sh_rsp_ready
-is high whenever clk is out of reset. The response is written into
-u_shaded_ram_0 (pixels 0 and 1) and u_shaded_ram_1 (pixels 2 and 3) and makes
-the entry ready.
+The slice allocates the 128 entries of its reorder queue in order, from entry
+0 after a reset of clk. A quad record is written into u_dispatch_ram at its
+entry and requested from the core on sh_req_* with that entry as sh_req_index.
+Markers take no reorder entry. They wait in an 8-entry marker FIFO, each
+tagged with the entry of the next quad, and are never sent to the core. The
+core answers each request once, in any order, with the same index on
+sh_rsp_index. sh_rsp_ready is high whenever clk is out of reset. The response
+is written into u_shaded_ram_0 (pixels 0 and 1) and u_shaded_ram_1 (pixels 2
+and 3) and makes the entry ready.
 
 The spine never sends more than eight markers behind an unanswered quad. A
 marker that finds the marker FIFO full waits at the head of the ingress FIFO,
@@ -546,7 +554,8 @@ write sets the register, a read replaces data with the register's value, and
 either leaves the node with hop 15. Any other valid word leaves with hop
 decremented. A word taken by node n therefore reaches ring_out with hop 7 + n,
 and a word sent with hop 9 or more is taken by no node. Reads of an address
-that a node lacks return 0, and writes to it are ignored.
+that a node lacks return 0, and writes to it are ignored. An idle word leaves
+every node unchanged.
 
 8.2 Registers
 -------------
@@ -559,9 +568,9 @@ The root's registers are listed below.
 | 0x00      | R/W    | COMMIT: a write requests a commit; a read returns|
 |           |        | the pending bit in bit 0                         |
 +-----------+--------+--------------------------------------------------+
-| 0x10+s    | R      | LATENCY_LAST of slice s, in clk cycles           |
+| 0x10+s    | R      | LATENCY_LAST of slice s, in clk cycles, reset 0  |
 +-----------+--------+--------------------------------------------------+
-| 0x18+s    | R      | LATENCY_MAX of slice s since clk reset           |
+| 0x18+s    | R      | LATENCY_MAX of slice s since clk reset, reset 0  |
 +-----------+--------+--------------------------------------------------+
 
 Each slice's registers are listed below. They are shadow registers, copied
@@ -601,8 +610,9 @@ boundary, which is the first cycle in which no tile is open, ahead of any
 begin marker of the next tile. Each slice copies all its shadow registers into
 its active copies when the copy marker retires and reports done_copy. Once all
 eight slices have reported, the clk side acknowledges, and pending clears when
-the handshake has returned to idle. Every tile is therefore blended and
-flushed with one configuration.
+the handshake has returned to idle. With no tile open and every slice idle,
+pending clears at most 40 ring cycles after the COMMIT write is taken. Every
+tile is therefore blended and flushed with one configuration.
 
 The latency monitor pairs each flush read with its line at the L2 output
 register and records, for each slice whose quad the line holds, the last and
