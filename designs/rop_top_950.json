@@ -90,8 +90,8 @@
       "+test=random_masks +seed=1",
       "+test=random +seed=2 +then=hazard",
       "+test=constant_factors +then=hazard",
-      "+test=constant_register",
-      "+test=constant_refused",
+      "+test=constant_register +then=commit_clk_reset",
+      "+test=constant_refused +then=ring_reset_held",
       "+test=constant_boundary +then=saturate_window"
     ]
   },

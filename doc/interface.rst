@@ -63,8 +63,9 @@ The table below gives what a reset of one domain alone does.
 |                    | of every slice to their reset values. The shadow      |
 |                    | registers keep their values, and a new commit is      |
 |                    | needed before the next tile is blended with them. A   |
-|                    | commit that is pending is carried out again once clk  |
-|                    | leaves reset.                                         |
+|                    | commit that still reads pending at the third ring     |
+|                    | edge after rst_n falls, or later, is carried out      |
+|                    | again once clk leaves reset.                          |
 +--------------------+-------------------------------------------------------+
 | ring_rst_n alone   | Drops ring words and returns the root and the shadow  |
 |                    | registers to their reset values. If a commit request  |

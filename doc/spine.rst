@@ -419,10 +419,25 @@ state except IDLE.
 | WAIT      | counter reaches 24 and acknowledge   | REQUEST   | request raised           |
 |           | seen low                             |           |                          |
 +-----------+--------------------------------------+-----------+--------------------------+
-| REQUEST   | acknowledge seen high                | RELEASE   | request lowered          |
+| REQUEST   | acknowledge seen high, clk reset not | RELEASE   | request lowered          |
+|           | seen                                 |           |                          |
 +-----------+--------------------------------------+-----------+--------------------------+
-| RELEASE   | acknowledge seen low                 | IDLE      |                          |
+| REQUEST   | acknowledge seen high, clk reset     | WAIT      | request lowered          |
+|           | seen                                 |           |                          |
 +-----------+--------------------------------------+-----------+--------------------------+
+| RELEASE   | clk reset seen                       | WAIT      |                          |
++-----------+--------------------------------------+-----------+--------------------------+
+| RELEASE   | acknowledge seen low, clk reset not  | IDLE      |                          |
+|           | seen                                 |           |                          |
++-----------+--------------------------------------+-----------+--------------------------+
+
+A reset of clk clears the acknowledge and returns the active copies to their
+reset values, so a copy that was made before it is lost. The root sees the
+reset through its own two-register synchronizer, no later than it sees the
+acknowledge fall. A commit that sees it once the acknowledge has been seen
+high therefore returns to WAIT, whose counter has already reached 24, and
+raises the request again as soon as the acknowledge is seen low. The copy is
+made once clk leaves reset.
 
 The request crosses into clk through a two-register synchronizer, and so does
 the acknowledge back into ring_clk. Each slice node holds a word for two ring
@@ -449,7 +464,13 @@ the slices (their ring_rst_n) and of the commit state is held off while the
 commit request is high, the acknowledge has not been seen and clk is not in
 reset, because the request and the shadow registers must keep their values
 until the clk side has taken the commit. A ring reset that arrives in that
-time is applied when the hold ends.
+time is applied when the hold ends, to the commit state for one cycle and to
+the slices for two. A slice node clears its input register while its ring
+reset is low and its output register one cycle later, so with a reset of one
+cycle a word that moved into an output register at the first edge would
+pass into the next node at the second.
+The root drops every word from the start of the reset until the slices'
+ring reset has ended.
 
 +------------------+------------------------------------------------------+
 | Reset            | Spine state returned to reset values                 |
