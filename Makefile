@@ -7,7 +7,7 @@ BUILD        := build
 THREADS      ?= 4
 
 .PHONY: all ci bench mutants survivor-proofs model signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
-        handoff handoff-eco1 handoff-950 handoff-views handoff-selftest clean
+        handoff handoff-eco1 handoff-eco2 handoff-950 handoff-views handoff-selftest clean
 
 all: bench
 
@@ -53,12 +53,46 @@ eco1-sources: $(ECO1_SRC)/applied
 -include tools/eco.mk
 
 # ----------------------------------------------------------------------------
+# Release 1.4 sources: the spine's commit and ring reset repairs at 850 MHz
+# ----------------------------------------------------------------------------
+# The repairs change rop_spine_config alone (eco2/rop_top_eco2_rtl.patch),
+# and their tests join the top bench (eco2/rop_top_eco2_tb.patch). Both apply
+# after the ECO's patches, in a copy of their own; the 950 MHz grade takes
+# them after its own patches. ECO2_OWN_PATCHES may name a subset, so that the
+# tests can run on the RTL before the repair.
+ECO2_SRC         ?= $(BUILD)/eco2/src
+ECO2_OWN_PATCHES ?= $(sort $(wildcard eco2/*.patch))
+ECO2_PATCHES     := $(ECO1_PATCHES) $(ECO2_OWN_PATCHES)
+
+.PHONY: eco2-sources
+
+$(ECO2_SRC)/inputs.sha256: eco1-stamp-force
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f)) $(ECO2_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha256
+	@rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $@
+	@cp -r rtl tb $(ECO2_SRC)/
+	@for file in $(ECO2_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO2_SRC) < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
+	@find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	@touch $@
+	@echo "release 1.4 sources in $(ECO2_SRC): $(notdir $(ECO2_PATCHES))"
+
+eco2-sources: $(ECO2_SRC)/applied
+
+-include tools/top_eco2.mk
+
+# ----------------------------------------------------------------------------
 # Release 1.3 sources: the 950 MHz speed grade
 # ----------------------------------------------------------------------------
 # The grade's RTL is release 1.2's with the grade's own patches applied after
-# the ECO's, in a copy of its own. rtl/, tb/ and eco/ stay as released.
-G950_SRC     := $(BUILD)/g950/src
-G950_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade950/*.patch))
+# the ECO's, and then the repairs of release 1.4, in a copy of its own.
+# rtl/, tb/ and eco/ stay as released.
+G950_SRC     ?= $(BUILD)/g950/src
+G950_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade950/*.patch)) $(ECO2_OWN_PATCHES)
 
 .PHONY: g950-sources
 
@@ -82,6 +116,7 @@ g950-sources: $(G950_SRC)/applied
 -include tools/grade950.mk
 
 -include tools/eco_tests.mk
+-include tools/eco2_tests.mk
 -include tools/hazard.mk
 
 # ----------------------------------------------------------------------------
@@ -115,9 +150,9 @@ stage-faults: g950-sources
 
 .PHONY: skew-bound
 # The corrected check of the skewed tiles of +test=hazard on copies of each
-# release's testbench: every bench run of all six configurations, coverage
+# release's testbench: every bench run of all seven configurations, coverage
 # and mutants with it, and a late retire that it must catch.
-skew-bound: eco1-sources g950-sources
+skew-bound: eco1-sources eco2-sources g950-sources
 	THREADS=$(THREADS) scripts/skew_bound_runs.sh
 
 # ----------------------------------------------------------------------------
@@ -128,7 +163,8 @@ skew-bound: eco1-sources g950-sources
 # reports all misses, and the target fails if any step failed.
 # Release 1.2 follows release 1.1 in the same order: the ECO runs on the
 # routed slice of 1.1, and the top of 1.2 takes the 1.1 top with the ECO'd
-# slice's views. The 950 MHz grade comes last, built from synthesis at both
+# slice's views. Release 1.4 lays out its top from synthesis around the
+# slice of 1.2. The 950 MHz grade comes last, built from synthesis at both
 # levels.
 signoff:
 	@status=0; \
@@ -145,6 +181,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-eco1 || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco1 || status=1; \
 	$(MAKE) --no-print-directory checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory eco2-sources || status=1; \
+	$(MAKE) --no-print-directory top-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco2 || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco2 || status=1; \
+	$(MAKE) --no-print-directory checks-eco2 || status=1; \
 	$(MAKE) --no-print-directory g950 || status=1; \
 	$(MAKE) --no-print-directory signoff-slice-950 || status=1; \
 	$(MAKE) --no-print-directory signoff-top-950 || status=1; \
@@ -213,6 +254,13 @@ handoff-eco1:
 	$(MAKE) --no-print-directory top-eco1-gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco1 \
 	  HANDOFF_SLICE=$(BUILD)/rop_slice_eco1 HANDOFF_TOP=$(BUILD)/rop_top_eco1
+
+# Release 1.4 hands off release 1.2's slice views with its own top.
+handoff-eco2:
+	$(MAKE) --no-print-directory slice-eco1
+	$(MAKE) --no-print-directory top-eco2-gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco2 \
+	  HANDOFF_SLICE=$(BUILD)/rop_slice_eco1 HANDOFF_TOP=$(BUILD)/rop_top_eco2
 
 # The 950 MHz grade hands off its own views, constraints and budgets with
 # its flat timing and IR results. g950-top-gds writes the slice abstract on

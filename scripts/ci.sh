@@ -20,19 +20,20 @@ step() {
   fi
 }
 
-# The release 1.2 checks and the 950 MHz grade read patched copies of the
+# Releases 1.2 and 1.4 and the 950 MHz grade read patched copies of the
 # sources, made first. Four lanes then run side by side, with the machine's
 # threads shared in the ratio 5:3:5:2 so that they end together: the grade's
 # top, the tops of both releases followed by the proofs of the slice's
 # surviving mutants, the slices of the grade and of both releases, and the
 # flows through placement with the early sign-off runs.
 # The grade runs the sign-off command's bench, coverage and mutant checks at
-# both levels. The released configurations run without mutants, because
+# both levels, and release 1.4 at its top. The locked configurations run
+# without mutants, because
 # their sources are locked and the lock check holds them to the sources that
 # their mutants were run on.
-steps=(eco1_sources g950_sources skew_bound_patches function_top_950 function_top function_top_eco1
-       survivor_proofs function_slice_950 function_slice function_slice_eco1 slice_flow
-       top_early slice_flow_950 top_early_950)
+steps=(eco1_sources eco2_sources g950_sources skew_bound_patches function_top_950 function_top
+       function_top_eco1 function_top_eco2 survivor_proofs function_slice_950 function_slice
+       function_slice_eco1 slice_flow top_early top_early_eco2 slice_flow_950 top_early_950)
 
 threads=$(nproc)
 lane() {
@@ -46,6 +47,7 @@ flow_threads=$(lane 2)
 echo "ci: $threads threads, lanes of $grade_threads, $top_threads, $slice_threads and $flow_threads"
 
 step eco1_sources make eco1-sources
+step eco2_sources make eco2-sources
 step g950_sources make g950-sources
 # The testbench patches of the skewed tiles and of a chained run's flush
 # latency apply to every release's testbench, and a spoiled copy of each is
@@ -64,6 +66,8 @@ grade="lock,design,bench,coverage,mutants"
     -j "$top_threads" --out build/signoff/ci_function_top
   step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only "$released" \
     -j "$top_threads" --out build/signoff/ci_function_top_eco1
+  step function_top_eco2 signoff run signoff/rop_top_eco2.toml --only "$grade" \
+    -j "$top_threads" --out build/signoff/ci_function_top_eco2
   step survivor_proofs make survivor-proofs
 } &
 {
@@ -77,6 +81,7 @@ grade="lock,design,bench,coverage,mutants"
 {
   step slice_flow make ci-slice THREADS="$flow_threads"
   step top_early make ci-top THREADS="$flow_threads"
+  step top_early_eco2 make ci-top-eco2 THREADS="$flow_threads"
   step slice_flow_950 make g950-ci-slice THREADS="$flow_threads"
   step top_early_950 make g950-ci-top THREADS="$flow_threads"
 } &

@@ -11,6 +11,8 @@ build folder, with one or more of these changes:
                   file of its name
   --tb DIR        the testbench files are taken from DIR
   --period NS     the period of clk, which every bench run applies
+  --runs ARGS...  the bench runs are these plusargs entries alone, such as
+                  '+test=commit_clk_reset'
   --slice-bench   the configuration's extra bench becomes the design's
                   bench, so that --only bench runs rop_slice_tb
 
@@ -43,9 +45,10 @@ def main():
     parser.add_argument("--tb")
     parser.add_argument("--period", type=float)
     parser.add_argument("--slice-bench", action="store_true")
+    parser.add_argument("--runs", nargs="+")
     options = parser.parse_args()
     replacement = options.gather or options.rtl
-    if not (replacement or options.tb or options.period or options.slice_bench):
+    if not (replacement or options.tb or options.period or options.slice_bench or options.runs):
         fail("no change given")
 
     config = open(options.config).read()
@@ -96,6 +99,9 @@ def main():
         bench["inc"] = extra[0].get("inc", [])
         bench["timescale"] = extra[0].get("timescale", bench["timescale"])
         bench["plusargs"] = extra[0]["plusargs"]
+
+    if options.runs:
+        design["bench"]["plusargs"] = options.runs
 
     named = design["bench"]["files"] + [file for extra in tomllib.loads(config).get("extra_bench", [])
                                         for file in extra["files"]]

@@ -8,7 +8,7 @@
 # each release's testbench, never onto tb/. The script then
 #   1. shows that a copy of each patch with one context line changed is
 #      refused;
-#   2. runs every bench run of all six configurations at their own periods
+#   2. runs every bench run of all seven configurations at their own periods
 #      with the patched testbench (the sign-off command's bench check, and for
 #      a slice configuration its extra bench as well);
 #   3. runs the sign-off command's coverage and mutant checks on both grade
@@ -57,8 +57,9 @@ for patch_file in $patch_files; do
   echo "spoiled copy of $name: refused, as it must be"
 done
 
-declare -A tb_source=([release_1.1]=tb [release_1.2]=build/eco1/src/tb [grade_950]=build/g950/src/tb)
-for release in release_1.1 release_1.2 grade_950; do
+declare -A tb_source=([release_1.1]=tb [release_1.2]=build/eco1/src/tb [release_1.4]=build/eco2/src/tb
+                      [grade_950]=build/g950/src/tb)
+for release in release_1.1 release_1.2 release_1.4 grade_950; do
   mkdir -p "$out/src/$release"
   cp -r "${tb_source[$release]}" "$out/src/$release/tb"
   for patch_file in $patch_files; do
@@ -69,7 +70,7 @@ for release in release_1.1 release_1.2 grade_950; do
     fi
   done
 done
-echo "patches applied to copies of tb, build/eco1/src/tb and build/g950/src/tb"
+echo "patches applied to copies of tb, build/eco1/src/tb, build/eco2/src/tb and build/g950/src/tb"
 
 # check RUN CONFIG GROUPS CHANGE...: one sign-off run on a written
 # configuration. Prints the bench runs passed, judged and listed, and the
@@ -96,11 +97,12 @@ EOF
 }
 
 declare -A release_of=([rop_slice]=release_1.1 [rop_top]=release_1.1 [rop_slice_eco1]=release_1.2
-                       [rop_top_eco1]=release_1.2 [rop_slice_950]=grade_950 [rop_top_950]=grade_950)
+                       [rop_top_eco1]=release_1.2 [rop_top_eco2]=release_1.4 [rop_slice_950]=grade_950
+                       [rop_top_950]=grade_950)
 
-# 2. every bench run of the six configurations at their own periods
+# 2. every bench run of the seven configurations at their own periods
 if [[ " $steps " == *" benches "* ]]; then
-  for config in rop_slice rop_top rop_slice_eco1 rop_top_eco1 rop_slice_950 rop_top_950; do
+  for config in rop_slice rop_top rop_slice_eco1 rop_top_eco1 rop_top_eco2 rop_slice_950 rop_top_950; do
     patched=$out/src/${release_of[$config]}/tb
     benches="top"
     grep -q '^\[\[extra_bench\]\]' "signoff/$config.toml" && benches="top slice"
