@@ -288,8 +288,10 @@ $(TOP_DIR)/place/rop_top.png: $(TOP_PICTURE_SUM)
 # Early sign-off of constraints and taps on the placed DEF
 # ----------------------------------------------------------------------------
 # The placed top has its scan chains stitched, which the scan exceptions need.
+TOP_EARLY_FLAGS ?=
+
 top-early: $(TOP_DIR)/place/rop_top.odb
-	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/place/rop_top.def -j $(THREADS) \
+	signoff run $(TOP_CONFIG) $(TOP_EARLY_FLAGS) --early $(TOP_DIR)/place/rop_top.def -j $(THREADS) \
 	  --out $(TOP_DIR)/early
 
 ci-top: top-early
