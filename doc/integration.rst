@@ -1231,3 +1231,46 @@ registers that l2_ready reaches it reads +18.1 ps of setup and +13.5 ps of
 hold, and out of them +24.5 ps of setup and +18.6 ps of hold. Every own
 check passed on the grade. The views are the signed-off views of release
 1.3.
+
+13 Release 1.4: the spine repairs
+=================================
+
+Release 1.4 repairs the spine's commit after a reset of clk and its held
+ring reset (interface specification, section 2) and is laid out again at
+the top. Its slice is release 1.2's, and its top, rop_top_eco2, is built
+from synthesis by release 1.1's flow with release 1.1's outline, pins,
+grid and feed points. The grade's top is laid out again with the same
+repair, and its slice is unchanged. The figures below come from the
+release run of commit 330621e (runs S27, T42 and T43 for release 1.4, S28
+and T44 for the grade).
+
+``make handoff-eco2`` collects release 1.4's views in build/handoff_eco2/
+under the names of section 1.1, with a manifest of its own, and ``make
+handoff-950`` the grade's in build/handoff_950/. Against release 1.2, an
+integrator of release 1.4 takes again the top's GDS, DEF, netlist and
+parasitics; the slice's views, the constraints and the pins are unchanged.
+Against release 1.3, an integrator of the grade takes again the same four
+views of the top.
+
+The table below gives the results at hand-off.
+
++---------------------------------------+-----------------+-----------------+------------+-----------+
+| Figure                                | Release 1.4     | Grade           | Limit      | Met       |
++=======================================+=================+=================+============+===========+
+| rop_top setup, func SS                | +46.4 ps        | +24.0 ps        | >= 0       | yes       |
++---------------------------------------+-----------------+-----------------+------------+-----------+
+| rop_top hold, worst mode and corner   | +7.4 ps         | +7.0 ps         | >= 0       | yes       |
++---------------------------------------+-----------------+-----------------+------------+-----------+
+| Flat setup, func SS, slices / top     | +35.3 / +37.6   | +49.7 / +20.1   | >= 0       | yes       |
+|                                       | ps              | ps              |            |           |
++---------------------------------------+-----------------+-----------------+------------+-----------+
+| Flat hold, worst corner, slices / top | +7.9 / +8.1 ps  | +9.2 / +8.0 ps  | >= 0       | yes       |
++---------------------------------------+-----------------+-----------------+------------+-----------+
+| Slice port budgets, 8 contexts        | 48 of 48 rows   | 47 of 48 rows   | all        | 1.4 only  |
++---------------------------------------+-----------------+-----------------+------------+-----------+
+
+rop_top_eco2 ended SIGNOFF PASS against the release bars. The grade's
+configurations end OPEN on the rows of signoff/pending, among them the
+disp_* row of its port budgets, where the top's side reads -15.1 ps in
+u_slice_3 against its share of -15 ps.
+

@@ -34,6 +34,10 @@ the sign-off runs of that clean build (runs table, section 1).
 |         |         |                | stage, new outlines, the l2_ready window closed, the  |
 |         |         |                | testbench watchdog fix taken from the lock            |
 +---------+---------+----------------+-------------------------------------------------------+
+| 1.4     | 330621e | S27, T42, T43  | the spine's commit and ring reset repairs at 850 MHz: |
+|         |         |                | rop_top_eco2 laid out from synthesis around 1.2's     |
+|         |         |                | slice; the grade's top laid out again with them       |
++---------+---------+----------------+-------------------------------------------------------+
 
 2 Release 1.1
 =============
@@ -397,3 +401,104 @@ Known weaknesses of the grade, each with its figure from runs S25 and T36:
   it to 29 and 19 but does not count at a release.
 * Figures that touch the register files rest on their typical-only timing
   views and are estimates.
+
+8 Release 1.4
+=============
+
+Release 1.4 repairs two faults of the spine's ring side (run record: spine
+repairs). A commit that still reads pending at the third ring edge after
+rst_n falls is now carried out again once clk leaves reset, and a ring
+reset that a commit holds off drops every word when it is applied
+(interface specification, section 2). At 850 MHz the repair is a
+configuration of its own, rop_top_eco2, since the RTL of release 1.1 and
+the patches of release 1.2 stay as they are. The grade takes the same
+patch after its own.
+
+Changes:
+
+* eco2/rop_top_eco2_rtl.patch changes rop_spine_config alone: a commit
+  that sees a reset of clk once its copy has been acknowledged returns to
+  WAIT and is requested again, and a held ring reset keeps the slices'
+  ring reset low for two cycles.
+* eco2/rop_top_eco2_tb.patch adds the runs commit_clk_reset and
+  ring_reset_held to rop_top_tb, chained behind constant_register and
+  constant_refused in the run lists of rop_top_eco2 and rop_top_950
+  (verification, section 12). make eco2-tests shows each failing without
+  the repair and passing with it, at both periods.
+* rop_top_eco2 is laid out from synthesis by release 1.1's top flow with
+  release 1.2's slice views and release 1.1's outline, pins and grid. Its
+  route gate is -70 ps in the flow's view, since the flow guards the inputs
+  by 60 ps at setup (flow/top/release_1_4.tcl). make signoff builds, signs
+  off, times flat and checks it after release 1.2, and make handoff-eco2
+  writes its views.
+* The grade's top is laid out again from synthesis with the repair; its
+  slice is unchanged.
+* CI runs the lock, design, bench, coverage and mutant checks of
+  rop_top_eco2 and its early run.
+
+Runs: the release run of commit 330621e (runs S26 to S28 and T40 to T44),
+in which the first run of rop_top_eco2 stopped at once, because a release
+run cannot also write the record. rop_top_eco2 was then signed off with
+--record on the same build (T42), which wrote its figures to
+runs/signoff.csv, and against the release bars (T43). The slices and the
+tops of releases 1.1 and 1.2 gave the figures of release 1.2.1 again.
+
+The figures of release 1.4 at 850 MHz, slice from run S27 and top from
+runs T42 and T43:
+
++-------------------------------------+-------------------------------+------------------------+
+| Figure                              | Target                        | Release 1.4            |
++=====================================+===============================+========================+
+| Setup SS / hold FF, slice           | >= 0                          | +45.9 / +8.2 ps        |
++-------------------------------------+-------------------------------+------------------------+
+| Setup SS / hold FF, top             | >= 0                          | +46.4 / +7.4 ps        |
++-------------------------------------+-------------------------------+------------------------+
+| Flat setup / hold, top; slices      | >= 0                          | +37.6 / +8.1; +35.3 /  |
+|                                     |                               | +7.9 ps                |
++-------------------------------------+-------------------------------+------------------------+
+| Bench, RTL and both netlists        | every run                     | 12 runs, gate-level 24 |
+|                                     |                               | of 24                  |
++-------------------------------------+-------------------------------+------------------------+
+| Coverage, lines / branches          | 90%                           | 100% / 99.73%          |
++-------------------------------------+-------------------------------+------------------------+
+| Mutants, all / control              | 85% / 70%                     | 96.7% / 100%           |
++-------------------------------------+-------------------------------+------------------------+
+| IR drop, top; slice plus top        | 2.5%; 3% a rail               | VDD 1.98%, VSS 2.04%;  |
+|                                     |                               | VDD 2.37%, VSS 2.42%   |
++-------------------------------------+-------------------------------+------------------------+
+| Port-register skew: slice, top,     | 60 ps                         | 11.4, 28.9, 49.5 ps    |
+| slices against spine                |                               |                        |
++-------------------------------------+-------------------------------+------------------------+
+| SLVT, slice / top                   | 32%                           | 0.0% / 4.6%            |
++-------------------------------------+-------------------------------+------------------------+
+| Power at SS, workload               | none                          | 276.9 mW               |
++-------------------------------------+-------------------------------+------------------------+
+
+Every own check of release 1.4 passed (checks-eco2, flat-timing-eco2),
+with the slice's utilization and port budgets as in release 1.2.
+
+The grade's top laid out again (run T44) reads +24.0 ps of setup and
++7.0 ps of hold at sign-off, +20.1 / +8.0 ps flat at the top and +49.7 /
++9.2 ps in the slices. The l2_ready registers read +20.1 / +8.0 ps into
+them and +30.0 / +13.1 ps out of them. Its own checks passed but one:
+checks-port-budgets finds the top's side of the disp_* outputs at FF hold
+in mode func at -15.1 ps in u_slice_3 against its share of -15 ps, while
+both sides together keep +47.2 ps. That miss stands in signoff/pending. The
+grade's configurations stay OPEN at the head of main, on that row and on
+the rows of the skewed tiles (section 7).
+
+Known weaknesses of release 1.4:
+
+* The branch of the repair that sends a commit from REQUEST to WAIT (the
+  acknowledge and the clk reset seen in the same ring cycle) is the one
+  branch of the RTL that no run reaches (coverage, rop_spine_config.sv
+  line 226 of the patched source).
+* Without the repair, +test=ring_reset_held catches 17 of its 18 cases;
+  the case of two edges with the last beat at F + 7 leaks no word at the
+  beat time that the run uses (verification, section 12.2).
+* The top's worst paths run from l2_ready into the output bank and
+  u_gather.count, +46.4 ps at sign-off against +88.3 ps in release 1.2.
+  The flow's hold repair for the shift mode put six buffers on the path to
+  u_gather.count[2] (run record: spine repairs, section 3).
+* Releases 1.1 to 1.3 keep both faults.
+

@@ -662,9 +662,10 @@ specification leaves them open.
   and 0 before the first line. The width of the monitor is not given. The
   design saturates at 255, and the bench accepts any value from 255 up for a
   line that waited longer.
-* A commit that is pending when rst_n alone falls is not tried, because the
-  specification does not say whether a commit that clk has already
-  acknowledged is carried out again.
+* A commit that still reads pending at the third ring edge after rst_n
+  alone falls is carried out again (interface specification, section 2).
+  The runs of release 1.1 do not try it, and +test=commit_clk_reset does
+  (section 12).
 
 9 Slice testbench
 =================
@@ -1932,4 +1933,94 @@ Known weaknesses of the corrected check:
 * The input rule is checked only in the skewed tiles, and the check reads
   the rate of the window against the rule's; it does not state 16 pixels a
   cycle, which the specification does not promise for these tiles.
+
+
+12 Release 1.4: the spine repairs
+=================================
+
+12.1 Runs
+---------
+
+Release 1.4 and the grade carry two repairs of rop_spine_config
+(eco2/rop_top_eco2_rtl.patch), and eco2/rop_top_eco2_tb.patch adds a run
+of rop_top_tb for each. Both run lists already hold twelve runs, so the new
+runs follow +test=constant_register and +test=constant_refused in the same
+simulation (section 10.3). Both runs use ring edges counted from the edge
+that takes the COMMIT write (edge 0), and read COMMIT or another register at
+every ring edge.
+
++test=commit_clk_reset writes blend state 0 (ONE, ONE, ADD) and clear color
+0 into every slice, commits them and lets rst_n fall 1.2 to 1.7 ns ahead of
+ring edge 25, 28, 29 or 30, for 12 clk cycles, and ahead of edge 28 for 30.
+It reads COMMIT at edges 1 to 48 and needs 48 answers. The answer at the
+third edge after the fall decides the case (interface specification,
+section 2): if COMMIT still reads pending there, the tile that follows the
+reset must blend and flush with the committed configuration in every
+slice, and otherwise with the reset one. The case at edge 25 falls while
+the request is still unacknowledged. COMMIT must clear in every case, and
+every flushed line is compared with the reference model's line for the
+configuration that the case demands.
+
++test=ring_reset_held opens a tile and holds back its last beat, writes 16
+shadow registers, takes the COMMIT write at edge 0, and reads a different
+node and register at every edge up to F + 44. ring_rst_n is low at edge F =
+50 for 1 or 2 edges with the last beat at F + 7 to F + 13, and for 4 edges
+with it at F + 10 to F + 13 (18 cases). The commit waits for the tile
+boundary, so the ring reset is held until the clk side acknowledges. Every
+word taken from F - 14 up to the second ring edge after the last beat must
+be dropped: F - 14 is the first word that would leave ring_out after F + 4,
+two edges past the root's synchronizer, and the acknowledge cannot cross
+back earlier than two ring edges after the last beat. The ring must answer
+again after the reset, every later word must come back, every read must
+return the register's value (the reset value for the 16 shadows written
+before it), COMMIT must clear, and the next tile must use the committed
+configuration.
+
+make eco2-tests runs both in the four-state simulator on four copies (the
+sources of release 1.4 and of the grade, each without and with the
+repair, eco2/rop_top_eco2_rtl.patch) at 1.176 and 1.052 ns. Each run must
+end in BENCH FAIL without the repair and in BENCH PASS with it.
+
+12.2 Results
+------------
+
+make eco2-tests on commit 330621e passed all 16 runs. Without the repair
+the two runs read as below, on both sources and at both periods (the time
+of the first failure in ps differs with the period).
+
+* +test=commit_clk_reset: "after a clk reset that fell ahead of ring edge
+  28, with COMMIT pending at edge 30, the commit must be carried out again
+  and the tile must use configuration 6, not the reset one (5)", the first
+  pixel 00000000 where 22334455 was due. COMMIT read 1 up to edge 30 and 0
+  from edge 31.
+* +test=ring_reset_held: "ring word ... taken at F-5 left ring_out at F+14
+  while the ring was held in reset, which must drop every word taken from
+  F-14 to F+8", followed by the words taken at F - 3, F - 1 and F + 1.
+
+With the repair all 16 runs end in BENCH PASS. Without it, 17 of the 18
+cases of +test=ring_reset_held leak words; the case of two edges with the
+last beat at F + 7 leaks none at the beat's time within the cycle that the
+run uses, which catches the most cases, and no single time catches all 18.
+The run fails on its first case in either event.
+
+On the netlists, the sign-off command's gate-level check ran both chained
+runs on configurations written by scripts/grade_benches.py with --runs.
+On release 1.2's top (release 1.1's layout) at 1.176 ns and on the grade's
+top before the repair (a build of commit bfc75ee) at 1.052 ns, all four
+items failed from all four starts, with the reasons above. In the release
+run of commit 330621e both passed on the synthesized and the final netlist
+of rop_top_eco2 (24 of 24 items, run T42) and of the grade's top (run T44),
+from all four starts (run record: spine repairs).
+
+12.3 Coverage and misses
+------------------------
+
+With the two runs, rop_top_eco2 reads 100% of lines and 99.73% of branches
+(370 of 371) in run T42, and its mutant check catches 29 of 30 mutants and
+20 of 20 in control logic. The branch not reached is the repair's step
+from REQUEST to WAIT, which needs the acknowledge and the clk reset to be
+seen in the same ring cycle. No run gives a reset of clk at that point, so
+no simulation checks that step. Both resets together over a
+pending commit (interface specification, section 2) have no run of their
+own.
 

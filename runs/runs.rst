@@ -188,6 +188,31 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T36 | top 950   | release 1.3, clean release run    | sign-off   | +23.7  | 0     | +7.7  | 0  | 0     | \-     | 950 MHz release, 2    |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T37 | top 1.4   | first layout with the spine       | groute     | -58.7  | -2412 | +5.9  | 0  | \-    | \-     | spine repairs, 3      |
+|     |           | repairs, route gate -20 ps        |            |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T38 | top 1.4   | route gate -70 ps                 | sign-off   | +46.4  | 0     | +7.4  | 0  | 0     | \-     | spine repairs, 3      |
+|     |           |                                   | slack      |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T39 | top 950   | laid out again with the spine     | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | spine repairs, 3      |
+|     |           | repairs                           | slack      |        |       |       |    |       |        |                       |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S26 | rop_slice | release run of 330621e            | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T40 | rop_top   | release run of 330621e            | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | \-     | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S27 | slice 1.2 | release run of 330621e            | sign-off   | +45.9  | 0     | +8.2  | 0  | 0     | 4494   | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T41 | top 1.2   | release run of 330621e            | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | \-     | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T42 | top 1.4   | release 1.4, recorded             | sign-off   | +46.4  | 0     | +7.4  | 0  | 0     | \-     | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T43 | top 1.4   | release 1.4, release bars         | sign-off   | +46.4  | 0     | +7.4  | 0  | 0     | \-     | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S28 | slice 950 | release run of 330621e            | sign-off   | +33.6  | 0     | +5.8  | 0  | 0     | 4488   | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T44 | top 950   | release run of 330621e            | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | spine repairs, 4      |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -251,6 +276,21 @@ the release run. Their
 figures equal those of S24 and T35, and the slice's final netlist and
 parasitics have the checksums of S23's in flat timing's summary. The same run signed off releases 1.1
 and 1.2 again against the release bars with the slacks of S18 to T22.
+
+T37 and T38 lay out release 1.4's top, and T39 the grade's top with the
+spine repairs, on a build of commit bfc75ee with the repairs' sources
+(run record: spine repairs). T37's slack is the flow's after repair at
+global routing, with its guard of 60 ps on the inputs. T38 and T39 were
+judged by sign-off's timing and logic checks, and their layouts equal
+those of T42 and T44 (the same DEF checksums). S26 to S28, T40, T41 and
+T44 are the sign-off runs of one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=--record`` from an empty build
+folder in a fresh clone of commit 330621e, whose run of release 1.4's top
+stopped at once, because a release run cannot also write the record. T42
+then signed it off on the same build with --record, and T43 against the
+release bars. S26, T40, S27 and T41 gave the slacks of S18 to T22, and S28
+those of S25. S28 and T44 end OPEN on the rows of signoff/pending. The
+areas of S26 to S28 are those of the utilization check.
 
 2 Sizes
 =======

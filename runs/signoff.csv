@@ -107,20 +107,20 @@ rop_top_950,bench_flush_latency_slice_5,9
 rop_top_950,bench_flush_latency_slice_6,9
 rop_top_950,bench_flush_latency_slice_7,9
 rop_top_950,bench_pixels_per_cycle,16
-rop_top_950,cell_area_um2,7277.14
+rop_top_950,cell_area_um2,7187.79
 rop_top_950,core_area_um2,98194.6
 rop_top_950,die_area_um2,98194.6
 rop_top_950,excepted_endpoints,162
 rop_top_950,exceptions,17
 rop_top_950,flush_latency_spread,0
-rop_top_950,hold_slack_ns,0.007722
+rop_top_950,hold_slack_ns,0.007035
 rop_top_950,max_delays_ns,11.052
 rop_top_950,period_ns,1.052
-rop_top_950,power_mw,309.532
-rop_top_950,setup_slack_ns,0.023662
-rop_top_950,synth_cells,26657
-rop_top_950,timed_endpoints,49598
-rop_top_950,wire_length_um,562961
+rop_top_950,power_mw,309.271
+rop_top_950,setup_slack_ns,0.024039
+rop_top_950,synth_cells,26672
+rop_top_950,timed_endpoints,49602
+rop_top_950,wire_length_um,557522
 rop_top_eco1,bench_flush_latency_max,9
 rop_top_eco1,bench_flush_latency_min,9
 rop_top_eco1,bench_flush_latency_slice_0,9
@@ -146,3 +146,28 @@ rop_top_eco1,setup_slack_ns,0.088268
 rop_top_eco1,synth_cells,23855
 rop_top_eco1,timed_endpoints,47098
 rop_top_eco1,wire_length_um,547766
+rop_top_eco2,bench_flush_latency_max,9
+rop_top_eco2,bench_flush_latency_min,9
+rop_top_eco2,bench_flush_latency_slice_0,9
+rop_top_eco2,bench_flush_latency_slice_1,9
+rop_top_eco2,bench_flush_latency_slice_2,9
+rop_top_eco2,bench_flush_latency_slice_3,9
+rop_top_eco2,bench_flush_latency_slice_4,9
+rop_top_eco2,bench_flush_latency_slice_5,9
+rop_top_eco2,bench_flush_latency_slice_6,9
+rop_top_eco2,bench_flush_latency_slice_7,9
+rop_top_eco2,bench_pixels_per_cycle,16
+rop_top_eco2,cell_area_um2,7470.84
+rop_top_eco2,core_area_um2,95843.1
+rop_top_eco2,die_area_um2,95843.1
+rop_top_eco2,excepted_endpoints,162
+rop_top_eco2,exceptions,17
+rop_top_eco2,flush_latency_spread,0
+rop_top_eco2,hold_slack_ns,0.007378
+rop_top_eco2,max_delays_ns,11.176
+rop_top_eco2,period_ns,1.176
+rop_top_eco2,power_mw,276.85
+rop_top_eco2,setup_slack_ns,0.046405
+rop_top_eco2,synth_cells,23869
+rop_top_eco2,timed_endpoints,47102
+rop_top_eco2,wire_length_um,580390

@@ -22,15 +22,14 @@ step() {
 
 # Releases 1.2 and 1.4 and the 950 MHz grade read patched copies of the
 # sources, made first. Four lanes then run side by side, with the machine's
-# threads shared in the ratio 5:3:5:2 so that they end together: the grade's
-# top, the tops of both releases followed by the proofs of the slice's
-# surviving mutants, the slices of the grade and of both releases, and the
-# flows through placement with the early sign-off runs.
+# threads shared in the ratio 5:3:5:2 so that they end together: the tops of
+# the grade and of release 1.4, the tops of releases 1.1 and 1.2 followed by
+# the proofs of the slice's surviving mutants, the slices of the grade and of
+# both releases, and the flows through placement with the early sign-off runs.
 # The grade runs the sign-off command's bench, coverage and mutant checks at
 # both levels, and release 1.4 at its top. The locked configurations run
-# without mutants, because
-# their sources are locked and the lock check holds them to the sources that
-# their mutants were run on.
+# without mutants, because their sources are locked and the lock check holds
+# them to the sources that their mutants were run on.
 steps=(eco1_sources eco2_sources g950_sources skew_bound_patches function_top_950 function_top
        function_top_eco1 function_top_eco2 survivor_proofs function_slice_950 function_slice
        function_slice_eco1 slice_flow top_early top_early_eco2 slice_flow_950 top_early_950)
@@ -60,14 +59,14 @@ grade="lock,design,bench,coverage,mutants"
 {
   step function_top_950 signoff run signoff/rop_top_950.toml --only "$grade" \
     -j "$grade_threads" --out build/signoff/ci_function_top_950
+  step function_top_eco2 signoff run signoff/rop_top_eco2.toml --only "$grade" \
+    -j "$grade_threads" --out build/signoff/ci_function_top_eco2
 } &
 {
   step function_top signoff run signoff/rop_top.toml --only "$released" \
     -j "$top_threads" --out build/signoff/ci_function_top
   step function_top_eco1 signoff run signoff/rop_top_eco1.toml --only "$released" \
     -j "$top_threads" --out build/signoff/ci_function_top_eco1
-  step function_top_eco2 signoff run signoff/rop_top_eco2.toml --only "$grade" \
-    -j "$top_threads" --out build/signoff/ci_function_top_eco2
   step survivor_proofs make survivor-proofs
 } &
 {
