@@ -127,7 +127,8 @@ checks-eco2 then failed on its IR drop sum alone, for want of that report.
 On the same build, ``make signoff-top-eco2 ECO2_SIGNOFF_FLAGS=--record``
 (T42) wrote the figures of rop_top_eco2 to runs/signoff.csv, and ``make
 signoff-top-eco2 ECO2_SIGNOFF_FLAGS=--release`` (T43) signed it off against
-the release bars. checks-eco2 ran again after T43.
+the release bars. checks-eco2 ran again after T43 and passed every check
+(IR drop VDD 2.369%, VSS 2.415%).
 
 .. code-block:: text
 
@@ -136,10 +137,13 @@ the release bars. checks-eco2 ran again after T43.
    SIGNOFF PASS rop_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS rop_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rop_top_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rop_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF OPEN rop_slice_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
    SIGNOFF OPEN rop_top_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; ...
 
-The first PASS line of rop_top_eco2 is T42's. In T42 every bench run passed
+The two lines of rop_top_eco2 are T42's and T43's, whose figures are equal,
+but for a simulation's run time,
+and whose record check passed on the figures that T42 wrote. In T42 every bench run passed
 on the RTL and on both netlists from all four starts (24 of 24 gate-level
 items, the two chained runs of the repairs included), coverage read 100%
 of lines and 99.73% of branches, and mutants 29 of 30 and 20 of 20. The
