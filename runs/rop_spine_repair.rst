@@ -142,13 +142,13 @@ the release bars. checks-eco2 ran again after T43 and passed every check
    SIGNOFF OPEN rop_top_950 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; ...
 
 The two lines of rop_top_eco2 are T42's and T43's, whose figures are equal,
-but for a simulation's run time,
-and whose record check passed on the figures that T42 wrote. In T42 every bench run passed
-on the RTL and on both netlists from all four starts (24 of 24 gate-level
-items, the two chained runs of the repairs included), coverage read 100%
-of lines and 99.73% of branches, and mutants 29 of 30 and 20 of 20. The
-one branch not reached is the repair's REQUEST to WAIT step, taken when the
-acknowledge and the clk reset are first seen in the same ring cycle
+but for a simulation's run time, and whose record check passed on the
+figures that T42 wrote. In T42 every bench run passed on the RTL and on
+both netlists from all four starts (24 of 24 gate-level items, the two
+chained runs of the repairs included), coverage read 100% of lines and
+99.73% of branches, and mutants 29 of 30 and 20 of 20. The one branch not
+reached is the repair's REQUEST to WAIT step, taken when the acknowledge
+and the clk reset are first seen in the same ring cycle
 (rop_spine_config.sv, line 226 of the patched source). In T44 the two new
 chained runs passed on the RTL and on both netlists; the four failing
 gate-level items and the two failing bench runs are the hazard runs of

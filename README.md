@@ -42,7 +42,7 @@ estimates.
 | Slice port budgets, 8 contexts | within each | 48 of 48 | 47 of 48: top's side -15.1 ps against -15 |
 | IR drop slice / top; sum | 0.5% / 2.5%; 3% | 0.39% / 2.04%; VDD 2.37%, VSS 2.42% | 0.435% / 2.133%; VDD 2.567%, VSS 2.168% |
 | Port-register skew | 60 ps | slice 11.4, top 28.9, slices against spine 49.5 ps | 16.4, 56.4, 48.7 ps |
-| Utilization; SLVT slice / top | 52 to 58%; 32% | 58.4% (ECO +3.1%); 0.0% / 4.6% | 56.6%; 0.5% / 7.5% |
+| Utilization; SLVT slice / top | 52 to 58%; 32% | 58.4% (ECO +3.1%); 0.0% / 4.6% | 56.6%; 0.5% / 7.7% |
 | Power at SS, workload | none | 33.4 / 276.9 mW | 37.3 / 309.3 mW |
 | DRC, LVS, routing, scan, four-state, channels | clean; 10 um | pass; 4 and 40 chains; 8.64 um | same |
 
