@@ -39,10 +39,10 @@ G950_TOP_VARS = TOP_DIR=$(G950_TOP) TOP_SDC=$(G950_TOP_SDC) TOP_SHIFT_SDC=constr
   SLICE_ABSTRACT_DIR=$(G950_SLICE)/abstract SLICE_ABSTRACT_SDC=$(G950_SLICE_SDC) \
   SLICE_GDS=$(G950_SLICE)/final/rop_slice.gds TOP_READ_ONLY="$(G950_SLICE)/final/% $(G950_SLICE)/place/%" \
   TOP_LAYOUT_PICTURE=runs/rop_top_950_layout.png TOP_POWER_SOURCES=signoff/rop_top_950_power.toml \
-  TOP_POWER_TARGET=g950-top-power-sources
+  TOP_POWER_TARGET=g950-top-power-sources TOP_HOLD_ECO=flow/top/grade_950_hold_eco.tcl
 
 .PHONY: g950-slice-synth g950-slice-place g950-slice-gds g950-slice-equivalence g950-slice-check \
-        g950-slice-early g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets \
+        g950-slice-early g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets g950-top-hold-eco \
         g950-top-early g950-top-power-sources g950-top-power-sources-check g950-top-layout-picture \
         g950-ci-slice g950-ci-top g950 \
         signoff-slice-950 \
@@ -58,7 +58,7 @@ g950-ci-slice: g950-sources
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets g950-top-early \
+g950-top-place g950-top-gds g950-top-budgets g950-top-routed-budgets g950-top-early g950-top-hold-eco \
 g950-top-power-sources g950-top-power-sources-check g950-top-layout-picture g950-ci-top: g950-sources
 	@$(MAKE) --no-print-directory $(patsubst g950-%,%,$@) $(G950_TOP_VARS)
 

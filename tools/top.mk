@@ -61,7 +61,7 @@ $(TOP_STAMPS)/$(1).sum: top-stamp-force | $(filter-out $(TOP_READ_ONLY),$(filter
 endef
 top_stamp = $(eval $(call top_stamp_rule,$(1),$(2),$(3)))$(TOP_STAMPS)/$(1).sum
 
-# A stage in laypnr: $(call top_stage,NAME,SCRIPT,INPUT_DB,HOOK) in a recipe.
+# A stage in laypnr: $(call top_stage,NAME,SCRIPT,INPUT_DB,HOOK,ENVIRONMENT) in a recipe.
 define top_stage
 	@mkdir -p $(TOP_DIR)/$(1)
 	@rm -f $(TOP_DIR)/$(1)/rop_top.odb $(TOP_DIR)/$(1)/rop_top.def
@@ -70,7 +70,7 @@ define top_stage
 	STAGE_OUT=$(TOP_DIR)/$(1) STAGE_SDC=$(TOP_SDC) STAGE_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	$(if $(3),STAGE_IN=$(3),STAGE_NETLIST=$(TOP_DIR)/synth/rop_top.v) \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB_SS) SLICE_LIB_FAST=$(SLICE_LIB_FF) SLICE_LATENCY=$(SLICE_LATENCY) \
-	$(if $(4),STAGE_HOOK=$(4)) \
+	$(if $(4),STAGE_HOOK=$(4)) $(5) \
 	$(LAYPNR) -threads $(THREADS) -exit $(2) > $(TOP_DIR)/$(1)/log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/$(1)/log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(TOP_DIR)/$(1)/runtime
@@ -82,7 +82,7 @@ endef
 .PHONY: slice-abstract top-synth top-floorplan top-scan top-pins top-taps top-pdn \
         top-global-place top-stitch top-place top-budgets top-picture top-early ci-top \
         top-cts top-groute top-route top-final top-gds top-layout-picture top-timing top-layout \
-        top-routed-budgets
+        top-routed-budgets top-hold-eco
 
 slice-abstract: $(SLICE_LEF) $(SLICE_LIB_SS)
 top-synth:        $(TOP_DIR)/synth/rop_top.v
@@ -99,6 +99,7 @@ top-picture:      $(TOP_DIR)/place/rop_top.png
 top-cts:          $(TOP_DIR)/cts/rop_top.odb
 top-groute:       $(TOP_DIR)/groute/rop_top.odb
 top-route:        $(TOP_DIR)/route/rop_top.odb
+top-hold-eco:     $(TOP_DIR)/hold_eco/rop_top.odb
 top-final:        $(TOP_DIR)/final/rop_top.odb
 top-gds:          $(TOP_DIR)/final/rop_top.gds
 TOP_LAYOUT_PICTURE ?= runs/rop_top_layout.png
@@ -191,7 +192,14 @@ TOP_ROUTE_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_SHIFT_SDC) $(SLICE_LIB_FF) $(SLIC
 TOP_CTS_SUM := $(call top_stamp,cts,$(TOP_ROUTE_INPUTS) flow/top/cts.tcl $(TOP_DIR)/place/rop_top.odb)
 TOP_GROUTE_SUM := $(call top_stamp,groute,$(TOP_ROUTE_INPUTS) flow/top/groute.tcl $(TOP_DIR)/cts/rop_top.odb)
 TOP_ROUTE_SUM := $(call top_stamp,route,$(TOP_ROUTE_INPUTS) flow/top/route.tcl $(TOP_DIR)/groute/rop_top.odb)
-TOP_FINAL_SUM := $(call top_stamp,final,$(TOP_ROUTE_INPUTS) flow/top/final.tcl $(TOP_DIR)/route/rop_top.odb)
+
+# A layout that names a list of hold pads in TOP_HOLD_ECO gets them by an ECO
+# round on the routed top (flow/top/hold_eco.tcl), and the final stage reads
+# that round's database in place of the route stage's.
+TOP_HOLD_ECO ?=
+TOP_FINAL_FROM := $(if $(TOP_HOLD_ECO),$(TOP_DIR)/hold_eco/rop_top.odb,$(TOP_DIR)/route/rop_top.odb)
+TOP_HOLD_ECO_SUM := $(call top_stamp,hold_eco,$(TOP_ROUTE_INPUTS) flow/top/hold_eco.tcl $(TOP_HOLD_ECO) $(TOP_DIR)/route/rop_top.odb)
+TOP_FINAL_SUM := $(call top_stamp,final,$(TOP_ROUTE_INPUTS) flow/top/final.tcl $(TOP_FINAL_FROM))
 
 $(TOP_DIR)/cts/rop_top.odb: $(TOP_CTS_SUM) | $(TOP_DIR)/place/rop_top.odb
 	$(call top_stage,cts,flow/top/cts.tcl,$(TOP_DIR)/place/rop_top.odb,tools/top_route.tcl)
@@ -202,8 +210,11 @@ $(TOP_DIR)/groute/rop_top.odb: $(TOP_GROUTE_SUM) | $(TOP_DIR)/cts/rop_top.odb
 $(TOP_DIR)/route/rop_top.odb: $(TOP_ROUTE_SUM) | $(TOP_DIR)/groute/rop_top.odb
 	$(call top_stage,route,flow/top/route.tcl,$(TOP_DIR)/groute/rop_top.odb,tools/top_route.tcl)
 
-$(TOP_DIR)/final/rop_top.odb: $(TOP_FINAL_SUM) | $(TOP_DIR)/route/rop_top.odb
-	$(call top_stage,final,flow/top/final.tcl,$(TOP_DIR)/route/rop_top.odb,tools/top_route.tcl)
+$(TOP_DIR)/hold_eco/rop_top.odb: $(TOP_HOLD_ECO_SUM) | $(TOP_DIR)/route/rop_top.odb
+	$(call top_stage,hold_eco,flow/top/hold_eco.tcl,$(TOP_DIR)/route/rop_top.odb,tools/top_route.tcl,TOP_HOLD_ECO=$(TOP_HOLD_ECO))
+
+$(TOP_DIR)/final/rop_top.odb: $(TOP_FINAL_SUM) | $(TOP_FINAL_FROM)
+	$(call top_stage,final,flow/top/final.tcl,$(TOP_FINAL_FROM),tools/top_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Merged GDS and picture of the routed top
