@@ -213,6 +213,8 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T44 | top 950   | release run of 330621e            | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | spine repairs, 4      |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T45 | top 950   | hold pad by ECO on the routed top | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -291,6 +293,12 @@ then signed it off on the same build with --record, and T43 against the
 release bars. S26, T40, S27 and T41 gave the slacks of S18 to T22, and S28
 those of S25. S28 and T44 end OPEN on the rows of signoff/pending. The
 areas of S26 to S28 are those of the utilization check.
+
+T45 is the grade's top of T44 with one hold pad put in by the hold ECO
+stage, signed off with --record on a build of commit 9f83fd6 after a run of
+the grade's slice on the same build, whose figures equalled S28's (run
+record: hold ECO of the grade's routed top). It ends OPEN on the rows of
+signoff/pending.
 
 2 Sizes
 =======

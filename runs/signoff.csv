@@ -107,7 +107,7 @@ rop_top_950,bench_flush_latency_slice_5,9
 rop_top_950,bench_flush_latency_slice_6,9
 rop_top_950,bench_flush_latency_slice_7,9
 rop_top_950,bench_pixels_per_cycle,16
-rop_top_950,cell_area_um2,7187.79
+rop_top_950,cell_area_um2,7187.87
 rop_top_950,core_area_um2,98194.6
 rop_top_950,die_area_um2,98194.6
 rop_top_950,excepted_endpoints,162
@@ -116,7 +116,7 @@ rop_top_950,flush_latency_spread,0
 rop_top_950,hold_slack_ns,0.007035
 rop_top_950,max_delays_ns,11.052
 rop_top_950,period_ns,1.052
-rop_top_950,power_mw,309.271
+rop_top_950,power_mw,309.272
 rop_top_950,setup_slack_ns,0.024039
 rop_top_950,synth_cells,26672
 rop_top_950,timed_endpoints,49602
