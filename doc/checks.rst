@@ -503,25 +503,24 @@ registers that l2_ready reaches and out of them (FLAT_WINDOW_PORT), and
 make l2-window-950 writes the window of each of those registers, one mode
 and corner a session. Neither adds a verdict of its own, and a window port
 that names no port stops flat timing (flat-timing-selftest). Every check
-passed in the closure run of runs S24 and T35 (commit a4827e1) and again in
-the release run of runs S25 and T36 (commit e724e02), with the figures
-below, which the two runs gave alike.
+passes on the grade's top laid out with the spine repairs and its hold
+pad (run T45, build of commit 9f83fd6), with the figures below.
 
 +----------------------+------------------------------------------------------+
 | Check                | Result on the grade                                  |
 +======================+======================================================+
 | Utilization          | 56.6% of 101.952 x 77.760 um                         |
 +----------------------+------------------------------------------------------+
-| Vt mix               | slice 0.5% SLVT, top 7.5%                            |
+| Vt mix               | slice 0.5% SLVT, top 7.7%                            |
 +----------------------+------------------------------------------------------+
 | Channels             | 8.640 um                                             |
 +----------------------+------------------------------------------------------+
-| Port clock           | slice 16.4 ps, top 53.2 ps, slices against spine     |
-|                      | 56.4 ps                                              |
+| Port clock           | slice 16.4 ps, top 56.4 ps, slices against spine     |
+|                      | 48.7 ps                                              |
 +----------------------+------------------------------------------------------+
 | Flush latency        | 9 cycles in every slice                              |
 +----------------------+------------------------------------------------------+
-| IR drop, sum a rail  | VDD 2.568%, VSS 2.168%                               |
+| IR drop, sum a rail  | VDD 2.567%, VSS 2.168%                               |
 +----------------------+------------------------------------------------------+
 | Port budgets         | 48 of 48 rows in all eight contexts                  |
 +----------------------+------------------------------------------------------+
@@ -529,7 +528,7 @@ below, which the two runs gave alike.
 +----------------------+------------------------------------------------------+
 | Four-state           | pass                                                 |
 +----------------------+------------------------------------------------------+
-| Flat timing          | slices +49.7 / +9.2 ps, top +18.1 / +8.0 ps          |
+| Flat timing          | slices +49.7 / +9.2 ps, top +20.1 / +8.0 ps          |
 +----------------------+------------------------------------------------------+
 
 The bad-input runs of checks-selftest were not run on the grade's layouts.

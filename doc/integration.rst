@@ -1240,9 +1240,12 @@ ring reset (interface specification, section 2) and is laid out again at
 the top. Its slice is release 1.2's, and its top, rop_top_eco2, is built
 from synthesis by release 1.1's flow with release 1.1's outline, pins,
 grid and feed points. The grade's top is laid out again with the same
-repair, and its slice is unchanged. The figures below come from the
-release run of commit 330621e (runs S27, T42 and T43 for release 1.4, S28
-and T44 for the grade).
+repair and takes one hold pad by an ECO on the routed top, and its slice
+is unchanged. The figures below come from the release run of commit
+330621e for release 1.4 (runs S27, T42 and T43) and for the grade's slice
+(S28), and from the sign-off, flat timing and own checks of the grade's
+top after the ECO (run T45, run record: hold ECO of the grade's routed
+top).
 
 ``make handoff-eco2`` collects release 1.4's views in build/handoff_eco2/
 under the names of section 1.1, with a manifest of its own, and ``make
@@ -1266,11 +1269,14 @@ The table below gives the results at hand-off.
 +---------------------------------------+-----------------+-----------------+------------+-----------+
 | Flat hold, worst corner, slices / top | +7.9 / +8.1 ps  | +9.2 / +8.0 ps  | >= 0       | yes       |
 +---------------------------------------+-----------------+-----------------+------------+-----------+
-| Slice port budgets, 8 contexts        | 48 of 48 rows   | 47 of 48 rows   | all        | 1.4 only  |
+| Slice port budgets, 8 contexts        | 48 of 48 rows   | 48 of 48 rows   | all        | yes       |
 +---------------------------------------+-----------------+-----------------+------------+-----------+
 
 rop_top_eco2 ended SIGNOFF PASS against the release bars. The grade's
-configurations end OPEN on the rows of signoff/pending, among them the
-disp_* row of its port budgets, where the top's side reads -15.1 ps in
-u_slice_3 against its share of -15 ps.
+configurations end OPEN on the rows of signoff/pending, which are those of
+the skewed tiles. Each side of every slice port keeps its share in all
+eight contexts of the grade. The closest are the top's sides at FF hold
+in mode func of the done_* outputs in u_slice_0 and u_slice_3, 2.5 and
+3.5 ps inside their share, and of the disp_* outputs in u_slice_3, 9.6 ps
+inside it behind the hold pad.
 

@@ -477,15 +477,18 @@ runs T42 and T43:
 Every own check of release 1.4 passed (checks-eco2, flat-timing-eco2),
 with the slice's utilization and port budgets as in release 1.2.
 
-The grade's top laid out again (run T44) reads +24.0 ps of setup and
-+7.0 ps of hold at sign-off, +20.1 / +8.0 ps flat at the top and +49.7 /
-+9.2 ps in the slices. The l2_ready registers read +20.1 / +8.0 ps into
-them and +30.0 / +13.1 ps out of them. Its own checks passed but one:
-checks-port-budgets finds the top's side of the disp_* outputs at FF hold
-in mode func at -15.1 ps in u_slice_3 against its share of -15 ps, while
-both sides together keep +47.2 ps. That miss stands in signoff/pending. The
-grade's configurations stay OPEN at the head of main, on that row and on
-the rows of the skewed tiles (section 7).
+The grade's top is laid out again and then takes one hold pad by an ECO
+on the routed top (flow/top/hold_eco.tcl with the list
+flow/top/grade_950_hold_eco.tcl): a BUFx2 in front of u_row_1._0736_,
+behind u_slice_3's disp_credit, which keeps the top's side of the disp_*
+outputs at FF hold within its share in u_slice_3 (-5.4 ps against
+-15 ps). No other net's wire changes. The top then reads +24.0 ps of
+setup and +7.0 ps of hold at sign-off (run T45), +20.1 / +8.0 ps flat at
+the top and +49.7 / +9.2 ps in the slices. The l2_ready registers read
++20.1 / +8.0 ps into them and +30.0 / +13.1 ps out of them. Every own
+check of the grade passes (checks-950), port budgets in 48 of 48 rows.
+The grade's configurations stay OPEN at the head of main on the rows of
+the skewed tiles (section 7).
 
 Known weaknesses of release 1.4:
 

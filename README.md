@@ -24,6 +24,10 @@ release 1.2.1's figures, followed on the same build by the sign-off of
 rop_top_eco2 with `--record` (run T42) and against the release bars (run
 T43), since a release run cannot also write the record (run record: spine
 repairs, section 4). The slice of release 1.4 is release 1.2's (run S27).
+The grade's top column comes from its layout with the hold ECO on a build
+of commit 9f83fd6: sign-off with `--record` (run T45), after a run of the
+grade's slice that gave S28's figures, then `make flat-timing-950` and
+`make checks-950` (run record: hold ECO of the grade's routed top).
 Figures that touch the register files rest on typical-only views and are
 estimates.
 
@@ -39,7 +43,7 @@ estimates.
 | Bench, RTL and both netlists | every run | 12 runs, gate-level 24 of 24 | 10 of 12 runs, gate-level 20 of 24 |
 | Coverage, lines and branches | 90% | 100%, 99.73% | stopped by the hazard runs |
 | Mutants, all / control | 85% / 70% | 96.7% / 100% | stopped by the hazard runs |
-| Slice port budgets, 8 contexts | within each | 48 of 48 | 47 of 48: top's side -15.1 ps against -15 |
+| Slice port budgets, 8 contexts | within each | 48 of 48 | 48 of 48 |
 | IR drop slice / top; sum | 0.5% / 2.5%; 3% | 0.39% / 2.04%; VDD 2.37%, VSS 2.42% | 0.435% / 2.133%; VDD 2.567%, VSS 2.168% |
 | Port-register skew | 60 ps | slice 11.4, top 28.9, slices against spine 49.5 ps | 16.4, 56.4, 48.7 ps |
 | Utilization; SLVT slice / top | 52 to 58%; 32% | 58.4% (ECO +3.1%); 0.0% / 4.6% | 56.6%; 0.5% / 7.7% |
@@ -61,10 +65,18 @@ on release 1.2's netlists and the grade's before the repair, and passes
 them on the new ones
 (run record: spine repairs). Releases 1.1, 1.2 and 1.3 keep both faults.
 
+Closed: the grade's slice port budgets hold again in all eight contexts.
+The grade's top takes one hold pad by an ECO on the routed top (make
+g950-top-hold-eco; flow/top/hold_eco.tcl with the list
+flow/top/grade_950_hold_eco.tcl), which raises the top's side of the
+disp_* outputs at FF hold in u_slice_3 from -15.1 to -5.4 ps against its
+share of -15 ps and changes no other net's wire. checks-port-budgets
+fails on the layout before the ECO and passes after it.
+
 Open, with their figures in the release notes, sections 7 and 8:
-- The grade's configurations are OPEN at the head of main. Its top was laid
-  out again with the repairs and passes every sign-off check but those on
-  the rows of signoff/pending.
+- The grade's configurations are OPEN at the head of main. Its top, laid
+  out again with the repairs and given one hold pad by ECO, passes every
+  sign-off check but those on the rows of signoff/pending.
 - The skewed tiles of +test=hazard read 15.979 pixels a cycle at some
   seeds and start cycles (seed 1, the bench's own, gives 16.000). The cause
   is found (run record: the skewed tiles of +test=hazard; `make
@@ -82,10 +94,6 @@ Open, with their figures in the release notes, sections 7 and 8:
   it takes them, the grade's two runs that start the skewed tiles at a lost
   slot fail on the locked testbench, and they, coverage and mutants stand
   in signoff/pending.
-- The grade's port budgets: in the top laid out again, the top's side of
-  the disp_* outputs at FF hold in mode func reads -15.1 ps in u_slice_3
-  against its share of -15 ps (checks-950), though both sides together keep
-  +47.2 ps. It stands in signoff/pending and needs a hold fix on that path.
 - Port-register skew is near its limit in the grade: the top's own port
   registers spread over 56.4 ps, with the l2_ready registers about 25 ps
   ahead of the spine's mean.
