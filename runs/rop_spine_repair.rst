@@ -175,9 +175,9 @@ The grade's release 1.3 top read +23.7 / +7.7 ps at sign-off and +18.1 /
 checks-port-budgets failed on one row: the top's side of the disp_*
 outputs at FF hold in mode func reads -15.1 ps in u_slice_3, against its
 share of -15 ps, where release 1.3's top kept to every share. Both sides
-together keep +47.2 ps, and flat timing passes. The row stands in
-signoff/pending; a hold fix on that path of the grade's top, by ECO on the
-routed top or in its flow, was not made. ``make handoff-eco2`` and ``make
+together keep +47.2 ps, and flat timing passes. The row went into
+signoff/pending, and left it once a hold pad by ECO on the routed top
+closed it (run record: hold ECO of the grade's routed top). ``make handoff-eco2`` and ``make
 handoff-950`` on the same build wrote 21 and 35 views with their manifests.
 
 5 Not run
