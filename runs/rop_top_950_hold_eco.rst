@@ -137,8 +137,16 @@ shift of 4 and 40 chains, utilization 56.6%, SLVT 0.5% and 7.7%, channels
 8.640 um and flush latency 9 in every slice. ``make l2-window-950`` and
 ``make handoff-950`` (35 views) ran on the same build. The slice was not
 touched and keeps S28. Sign-off's runs of the grade's slice and top
-were the only whole runs; the release run of ``make signoff`` was not
-repeated for the round.
+were the only whole runs of the round itself.
+
+The release run of commit e4df9c6 (``make signoff THREADS=8
+SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=`` from an empty build folder
+in a fresh clone, 10,621 s) built the grade's top again with its hold pad
+from committed files alone. The stage printed the same pad, the same two
+nets routed again and every other net keeping its wire; the final DEF and
+netlist equal those of T45 (the same checksums), and T49 met its record
+check on T45's figures. checks-950 passed every check there, port budgets
+in 48 of 48 rows.
 
 6 The stage's own checks on bad inputs
 ======================================

@@ -215,6 +215,20 @@ typical-only timing views and are estimates.
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 | T45 | top 950   | hold pad by ECO on the routed top | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | grade hold ECO, 5     |
 +-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S29 | rop_slice | release run of e4df9c6            | sign-off   | +76.3  | 0     | +8.6  | 0  | 0     | 4359   | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T46 | rop_top   | release run of e4df9c6            | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | \-     | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S30 | slice 1.2 | release run of e4df9c6            | sign-off   | +45.9  | 0     | +8.2  | 0  | 0     | 4494   | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T47 | top 1.2   | release run of e4df9c6            | sign-off   | +88.3  | 0     | +7.3  | 0  | 0     | \-     | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T48 | top 1.4   | release run of e4df9c6            | sign-off   | +46.4  | 0     | +7.4  | 0  | 0     | \-     | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| S31 | slice 950 | release run of e4df9c6            | sign-off   | +33.6  | 0     | +5.8  | 0  | 0     | 4488   | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
+| T49 | top 950   | release run of e4df9c6            | sign-off   | +24.0  | 0     | +7.0  | 0  | 0     | \-     | grade hold ECO, 5     |
++-----+-----------+-----------------------------------+------------+--------+-------+-------+----+-------+--------+-----------------------+
 
 Runs S1 to S5 and T1 to T5 were made before the commit that added this
 table, and their rows are taken from their records. T8 to T12 rebuilt the
@@ -299,6 +313,15 @@ stage, signed off with --record on a build of commit 9f83fd6 after a run of
 the grade's slice on the same build, whose figures equalled S28's (run
 record: hold ECO of the grade's routed top). It ends OPEN on the rows of
 signoff/pending.
+
+S29 to S31 and T46 to T49 are the sign-off runs of one ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=`` from an empty build
+folder in a fresh clone of commit e4df9c6 (10,621 s), so S29, T46, S30,
+T47 and T48 are also release runs of their configurations. Each met its
+record check, on the figures of S26 to T43 and of T45, and the grade's
+top came out with the DEF and netlist of T45. S31 and T49 end OPEN on the
+rows of signoff/pending. The areas of S29 to S31 are those of the
+utilization check.
 
 2 Sizes
 =======

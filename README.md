@@ -16,18 +16,16 @@ rop_top_950) carries the same repairs in a top laid out again.
 
 ## Targets and results
 
-Release 1.4's figures and the grade's come from the release run of commit
-330621e: one `make signoff THREADS=8 SIGNOFF_FLAGS=--release
-G950_SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone
-(8,443 s), which also rebuilt and signed off releases 1.1 and 1.2 with
-release 1.2.1's figures, followed on the same build by the sign-off of
-rop_top_eco2 with `--record` (run T42) and against the release bars (run
-T43), since a release run cannot also write the record (run record: spine
-repairs, section 4). The slice of release 1.4 is release 1.2's (run S27).
-The grade's top column comes from its layout with the hold ECO on a build
-of commit 9f83fd6: sign-off with `--record` (run T45), after a run of the
-grade's slice that gave S28's figures, then `make flat-timing-950` and
-`make checks-950` (run record: hold ECO of the grade's routed top).
+Every figure below comes from the release run of commit e4df9c6: one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release G950_SIGNOFF_FLAGS=` from
+an empty build folder in a fresh clone (10,621 s), which signed off
+releases 1.1, 1.2 and 1.4 against the release bars (runs S29, T46, S30,
+T47 and T48) and the grade without them (S31, T49), each on the figures
+that runs/signoff.csv records: release 1.4's from runs T42 and T43 of the
+release run of commit 330621e (run record: spine repairs, section 4), the
+grade's top from run T45, its first sign-off with the hold pad (run
+record: hold ECO of the grade's routed top). The slice of release 1.4 is
+release 1.2's.
 Figures that touch the register files rest on typical-only views and are
 estimates.
 
