@@ -92,6 +92,9 @@ Open, with their figures in the release notes, sections 7 and 8:
   it takes them, the grade's two runs that start the skewed tiles at a lost
   slot fail on the locked testbench, and they, coverage and mutants stand
   in signoff/pending.
+- The grade's tightest port-budget sides are the top's at FF hold of the
+  done_* outputs, 2.5 ps inside their share in u_slice_0 and 3.5 ps in
+  u_slice_3 (flat timing of the release run of commit e4df9c6).
 - Port-register skew is near its limit in the grade: the top's own port
   registers spread over 56.4 ps, with the l2_ready registers about 25 ps
   ahead of the spine's mean.
